@@ -1,0 +1,159 @@
+// Spectral interference gate for 64 lidar channels.
+module ifg #(
+    parameter PEAKS = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [255:0] s_axis_tdata,
+    input  wire [6:0]   s_axis_tuser,
+    input  wire         s_axis_tlast,
+    input  wire         s_axis_tvalid,
+    output wire         s_axis_tready,
+
+    output wire [63:0]  det_data,
+    output wire         det_valid,
+    input  wire         det_ready,
+
+    input  wire         s_axil_aresetn,
+    input  wire [7:0]   s_axil_awaddr,
+    input  wire         s_axil_awvalid,
+    output wire         s_axil_awready,
+    input  wire [31:0]  s_axil_wdata,
+    input  wire [3:0]   s_axil_wstrb,
+    input  wire         s_axil_wvalid,
+    output wire         s_axil_wready,
+    output wire [1:0]   s_axil_bresp,
+    output wire         s_axil_bvalid,
+    input  wire         s_axil_bready,
+    input  wire [7:0]   s_axil_araddr,
+    input  wire         s_axil_arvalid,
+    output wire         s_axil_arready,
+    output wire [31:0]  s_axil_rdata,
+    output wire [1:0]   s_axil_rresp,
+    output wire         s_axil_rvalid,
+    input  wire         s_axil_rready,
+    output wire         irq,
+    output wire         axil_clk,
+
+    input  wire         scan_en,
+    input  wire [7:0]   scan_in,
+    output wire [7:0]   scan_out
+);
+
+    // CLOCKS AND RESETS
+    wire core_reset;
+    wire axil_reset_request;
+    wire axil_reset;
+    wire axil_port_hold;
+    wire axil_edge;
+    wire clk_axil;
+
+    // CONFIGURATION AND STATUS
+    wire [15:0] cfg_det_threshold;
+    wire [15:0] cfg_peak_threshold;
+    wire [2:0]  cfg_floor_shift;
+    wire [4:0]  cfg_window;
+    wire [7:0]  cfg_guard;
+    wire [10:0] cfg_doppler_window;
+    wire        event_pixel;
+    wire        event_drop;
+    wire        event_fallback;
+    wire        event_detection;
+    wire        sweep_active;
+    wire [7:0]  sweep_address;
+
+    // PIXEL CONTEXT, FRONT END TO BACK END
+    // Each band is {valid, hi[10:0], lo[10:0]}, already widened by the guard and clamped.
+    wire        context_valid;
+    wire        context_ready;
+    wire        context_bank;
+    wire [5:0]  context_channel;
+    wire [15:0] context_peak_threshold;
+    wire [10:0] context_doppler_window;
+    wire [22:0] context_up_track_band;
+    wire [22:0] context_up_plateau_band;
+    wire [22:0] context_down_track_band;
+    wire [22:0] context_down_plateau_band;
+
+    // SPECTRUM BANK READ PORT
+    // Read data follows its request by exactly two cycles.
+    wire         bank_read_enable;
+    wire         bank_read_select;
+    wire [7:0]   bank_read_address;
+    wire [255:0] bank_read_data;
+    wire         bank_release;
+    wire         bank_release_select;
+
+    assign scan_out = 8'd0;
+
+    ifg_reset_sync u_core_reset_sync (
+        .clk         (clk),
+        .reset_pin_n (rst_n),
+        .reset       (core_reset)
+    );
+
+    ifg_reset_sync u_axil_reset_sync (
+        .clk         (clk),
+        .reset_pin_n (s_axil_aresetn),
+        .reset       (axil_reset_request)
+    );
+
+    ifg_clock_divider u_clock_divider (
+        .clk                (clk),
+        .core_reset         (core_reset),
+        .axil_reset_request (axil_reset_request),
+        .scan_en            (scan_en),
+        .clk_axil           (clk_axil),
+        .axil_clk           (axil_clk),
+        .axil_reset         (axil_reset),
+        .axil_port_hold     (axil_port_hold),
+        .axil_edge          (axil_edge)
+    );
+
+    ifg_axil_regs #(
+        .PEAKS (PEAKS)
+    ) u_axil_regs (
+        .clk                (clk),
+        .clk_axil           (clk_axil),
+        .core_reset         (core_reset),
+        .axil_reset         (axil_reset),
+        .axil_port_hold     (axil_port_hold),
+        .axil_edge          (axil_edge),
+        .scan_en            (scan_en),
+        .s_axil_awaddr      (s_axil_awaddr),
+        .s_axil_awvalid     (s_axil_awvalid),
+        .s_axil_awready     (s_axil_awready),
+        .s_axil_wdata       (s_axil_wdata),
+        .s_axil_wstrb       (s_axil_wstrb),
+        .s_axil_wvalid      (s_axil_wvalid),
+        .s_axil_wready      (s_axil_wready),
+        .s_axil_bresp       (s_axil_bresp),
+        .s_axil_bvalid      (s_axil_bvalid),
+        .s_axil_bready      (s_axil_bready),
+        .s_axil_araddr      (s_axil_araddr),
+        .s_axil_arvalid     (s_axil_arvalid),
+        .s_axil_arready     (s_axil_arready),
+        .s_axil_rdata       (s_axil_rdata),
+        .s_axil_rresp       (s_axil_rresp),
+        .s_axil_rvalid      (s_axil_rvalid),
+        .s_axil_rready      (s_axil_rready),
+        .irq                (irq),
+        .cfg_det_threshold  (cfg_det_threshold),
+        .cfg_peak_threshold (cfg_peak_threshold),
+        .cfg_floor_shift    (cfg_floor_shift),
+        .cfg_window         (cfg_window),
+        .cfg_guard          (cfg_guard),
+        .cfg_doppler_window (cfg_doppler_window),
+        .event_pixel        (event_pixel),
+        .event_drop         (event_drop),
+        .event_fallback     (event_fallback),
+        .event_detection    (event_detection),
+        .sweep_busy         (sweep_active)
+    );
+
+    // FRONT END
+
+    // BACK END
+
+endmodule

@@ -1,0 +1,34 @@
+// Floor memory, 64 channels by 4 groups of 16 sub-band floors, with its read data registered beside the macro.
+module ifg_sram_floor (
+    input  wire           clk,
+    input  wire           enable,
+    input  wire           write_enable,
+    input  wire [7:0]     address,
+    input  wire [255:0]   write_data,
+    output reg  [255:0]   read_data
+);
+
+    wire [255:0] macro_data;
+    reg         read_pending;
+
+    fakeram7_256x256 u_ram (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_data)
+    );
+
+    // OUTPUT REGISTER
+    always @(posedge clk) begin
+        read_pending <= enable & ~write_enable;
+    end
+
+    always @(posedge clk) begin
+        if (read_pending) begin
+            read_data <= macro_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,82 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_256x256 = 3.0
+macro_mw.fakeram_256x128 = 1.8
+macro_mw.fakeram7_128x64 = 0.7
+macro_mw.fakeram7_256x32 = 0.7
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["clk_axil"]
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["axil_clk"]
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["det_*"]
+modes = ["func"]
+input_ns = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = ["s_axil_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_pixel_interval_cycles"
+max = 288
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 320
