@@ -1,0 +1,164 @@
+Design review of the spectral interference gate
+===============================================
+
+The plan of the block was reviewed twice before design work, by working concrete cases through it and
+recomputing its budgets. Rows R1 to R12 come from the first review and C1 to C5 from the second. Every
+row was fixed in the plan, and the rules for C1 to C5 are now stated in *Interface of the spectral
+interference gate*. The last column names the bench run, check or flow run that must show the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The floor never learns. With floors at 0 after reset and noise at 20.0, every bin exceeds the
+       threshold, one plateau covers each chirp, every sub-band is flagged, and every pixel falls back.
+       A noise step above the threshold freezes a learned floor the same way.
+     - high
+     - Seeded bit per channel, cleared by reset. A channel's first pixel loads each floor with its
+       sub-band mean and flags nothing. Floor plus threshold saturates at 0xFFFF. A wide chirp flags
+       nothing and is no measurement (with C3).
+     - bench run floor
+   * - R2
+     - A joint reset never resets the register file. The phase register is held, both synchronizers
+       release on one edge, and the first ``clk_axil`` edge comes after the reset, so the register file
+       and the slave's outputs start unknown.
+     - high
+     - The register-file reset is stretched on ``clk`` until two ``clk_axil`` edges after the phase
+       register restarts. ``axil_clk`` is stated to stop during a joint reset.
+     - bench run reset_joint, four-state check in Icarus
+   * - R3
+     - A waiting pixel takes the next one's context. With ``det_ready`` low, pixel N (channel 5) waits
+       while N+1 (channel 9) writes its bands and the only configuration copy, so N is masked and paired
+       with channel 9's bands and N+1's settings and leaves as channel 9. A register write at cycle 100
+       reaches N's mask pass.
+     - high
+     - A context per bank (channel, configuration from beat 0, mask bands), released with the bank. A
+       write takes effect from the next pixel whose beat 0 follows it.
+     - bench runs registers and backpressure
+   * - R4
+     - A new interferer stays unmasked for about eight pixels, while the alpha-beta steps walk the band
+       out from cleared tracks, and its ripple peaks leave as unflagged detections.
+     - medium
+     - A track with zero confidence is loaded from the measurement with zero drift. The mask is the
+       union of the updated track and the pixel's own widest plateau, each plus the guard.
+     - bench run interferer
+   * - R5
+     - A history word cannot hold a detection. Range, velocity, magnitude and a valid bit need 41 bits
+       against 32, and slots left from an older pixel read as current.
+     - medium
+     - Up bin (11 bits), down bin (11), magnitude in Q8.1 (9) and a valid bit. All four slots are
+       written for every pixel.
+     - bench run fallback
+   * - R6
+     - A one-cycle framing-error strobe on an odd ``clk`` edge is gone before the next ``clk_axil``
+       edge, so half the errors are not counted and ``irq`` stays low, while timing passes.
+     - medium
+     - Counters and sticky bits live on ``clk`` and are read over the synchronous path. ``irq`` is
+       registered on ``clk_axil`` from ``clk``-domain state.
+     - bench run framing
+   * - R7
+     - A target at up bins 2044 to 2047 and a foreign plateau at down bins 0 to 60 give window counts of
+       9 to 12 at the target (``WINDOW`` 9), so a false plateau masks it. Local maxima at the boundary
+       fail the same way.
+     - medium
+     - Bins outside 0 to 2047 of the current chirp count as not hot, plateaus close at 0 and 2047, and
+       the local-maximum test stays within the chirp.
+     - bench run edges
+   * - R8
+     - The grid misses most rows. The cell rails and M8 are both horizontal, so stacks from M8 land
+       only where a strap lies over a rail, about one row in twenty. The SRAMs' M4 rails are horizontal
+       too.
+     - high
+     - Via stacks from the vertical M9 straps to the M2 rails at every crossing, M8 ties between the M9
+       straps, and stacks from M9 to each SRAM's M4 rails.
+     - planned: the CI flow's unconnected-supply check, and the sign-off grid and drop checks of the
+       first full pass
+   * - R9
+     - The trunk cannot run on M7 alone, because M7 is vertical and the east leg is horizontal, and
+       0.064 um is not a legal width on M6 or M7.
+     - medium
+     - East leg on M6 and north leg on M7, with a legal width from the width table (0.16 um) or the
+       default width at double spacing.
+     - planned: the clock net routed alone with clean DRC and its latency reported, in the first full
+       pass
+   * - R10
+     - The stage budget overstated the logic time. With scan flops a stage leaves about 730 ps of logic,
+       not 770, and a 700 ps placement target leaves 30 ps for routing.
+     - medium
+     - Budget 730 ps and aim at 650 ps after placement. Loop and port flops are LVT or SLVT within the
+       SLVT cap.
+     - planned: placed timing at the slow corner with scan flops, clock gates, derate and uncertainty,
+       then a routed WNS of at least 0
+   * - R11
+     - The drop target was taken at 0.7 V. At 0.63 V, 2% is 12.6 mV, so a grid sized for 13 mV would
+       pass the plan and miss the requirement.
+     - medium
+     - The grid is sized for 12.6 mV with margin.
+     - planned: static drop with the stated SRAM powers and the workload's activity, in the first full
+       pass
+   * - R12
+     - ``clk_axil`` had no insertion budget. Balanced as an ordinary ``clk`` sink at 300 ps, the gate
+       and two buffer levels land at 400 to 420 ps against 420 ps, or 455 to 470 ps with ``clk`` at
+       350 ps, and the offset is skew on every path between the clocks.
+     - medium
+     - The gate is fed from an early tap of the trunk, and its subtree is balanced to land near the
+       ``clk`` latency.
+     - planned: the latency of each clock after the tree, and fast-corner hold between the clocks, in
+       the first full pass
+   * - C1
+     - A joint reset with ``awvalid`` and ``awready`` high just before the accepting edge stops
+       ``clk_axil`` while the slave still drives ``awready``. After release the fabric counts the write
+       as accepted while the slave, still in reset, drops it, and the fabric waits for a response that
+       never comes. A stale ``bvalid`` or ``rvalid``, or random outputs at power-up, do the same.
+     - high
+     - The slave's ready and valid outputs are forced low by a ``clk`` register from the second ``clk``
+       edge after ``s_axil_aresetn`` falls until the register file is out of reset. Fabric logic on
+       ``axil_clk`` takes ``s_axil_aresetn`` asynchronously.
+     - bench runs reset_joint and reset_axil (``awvalid`` held across the reset, no handshake until the
+       slave is out of reset, then exactly one response)
+   * - C2
+     - Interference wider than half a chirp is not masked. A foreign chirp over 1,000 bins masks 1,032
+       bins and the pixel falls back. The next covers 1,100 bins, is taken as a floor change and adds
+       no band, so its peaks leave as normal detections.
+     - high
+     - The widest plateau is a mask band whether the chirp is wide or not.
+     - bench run interferer (a foreign chirp over 1,100 bins gives the flagged fallback)
+   * - C3
+     - An uneven rise of the noise floor (4.0 in bins 0 to 895, 3.0 above, threshold 2.0, k of 3)
+       leaves a residue of 2.34 in the lower bins after four updates. Their 896-bin plateau flags 14
+       sub-bands, whose floors then stop, and that part stays masked until reset.
+     - high
+     - A learning bit per channel and chirp is set by a wide chirp and cleared by a chirp with no
+       plateau. While it is set, no sub-band of the chirp is flagged.
+     - bench run floor (floors converge after the uneven rise, later targets are detected)
+   * - C4
+     - Recovery after a framing error was undefined. After ``rst_n`` in mid-pixel the stream resumes at
+       up-chirp beat 100 and ``tlast`` comes at the framer's beat 27. One reading drops every later
+       pixel, another counts 129 drops, and a dropped pixel's floor writes were not settled.
+     - medium
+     - After an error, beats are discarded through the first beat with ``tlast`` and direction down, one
+       drop is counted, and a dropped pixel changes no floor, seeded bit, track, learning bit or history
+       entry.
+     - bench runs framing and reset_core (stream restarting at up-chirp beat 100)
+   * - C5
+     - The fallback median had no defined result with a missing neighbour (channels 0 and 63), with
+       neighbours that had themselves fallen back, or between a median per field and one by range.
+     - medium
+     - Fallback results are written to the history. An invalid entry is replaced by the first valid one
+       of own, lower and upper channel, the median is taken per field and per slot, and a pixel with no
+       valid result sends one empty word.
+     - bench run fallback (all channels masked for two frames, channels 0 and 63, entries (100, 120),
+       (110, 90) and (130, 100) giving up bin 110 and down bin 100)
+
+The SRAM pin pitches were corrected at the same time without a finding: 0.144 um on the 256x256 and
+128x64 macros, 0.288 um on the 256x128 and 0.528 um on the 256x32.
+
+At this version no run has been made, so every row still waits for its run. The bench runs are defined
+and are made once the testbench and the cases land. Rows R8, R9, R11 and R12 are shown only by the first
+full pass through routing, and R10 by the first placed run and then the routed one.

@@ -1,0 +1,240 @@
+Verification plan of the spectral interference gate
+===================================================
+
+We verify the block against *Interface of the spectral interference gate* with a reference model, a
+case generator and one self-checking testbench, and cover the physical targets with a few scripts of
+our own. Everything else is judged by the ``signoff`` command. Nothing listed here has been run yet, and
+results are kept with the runs, not in this note.
+
+Reference model and cases
+-------------------------
+
+The reference model (``model/ifg_model.py``) is written from the interface note alone. It processes
+pixels one after the other in acceptance order, as the note's rule on shared memories allows, and gives
+the detection words and the register values that a stimulus must produce. It has no notion of cycles,
+because no expected word depends on timing.
+
+The generator (``model/gen_cases.py``) builds each case from the model and writes
+``tests/cases/NAME/stimulus.hex`` and ``tests/cases/NAME/expected.hex``. The first line of each file is a
+``//`` comment that names its generator. A case holds only the pixels it needs (36 for workload, 6 to 16
+for most others), so that all runs together stay under 40 s in Verilator.
+
+Every line of ``stimulus.hex`` is one 272-bit word of 68 hex digits with no separators, and bits
+``271:264`` give its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Meaning
+     - Fields
+   * - 0x00
+     - end of stimulus
+     -
+   * - 0x01
+     - stream beat
+     - ``[263]`` tlast, ``[262:256]`` tuser, ``[255:0]`` tdata
+   * - 0x02
+     - register write
+     - ``[43:40]`` wstrb, ``[39:32]`` address, ``[31:0]`` data
+   * - 0x03
+     - register read and check
+     - ``[39:32]`` address, ``[31:0]`` expected data. The bench first waits until every expected word so
+       far has arrived and the block has been idle for at least 700 cycles.
+   * - 0x04
+     - wait until idle
+     - the bench waits until every expected word so far has arrived, then 700 more cycles
+   * - 0x05
+     - core reset
+     - ``[15:0]`` cycles of ``clk`` that ``rst_n`` is held low, applied once every earlier beat has been
+       accepted
+   * - 0x06
+     - register file reset
+     - ``[15:0]`` cycles of ``clk`` that ``s_axil_aresetn`` is held low
+   * - 0x07
+     - joint reset
+     - ``[15:0]`` cycles of ``clk`` with both resets low together
+   * - 0x08
+     - mark
+     - ``[31:0]`` a number that the bench may print, with no other effect
+
+``expected.hex`` holds one 64-bit detection word a line (16 hex digits) in output order, ended by the
+line ``FFFFFFFFFFFFFFFF``.
+
+- Beats are sent in order. The bench may insert gaps and hold ``det_ready`` low as the run chooses.
+- A register write completes (response received) before the next line is used, so a write between two
+  beats of a pixel is a write in mid-pixel and takes effect from the next pixel.
+- Every case starts from the bench's power-up, with both resets low together for at least 8 cycles and
+  then the clearing sweep (the bench waits for ``s_axis_tready``).
+- The generator puts a wait line before the pixel in which a core or joint reset falls, so only that
+  partial pixel is lost. In the model a core reset clears the seeded bits, tracks, learning bits,
+  history, counters, sticky status and framing state, and the rest of the cut pixel is dropped by the
+  framing rule. A register file reset returns the configuration and ``IRQ_ENABLE`` to their reset values
+  for pixels whose beat 0 follows it.
+
+Bench runs
+----------
+
+The testbench (``ifg_tb``) is written from the interface note, not by the RTL's author. Each run is
+chosen by ``+test=NAME``, reads its case with ``$readmemh`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog ends a run that stops making progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Findings
+   * - workload
+     - 36 back-to-back pixels over several channels with noise, targets and interferers, ``tvalid`` and
+       ``det_ready`` always high
+     - words against the model, ``FIGURE pixel_interval_cycles`` and ``FIGURE latency_cycles``,
+       activity for power
+     -
+   * - backpressure
+     - ``det_ready`` low for two pixel times and at random, ``tvalid`` gaps, adjacent pixels of
+       different channels with interferers
+     - words and order against the model, no word lost, ``s_axis_tready`` falls when both banks are
+       held
+     - R3
+   * - framing
+     - each kind of framing error, on even and odd cycles and back to back, with ``IRQ_ENABLE`` set
+     - ``DROP_COUNT`` equals the errors, ``STATUS.frame_error``, ``irq`` rises, later pixels framed
+       correctly
+     - R6, C4
+   * - registers
+     - writes in mid-pixel during back-to-back traffic, byte strobes, every register and unlisted
+       addresses, W1C of sticky bits
+     - each pixel uses the values from its beat 0, read values against the model
+     - R3
+   * - fallback
+     - all 64 channels masked over half a chirp for two frames, channels 0 and 63, neighbours that
+       differ only in fractional magnitude, fewer than four detections, the entries (100, 120),
+       (110, 90) and (130, 100)
+     - fallback and empty words, per-field median (up 110, down 100 in the example), history written
+       for every pixel
+     - R5, C5
+   * - edges
+     - a target at up bins 2044 to 2047 with a foreign plateau at down bins 0 to 60, its mirror, peaks
+       at bins 0 and 2047
+     - no plateau across the chirp boundary, the target is paired
+     - R7
+   * - floor
+     - reset, noise-only pixels, an interferer with targets, a +6.0 noise step, an uneven rise of 4.0 in
+       bins 0 to 895 and 3.0 above with threshold 2.0 and ``FLOOR_SHIFT`` 3
+     - floor equals the mean after the seeding pixel, detections from the second pixel, floors converge
+       after both steps
+     - R1, C3
+   * - interferer
+     - an interferer that appears at a random pixel and drifts, a foreign chirp over 1,100 bins
+     - no unflagged detection inside the band from its first pixel, the wide chirp gives the flagged
+       fallback
+     - R4, C2
+   * - reset_core
+     - ``rst_n`` alone in mid-traffic at its minimum length, the stream resuming at up-chirp beat 100, a
+       beat in the first cycle after the sweep
+     - pixel in flight lost, one drop, register file untouched, seeding pixels after the reset
+     - C4
+   * - reset_axil
+     - ``s_axil_aresetn`` alone at its minimum length, in each cycle of a register transfer,
+       ``awvalid`` held across the reset, an access in the first cycle after
+     - no handshake until the slave is out of reset, then exactly one response, reset values read,
+       datapath untouched
+     - C1
+   * - reset_joint
+     - both resets together at minimum length, from power-up and from mid-traffic, released on even and
+       odd ``clk`` edges
+     - register defaults in the first access, exactly one response per write, ``axil_clk`` restarts
+     - R2, C1
+
+The bench prints ``FIGURE pixel_interval_cycles N`` and ``FIGURE latency_cycles N`` from the workload
+run. Sign-off takes them as the goals ``bench_pixel_interval_cycles`` (at most 288) and
+``bench_latency_cycles`` (at most 320).
+
+Protocol assertions
+-------------------
+
+These hold in every run and end it with ``BENCH FAIL``.
+
+- ``det_data`` and ``det_valid`` hold while ``det_valid`` is high and ``det_ready`` low, except when
+  ``rst_n`` cuts them.
+- ``s_axis_tready`` stays low for at least 32 cycles after beat 255 of a well formed pixel, and exactly
+  32 when a bank is free and the FIFO has room.
+- With ``det_ready`` high, the last word of each pixel appears within 320 cycles of its beat 255, and
+  every pixel sends exactly one word with ``last`` set.
+- ``bvalid`` and ``rvalid`` hold with their data until taken, at most one write and one read are
+  outstanding, and every response is OKAY.
+- No ``s_axil_`` ready or valid output is high from the second ``clk`` edge after ``s_axil_aresetn``
+  falls until the register file is out of reset, and ``s_axis_tready`` and ``det_valid`` are low from
+  the second ``clk`` edge after ``rst_n`` falls until the sweep ends.
+- No port is unknown after the power-up reset.
+
+Checks of our own
+-----------------
+
+These cover what the ``signoff`` command does not measure. Each is made to fail once on a bad input
+before it is trusted, and a miss stands in ``signoff/pending`` with its figure, under a key without a
+colon.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 44 20
+
+   * - Check
+     - Tool
+     - Fails when
+     - Status
+   * - four-state check
+     - Icarus
+     - any of ``s_axis_tready``, ``det_valid``, the ``s_axil_`` ready and valid outputs, ``irq`` or
+       ``axil_clk`` is unknown after a joint reset of minimum length from an unknown state
+     - planned, with the RTL
+   * - floorplan and scan targets (CI)
+     - OpenROAD
+     - utilization, keep-outs, pin sides, macro orientation, routing layers or scan chains differ from
+       the specification
+     - planned, with the floorplan
+   * - scan shift simulation
+     - Icarus
+     - a pattern shifted through any of the eight chains of the scan-inserted netlist does not arrive
+       after the chain length
+     - planned, first full pass
+   * - clock insertion and skew
+     - OpenROAD
+     - insertion exceeds 350 ps on ``clk`` or 420 ps on ``clk_axil``, or skew exceeds 80 ps
+     - planned, first full pass
+   * - utilization
+     - OpenROAD
+     - starting utilization at the frozen outline is not 46%
+     - planned, first full pass
+   * - SLVT share
+     - OpenROAD
+     - SLVT cells exceed 32% of cells
+     - planned, first full pass
+   * - global-route overflow
+     - OpenROAD
+     - any overflow after global routing
+     - planned, first full pass
+   * - ranking-region congestion
+     - OpenROAD
+     - more than 2% of global-route cells in the ranking region are above 90% use
+     - planned, first full pass
+
+Sign-off
+--------
+
+The ``signoff`` command judges the rest, configured for the single level ``ifg``.
+
+- CI runs ``signoff run signoff/ifg.toml --only lock,design,bench`` on every landing, with mutants from
+  the first landing whose bench passes and coverage from RTL freeze on. Surviving mutants get better
+  tests.
+- CI also runs the flow through global placement, which fails on an unconstrained endpoint, a constraint
+  that matches nothing, an illegal macro or an unconnected supply, and runs ``signoff run --early`` on
+  the placed database.
+- ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the whole command and the
+  scripts above. It runs outside CI, and its failures are the next work.
+
+Gate-level simulation, equivalence, crossings, timing in both modes at both corners, the layout checks,
+the grid, static drop, DRC and LVS are the command's, and we write no check of our own for them.
