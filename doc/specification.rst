@@ -620,10 +620,10 @@ Outline
 
 FIFO depth
    A pixel sends at most ``PEAKS`` pair words or 4 fallback words, so the FIFO needs at least
-   ``max(PEAKS, 4)`` entries (4 to 6 over the accepted range of ``PEAKS``). We use 8, which covers
-   ``PEAKS`` up to 6 and, for ``PEAKS`` up to 4, lets the next pixel's mask pass start while one pixel's
-   words still wait. With ``det_ready`` high the FIFO empties long before the next back end, so depth
-   does not limit throughput.
+   ``max(PEAKS, 4)`` entries (4 to 6 over the accepted range of ``PEAKS``). We use 16, which holds two
+   pixels' words even at ``PEAKS`` of 6 (2 x 6 = 12), so the next pixel's mask pass can start while one
+   pixel's words still wait behind ``det_ready``. With ``det_ready`` high the FIFO empties long before
+   the next back end, so depth does not limit throughput.
 
 Clock insertion
    We allocate the ``clk`` latency as shown. The gate and its two buffer levels take 100 to 120 ps
