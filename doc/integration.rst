@@ -57,8 +57,10 @@ Clocks
      - the block's AXI4-Lite clock, every second rising edge of ``clk``, high for half a ``clk`` period
 
 The fabric must clock its AXI4-Lite master from ``axil_clk`` and sample and drive the ``s_axil_``
-signals on its rising edges. The ``s_axil_`` budgets count from the ``axil_clk`` pin. ``axil_clk`` is
-synchronous to ``clk`` and stops during a joint reset. In ``shift`` mode it follows ``clk``.
+signals on its rising edges. Inside the block the ``s_axil_`` budgets are timed against ``clk_axil``,
+whose edges leave on ``axil_clk`` from a buffer beside the register file, close to the north pins.
+``axil_clk`` is synchronous to ``clk`` and stops during a joint reset. In ``shift`` mode it follows
+``clk``.
 
 Resets
 ------

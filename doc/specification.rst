@@ -318,7 +318,9 @@ Clocks, resets and modes
 
 A phase register on ``clk`` toggles every cycle and enables the gate. ``clk_axil`` is a generated clock on
 the gate output with edges 1, 2 and 5 of ``clk``, so it is high for half a ``clk`` period. ``axil_clk``
-is a generated clock on its output port, and the AXI4-Lite port budgets count from that pin. The two
+is a generated clock on its output port. The AXI4-Lite budgets are set in the ``clk_axil`` domain, and
+the ``axil_clk`` buffer sits beside the register file, so the forwarded edge stays close to the edges of
+the registers at those ports. The two
 internal clocks are synchronous. Every path between them has one ``clk`` period, is timed as an
 ordinary path and needs no synchronizer or exception.
 
@@ -400,7 +402,7 @@ Every interface is registered at the pins on both sides of its handshake, with s
    * - ``s_axil_`` with ``s_axil_aresetn``, ``irq``, ``axil_clk``
      - 101
      - north
-     - ``axil_clk``
+     - ``clk_axil``, forwarded as ``axil_clk``
      - 941 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
