@@ -328,7 +328,7 @@ Pixels are finished in the order in which they are accepted, and every write tha
 floor, track and history memories lands before the next pixel reads the same word. Two adjacent pixels of
 one channel therefore behave as if they were processed one after the other, whatever their spacing and
 whatever the back-pressure. A fallback pixel reads its neighbours' history as written by the latest
-finished pixel of each neighbour channel.
+pixel of each neighbour channel that was accepted before it.
 
 Register map
 ------------
@@ -337,7 +337,8 @@ Every register is 32 bits wide. Unused bits read 0, writes to them are ignored, 
 selects the bytes that a write changes. An address that is not listed reads 0 and ignores writes. Every
 response is OKAY. A write to a configuration register takes effect from the next pixel whose beat 0 is
 accepted on a later ``clk`` edge than the one on which the register changed. A pixel uses the values it
-took at its beat 0 throughout, however long it waits for ``det_ready``.
+took at its beat 0 throughout, however long it waits for ``det_ready``. A reset of the register file counts as a
+change of every configuration register under the same rule.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +444,7 @@ and all logic behind them is reset synchronously. At power-up both must be asser
      - configuration registers and ``IRQ_ENABLE`` to their reset values, AXI4-Lite handshakes, ``irq``
 
 ``rst_n`` alone: pixels in flight and words in the FIFO are lost, ``det_valid`` and ``s_axis_tready`` are
-low from the second ``clk`` edge after ``rst_n`` falls until the reset ends. After the synchronized
+low no later than the third ``clk`` edge after ``rst_n`` falls until the reset ends. After the synchronized
 reset ends the block clears every track and history entry in a sweep of 256 cycles, with
 ``s_axis_tready`` low and ``STATUS[2]`` high. Floors are kept, but every channel must be seeded again, so
 the next pixel of each channel is a seeding pixel. The register file and ``clk_axil`` are not affected. A
@@ -459,8 +460,8 @@ restarts, so the register file is reset however the two resets are released.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` and ``det_valid`` are
 low while the ``clk`` domain is in reset and during the sweep. ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are forced low by a ``clk`` register from the
-second ``clk`` edge after ``s_axil_aresetn`` falls until the register file is out of reset, so the fabric
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are forced low by a ``clk`` register no later than the
+fourth ``clk`` edge after ``s_axil_aresetn`` falls until the register file is out of reset, so the fabric
 never sees a handshake that the slave does not complete, even while ``axil_clk`` is stopped. Fabric logic
 on ``axil_clk`` must take ``s_axil_aresetn`` asynchronously, because ``axil_clk`` may be stopped during a
 joint reset.
