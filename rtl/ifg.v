@@ -153,6 +153,167 @@ module ifg #(
     );
 
     // FRONT END
+    wire         stream_valid;
+    wire         stream_drop;
+    wire [7:0]   stream_number;
+    wire [255:0] stream_data;
+    wire [5:0]   pixel_channel;
+    wire [15:0]  pixel_det_threshold;
+    wire [15:0]  pixel_peak_threshold;
+    wire [2:0]   pixel_floor_shift;
+    wire [4:0]   pixel_window;
+    wire [7:0]   pixel_guard;
+    wire [10:0]  pixel_doppler_window;
+    wire         bank_available;
+    wire [15:0]  floor_limit;
+    wire         pixel_seeding;
+    wire [63:0]  subband_plateau;
+    wire         chirp_valid;
+    wire         chirp_down;
+    wire         chirp_any;
+    wire         chirp_wide;
+    wire [10:0]  chirp_start;
+    wire [10:0]  chirp_end;
+    wire         learning_valid;
+    wire         learning_up;
+    wire         learning_down;
+    wire         context_load;
+    wire [22:0]  up_track_band;
+    wire [22:0]  up_plateau_band;
+    wire [22:0]  down_track_band;
+    wire [22:0]  down_plateau_band;
+
+    ifg_stream_in u_stream_in (
+        .clk                  (clk),
+        .core_reset           (core_reset),
+        .scan_en              (scan_en),
+        .s_axis_tdata         (s_axis_tdata),
+        .s_axis_tuser         (s_axis_tuser),
+        .s_axis_tlast         (s_axis_tlast),
+        .s_axis_tvalid        (s_axis_tvalid),
+        .s_axis_tready        (s_axis_tready),
+        .cfg_det_threshold    (cfg_det_threshold),
+        .cfg_peak_threshold   (cfg_peak_threshold),
+        .cfg_floor_shift      (cfg_floor_shift),
+        .cfg_window           (cfg_window),
+        .cfg_guard            (cfg_guard),
+        .cfg_doppler_window   (cfg_doppler_window),
+        .bank_available       (bank_available),
+        .beat_valid           (stream_valid),
+        .beat_drop            (stream_drop),
+        .beat_number          (stream_number),
+        .beat_data            (stream_data),
+        .pixel_channel        (pixel_channel),
+        .pixel_det_threshold  (pixel_det_threshold),
+        .pixel_peak_threshold (pixel_peak_threshold),
+        .pixel_floor_shift    (pixel_floor_shift),
+        .pixel_window         (pixel_window),
+        .pixel_guard          (pixel_guard),
+        .pixel_doppler_window (pixel_doppler_window),
+        .sweep_active         (sweep_active),
+        .sweep_address        (sweep_address),
+        .event_drop           (event_drop)
+    );
+
+    ifg_noise_floor u_noise_floor (
+        .clk                 (clk),
+        .core_reset          (core_reset),
+        .scan_en             (scan_en),
+        .beat_valid          (stream_valid),
+        .beat_number         (stream_number),
+        .beat_data           (stream_data),
+        .pixel_channel       (pixel_channel),
+        .pixel_det_threshold (pixel_det_threshold),
+        .pixel_floor_shift   (pixel_floor_shift),
+        .subband_plateau     (subband_plateau),
+        .learning_valid      (learning_valid),
+        .learning_up         (learning_up),
+        .learning_down       (learning_down),
+        .floor_limit         (floor_limit),
+        .pixel_seeding       (pixel_seeding)
+    );
+
+    ifg_chirp_detector u_chirp_detector (
+        .clk             (clk),
+        .core_reset      (core_reset),
+        .scan_en         (scan_en),
+        .beat_valid      (stream_valid),
+        .beat_drop       (stream_drop),
+        .beat_number     (stream_number),
+        .beat_data       (stream_data),
+        .floor_limit     (floor_limit),
+        .pixel_seeding   (pixel_seeding),
+        .pixel_window    (pixel_window),
+        .subband_plateau (subband_plateau),
+        .chirp_valid     (chirp_valid),
+        .chirp_down      (chirp_down),
+        .chirp_any       (chirp_any),
+        .chirp_wide      (chirp_wide),
+        .chirp_start     (chirp_start),
+        .chirp_end       (chirp_end)
+    );
+
+    ifg_track_update u_track_update (
+        .clk               (clk),
+        .core_reset        (core_reset),
+        .scan_en           (scan_en),
+        .beat_valid        (stream_valid),
+        .beat_number       (stream_number),
+        .pixel_channel     (pixel_channel),
+        .pixel_guard       (pixel_guard),
+        .sweep_active      (sweep_active),
+        .sweep_address     (sweep_address),
+        .chirp_valid       (chirp_valid),
+        .chirp_down        (chirp_down),
+        .chirp_any         (chirp_any),
+        .chirp_wide        (chirp_wide),
+        .chirp_start       (chirp_start),
+        .chirp_end         (chirp_end),
+        .learning_valid    (learning_valid),
+        .learning_up       (learning_up),
+        .learning_down     (learning_down),
+        .context_load      (context_load),
+        .up_track_band     (up_track_band),
+        .up_plateau_band   (up_plateau_band),
+        .down_track_band   (down_track_band),
+        .down_plateau_band (down_plateau_band),
+        .event_pixel       (event_pixel)
+    );
+
+    ifg_spectrum_buffer u_spectrum_buffer (
+        .clk                       (clk),
+        .core_reset                (core_reset),
+        .scan_en                   (scan_en),
+        .beat_valid                (stream_valid),
+        .beat_drop                 (stream_drop),
+        .beat_number               (stream_number),
+        .beat_data                 (stream_data),
+        .bank_available            (bank_available),
+        .context_load              (context_load),
+        .pixel_channel             (pixel_channel),
+        .pixel_peak_threshold      (pixel_peak_threshold),
+        .pixel_doppler_window      (pixel_doppler_window),
+        .up_track_band             (up_track_band),
+        .up_plateau_band           (up_plateau_band),
+        .down_track_band           (down_track_band),
+        .down_plateau_band         (down_plateau_band),
+        .context_valid             (context_valid),
+        .context_ready             (context_ready),
+        .context_bank              (context_bank),
+        .context_channel           (context_channel),
+        .context_peak_threshold    (context_peak_threshold),
+        .context_doppler_window    (context_doppler_window),
+        .context_up_track_band     (context_up_track_band),
+        .context_up_plateau_band   (context_up_plateau_band),
+        .context_down_track_band   (context_down_track_band),
+        .context_down_plateau_band (context_down_plateau_band),
+        .bank_read_enable          (bank_read_enable),
+        .bank_read_select          (bank_read_select),
+        .bank_read_address         (bank_read_address),
+        .bank_read_data            (bank_read_data),
+        .bank_release              (bank_release),
+        .bank_release_select       (bank_release_select)
+    );
 
     // BACK END
 
