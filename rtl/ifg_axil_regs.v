@@ -138,8 +138,7 @@ module ifg_axil_regs #(
     end
 
     // WRITE DECODE
-    // A write is committed one clk_axil edge after both channels are taken. A write still waiting when
-    // the port is held for a reset is dropped, because its response can no longer be seen.
+    // A write is committed one clk_axil edge after both channels are taken, with the reset first.
     wire write_enable;
     wire write_det_threshold;
     wire write_peak_threshold;
@@ -150,7 +149,7 @@ module ifg_axil_regs #(
     wire write_irq_enable;
     wire write_status;
 
-    assign write_enable         = write_commit & ~axil_port_hold;
+    assign write_enable         = write_commit & ~axil_reset;
     assign write_det_threshold  = write_enable & (write_address == ADDRESS_DET_THRESHOLD);
     assign write_peak_threshold = write_enable & (write_address == ADDRESS_PEAK_THRESHOLD);
     assign write_floor_shift    = write_enable & (write_address == ADDRESS_FLOOR_SHIFT);

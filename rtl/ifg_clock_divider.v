@@ -36,11 +36,13 @@ module ifg_clock_divider (
     assign axil_clk  = clk_axil;
     assign axil_edge = phase;
 
-    // RESET STRETCH
-    // The clk_axil domain's reset changes only where the next clk edge is no clk_axil edge (on a
-    // clk_axil edge, or with the phase held), so it also forces the slave's outputs with a whole
-    // clk_axil period to the fabric. It is released after two clk_axil edges have sampled it with the
-    // request gone, because clk_axil gives no edge while the phase is held in a joint reset.
+    // RESET STRETCH AND PORT HOLD
+    // One register is both the clk_axil domain's reset and the hold on the slave's ready and valid
+    // outputs. It changes only where the next clk edge is no clk_axil edge (on a clk_axil edge, or with
+    // the phase held), so the forced outputs keep a whole clk_axil period to the fabric and the slave
+    // is never reset on an edge at which the fabric still sees a handshake. It is released after two
+    // clk_axil edges have sampled it with the request gone, because clk_axil gives no edge while the
+    // phase is held in a joint reset.
     reg  reset_hold;
     reg  first_reset_edge_seen;
     wire reset_edge;
@@ -63,13 +65,7 @@ module ifg_clock_divider (
         end
     end
 
-    assign axil_reset = reset_hold;
-
-    // PORT HOLD
-    // The request term forces the slave's outputs from the clk edge on which the synchronized request
-    // rises, which need not be a clk_axil edge. The fabric is then already in its own asynchronous
-    // reset from the same pin. The request falls only after reset_hold has risen, so the hold is
-    // always released by reset_hold, on a clk_axil edge.
-    assign axil_port_hold = reset_hold | axil_reset_request;
+    assign axil_reset     = reset_hold;
+    assign axil_port_hold = reset_hold;
 
 endmodule
