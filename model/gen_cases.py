@@ -124,14 +124,15 @@ class Case:
     def wait(self):
         self.lines.append(model.KIND_WAIT << 264)
 
-    def mark(self, number):
-        self.lines.append(model.KIND_MARK << 264 | number)
+    # Marks carry the file line number of the line after them, header included.
+    def mark(self):
+        self.lines.append(model.KIND_MARK << 264 | len(self.lines) + 3)
 
     def reset(self, kind, length):
         self.lines.append(kind << 264 | length)
 
+    # The wait leaves only the cut pixel in flight when the reset falls.
     def cut_pixel(self, beats, split, kind, length, resume_at=None):
-        """Send beats up to split, reset, then resume the same stream at resume_at."""
         self.wait()
         self.beats(beats[:split])
         self.reset(kind, length)
@@ -273,6 +274,7 @@ def case_framing():
     def broken(channel, settings, change):
         beats = pixel_beats(channel, *case.spectrum(**settings))
         change(beats)
+        case.mark()
         case.beats(beats)
 
     def set_beat(beats, index, **fields):
@@ -310,6 +312,7 @@ def case_framing():
 
     # back to back: three single-beat drops on consecutive cycles
     single = pixel_beats(3, *case.spectrum(**clean_3))[255]
+    case.mark()
     case.beats([single, single, single])
     clean(3)
 
@@ -319,6 +322,7 @@ def case_framing():
 
     # stream restarting at up beat 100
     restart = pixel_beats(3, *case.spectrum(**clean_3))
+    case.mark()
     case.beats(restart[100:])
     clean(3)
 
