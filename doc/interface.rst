@@ -130,7 +130,8 @@ The first beat that breaks any of these rules is a framing error. The block then
 - the erroneous beat and every following beat are accepted and discarded, up to and including the
   first beat (possibly the erroneous one itself) that has ``tlast`` = 1 and direction 1,
 - the beat after that one is beat 0 of a new pixel,
-- ``DROP_COUNT`` rises by one and ``STATUS.frame_error`` is set, once for each dropped pixel,
+- ``DROP_COUNT`` rises by one and ``STATUS.frame_error`` is set, once for each dropped pixel, on the
+  ``clk`` edge after the erroneous beat is accepted,
 - a dropped pixel sends no detection word and changes no floor, seeded bit, track, learning bit or
   history entry. Its beats were never part of a finished pixel.
 
@@ -225,7 +226,8 @@ Each chirp of a pixel is judged on its own. All quantities here are for one chir
   floor from before this pixel. In a seeding pixel no bin is hot.
 - The window count of bin ``b`` is the number of hot bins among bins ``b - 8`` to ``b + 8`` that lie in
   0 to 2047. Bins outside the chirp count as not hot.
-- A bin is in a plateau when its window count is at least ``WINDOW``. A plateau is a maximal run of
+- A bin is in a plateau when its window count is at least ``WINDOW``. The useful values are 1 to 17.
+  With ``WINDOW`` at 0 every bin is in a plateau, even in a seeding pixel, and above 17 none is. A plateau is a maximal run of
   consecutive bins in a plateau, with a start bin and an end bin. Plateaus close at bins 0 and 2047.
 - The widest plateau of the chirp is the one with the largest width (``end - start + 1``). Between
   plateaus of equal width the one with the lower start wins.
@@ -319,7 +321,8 @@ slot invalid. Every finished pixel writes all four slots of its channel.
 
 A fallback pixel sends one word for each valid result, in slot order, with fallback = 1, range = up bin
 \+ down bin, velocity = down bin - up bin and magnitude = the Q8.1 value shifted left by 7. If no result
-is valid it sends one word with fallback = 1 and empty = 1.
+is valid it sends one word with fallback = 1 and empty = 1, whose channel and last bits are set as in any other word
+and whose range, velocity and magnitude are 0.
 
 Order on shared memories
 ------------------------
@@ -334,7 +337,8 @@ Register map
 ------------
 
 Every register is 32 bits wide. Unused bits read 0, writes to them are ignored, and ``s_axil_wstrb``
-selects the bytes that a write changes. An address that is not listed reads 0 and ignores writes. Every
+selects the bytes that a write changes. An address that is not listed, including one that is not a multiple of 4, reads 0 and
+ignores writes. Every
 response is OKAY. A write to a configuration register takes effect from the next pixel whose beat 0 is
 accepted on a later ``clk`` edge than the one on which the register changed. A pixel uses the values it
 took at its beat 0 throughout, however long it waits for ``det_ready``. A reset of the register file counts as a
