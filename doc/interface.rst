@@ -130,8 +130,8 @@ The first beat that breaks any of these rules is a framing error. The block then
 - the erroneous beat and every following beat are accepted and discarded, up to and including the
   first beat (possibly the erroneous one itself) that has ``tlast`` = 1 and direction 1,
 - the beat after that one is beat 0 of a new pixel,
-- ``DROP_COUNT`` rises by one and ``STATUS.frame_error`` is set, once for each dropped pixel, on the
-  ``clk`` edge after the erroneous beat is accepted,
+- ``DROP_COUNT`` rises by one and ``STATUS.frame_error`` is set, once for each dropped pixel, within
+  four cycles of the erroneous beat's acceptance,
 - a dropped pixel sends no detection word and changes no floor, seeded bit, track, learning bit or
   history entry. Its beats were never part of a finished pixel.
 

@@ -316,5 +316,113 @@ module ifg #(
     );
 
     // BACK END
+    wire         fifo_room;
+    wire         pixel_done;
+    wire         pass_start;
+    wire [5:0]   pass_channel;
+    wire [10:0]  pass_doppler_window;
+    wire         mask_over_half;
+    wire         peak_valid;
+    wire [7:0]   peak_beat;
+    wire [255:0] peak_values;
+    wire         lists_valid;
+    wire [PEAKS-1:0]    up_valid;
+    wire [PEAKS*11-1:0] up_bins;
+    wire [PEAKS*16-1:0] up_values;
+    wire [PEAKS-1:0]    down_valid;
+    wire [PEAKS*11-1:0] down_bins;
+    wire [PEAKS*16-1:0] down_values;
+    wire         word_valid;
+    wire [48:0]  word_data;
+
+    ifg_peak_mask u_peak_mask (
+        .clk                       (clk),
+        .core_reset                (core_reset),
+        .scan_en                   (scan_en),
+        .sweep_active              (sweep_active),
+        .context_valid             (context_valid),
+        .context_ready             (context_ready),
+        .context_bank              (context_bank),
+        .context_channel           (context_channel),
+        .context_peak_threshold    (context_peak_threshold),
+        .context_doppler_window    (context_doppler_window),
+        .context_up_track_band     (context_up_track_band),
+        .context_up_plateau_band   (context_up_plateau_band),
+        .context_down_track_band   (context_down_track_band),
+        .context_down_plateau_band (context_down_plateau_band),
+        .bank_read_enable          (bank_read_enable),
+        .bank_read_select          (bank_read_select),
+        .bank_read_address         (bank_read_address),
+        .bank_read_data            (bank_read_data),
+        .bank_release              (bank_release),
+        .bank_release_select       (bank_release_select),
+        .fifo_room                 (fifo_room),
+        .pixel_done                (pixel_done),
+        .pass_start                (pass_start),
+        .pass_channel              (pass_channel),
+        .pass_doppler_window       (pass_doppler_window),
+        .mask_over_half            (mask_over_half),
+        .peak_valid                (peak_valid),
+        .peak_beat                 (peak_beat),
+        .peak_values               (peak_values)
+    );
+
+    ifg_rank_network #(
+        .PEAKS (PEAKS)
+    ) u_rank_network (
+        .clk         (clk),
+        .core_reset  (core_reset),
+        .scan_en     (scan_en),
+        .peak_valid  (peak_valid),
+        .peak_beat   (peak_beat),
+        .peak_values (peak_values),
+        .lists_valid (lists_valid),
+        .up_valid    (up_valid),
+        .up_bins     (up_bins),
+        .up_values   (up_values),
+        .down_valid  (down_valid),
+        .down_bins   (down_bins),
+        .down_values (down_values)
+    );
+
+    ifg_pair_select #(
+        .PEAKS (PEAKS)
+    ) u_pair_select (
+        .clk                 (clk),
+        .core_reset          (core_reset),
+        .scan_en             (scan_en),
+        .sweep_active        (sweep_active),
+        .sweep_address       (sweep_address),
+        .pass_start          (pass_start),
+        .pass_channel        (pass_channel),
+        .pass_doppler_window (pass_doppler_window),
+        .mask_over_half      (mask_over_half),
+        .lists_valid         (lists_valid),
+        .up_valid            (up_valid),
+        .up_bins             (up_bins),
+        .up_values           (up_values),
+        .down_valid          (down_valid),
+        .down_bins           (down_bins),
+        .down_values         (down_values),
+        .word_valid          (word_valid),
+        .word_data           (word_data),
+        .pixel_done          (pixel_done),
+        .event_fallback      (event_fallback)
+    );
+
+    ifg_detection_out #(
+        .PEAKS (PEAKS)
+    ) u_detection_out (
+        .clk             (clk),
+        .core_reset      (core_reset),
+        .scan_en         (scan_en),
+        .word_valid      (word_valid),
+        .word_data       (word_data),
+        .fifo_room       (fifo_room),
+        .det_data        (det_data),
+        .det_valid       (det_valid),
+        .det_ready       (det_ready),
+        .event_detection (event_detection)
+    );
 
 endmodule

@@ -428,9 +428,10 @@ module ifg_chirp_detector (
     wire        best_kept = ~choice_first & best_present;
     wire        better = choice_present & (~best_kept | (choice_width > best_width));
     wire        next_present = best_kept | choice_present;
-    wire [10:0] next_start = better ? choice_start : best_start;
-    wire [10:0] next_end = better ? choice_end : best_end;
-    wire [11:0] next_width = better ? choice_width : best_width;
+    wire        replace = better | ~best_kept;
+    wire [10:0] next_start = replace ? choice_start : best_start;
+    wire [10:0] next_end = replace ? choice_end : best_end;
+    wire [11:0] next_width = replace ? choice_width : best_width;
 
     always @(posedge clk) begin
         if (core_reset) begin

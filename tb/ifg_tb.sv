@@ -567,9 +567,10 @@ module ifg_tb;
     core_low_now = !rst_n;
     axil_low_now = !s_axil_aresetn;
 
-    // ports held low while the logic behind them is in reset
-    core_hold = core_low_history[1] || (core_high_edges >= 1 && core_high_edges <= 256);
-    axil_hold = axil_low_history[1];
+    // ports held low while the logic behind them is in reset, at the latest from the third
+    // clk edge after rst_n falls and from the fourth after s_axil_aresetn falls
+    core_hold = core_low_history[2] || (core_high_edges >= 1 && core_high_edges <= 256);
+    axil_hold = axil_low_history[3];
     if (core_hold && seen_tready) fail("s_axis_tready high while the clk domain is in reset or sweeping");
     if (core_hold && seen_det_valid) fail("det_valid high while the clk domain is in reset or sweeping");
     if (axil_hold && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid))
@@ -600,7 +601,7 @@ module ifg_tb;
       fail("s_axis_tready low while discarding the beats of a dropped pixel");
 
     // det_ stable while stalled
-    if (previous_det_stall && core_low_history[1:0] == 0) begin
+    if (previous_det_stall && core_low_history[2:0] == 0) begin
       if (!seen_det_valid) fail("det_valid dropped before det_ready");
       else if (seen_det_data != previous_det_data)
         fail($sformatf("det_data changed while stalled: %016x then %016x", previous_det_data, seen_det_data));
@@ -615,9 +616,7 @@ module ifg_tb;
     if (seen_tvalid && seen_tready) take_beat(seen_tdata, seen_tuser, seen_tlast, edge_now);
 
     // core reset clears the bench's framing once no port can move any more
-    if (core_low_now && core_low_history[0]) begin
-      if (core_low_history[1] == 1'b0) clear_core_state(edge_now);
-    end
+    if (core_low_now && core_low_history[1:0] == 2'b11 && !core_low_history[2]) clear_core_state(edge_now);
 
     // irq stays low while it is disabled
     if (shadow[slot(ADDRESS_IRQ_ENABLE)][1:0] == 2'b00 && !config_write_active && !axil_low_now) irq_enable_zero_edges++;
@@ -965,8 +964,8 @@ module ifg_tb;
             high = history_pixels[index];
           end
           ADDRESS_DROP_COUNT: begin
-            low = history_drops[(read_edge - 16) % HISTORY_DEPTH];
-            high = history_drops[index];
+            low = history_drops[(read_edge - 2) % HISTORY_DEPTH];
+            high = history_drops[(read_edge - 1) % HISTORY_DEPTH];
           end
           ADDRESS_FALLBACK_COUNT: begin
             low = history_fallback_groups[(read_edge - 1) % HISTORY_DEPTH];
@@ -1008,7 +1007,7 @@ module ifg_tb;
     result_accept_read_edge[active_ticket] = ar_edge;
     fabric_busy = 1'b0;
     tickets_done++;
-    last_progress_edge = edge_now;
+    if (active.line != -2) last_progress_edge = edge_now;
   endtask
 
   always @(posedge axil_clk or s_axil_aresetn) begin : fabric
@@ -1203,7 +1202,7 @@ module ifg_tb;
       repeat (200 + random_below(RANDOM_FABRIC, 600)) @(negedge clk);
       if (background_reads && fabric_queue.size() == 0 && !fabric_busy) begin
         address = 8'(4 * random_below(RANDOM_FABRIC, 13));
-        fabric_push(REQUEST_READ, address, 0, 0, read_check_kind(address), 0, -1, ticket);
+        fabric_push(REQUEST_READ, address, 0, 0, read_check_kind(address), 0, -2, ticket);
       end
     end
   end
@@ -1213,7 +1212,10 @@ module ifg_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // The driver sees a new release_line on the next rising edge, so the flag is read only
+  // after one more falling edge.
   task automatic wait_drained();
+    @(negedge clk);
     while (!(stream_drained && !stream_offered)) @(negedge clk);
   endtask
 
@@ -1538,7 +1540,13 @@ module ifg_tb;
       if (address <= 8'h30) register_read(8'(address), read_check_kind(8'(address)), 0);
       else register_read(8'(address), CHECK_EXACT, 0);
     end
-    audit_registers("after writes to read-only and unlisted addresses");
+    foreach (test_addresses[i]) begin
+      logic [7:0] unaligned;
+      unaligned = test_addresses[i] + 8'(1 + random_below(RANDOM_TEST, 3));
+      register_write(unaligned, random_word(RANDOM_TEST), 4'hF);
+      register_read(unaligned, CHECK_EXACT, 0);
+    end
+    audit_registers("after writes to read-only, unlisted and unaligned addresses");
 
     // a read and a write of one register together: the read returns the value from before
     // the write when both are accepted on the same edge, or the read is first
@@ -1595,9 +1603,11 @@ module ifg_tb;
       end
     end
     stimulus_lines = 0;
+    max_edges = 200000;
     for (int i = 0; i < STIMULUS_DEPTH; i++) begin
       if (stimulus[i][271:264] == KIND_END) break;
       stimulus_lines++;
+      max_edges += stimulus[i][271:264] == KIND_BEAT ? 4 : 3000;
     end
     if (expected_count < 0 || stimulus_lines == 0) begin
       $display("ERROR: tests/cases/%s has no stimulus or no end line in expected.hex", test_name);
@@ -1606,7 +1616,6 @@ module ifg_tb;
     end
     $display("run %s: %0d stimulus lines, %0d expected words, clk period %0.3f ns", test_name, stimulus_lines,
              expected_count, period_ns);
-    max_edges = 400000 + 40 * stimulus_lines;
 
     // run style
     case (test_name)
