@@ -1,0 +1,405 @@
+// Pairing of up and down peaks, history median for fallback pixels, and the detection words of a pixel.
+module ifg_pair_select #(
+    parameter PEAKS = 4
+) (
+    input  wire                clk,
+    input  wire                core_reset,
+    input  wire                scan_en,
+    input  wire                sweep_active,
+    input  wire [7:0]          sweep_address,
+
+    input  wire                pass_start,
+    input  wire [5:0]          pass_channel,
+    input  wire [10:0]         pass_doppler_window,
+    input  wire                mask_over_half,
+
+    input  wire                lists_valid,
+    input  wire [PEAKS-1:0]    up_valid,
+    input  wire [PEAKS*11-1:0] up_bins,
+    input  wire [PEAKS*16-1:0] up_values,
+    input  wire [PEAKS-1:0]    down_valid,
+    input  wire [PEAKS*11-1:0] down_bins,
+    input  wire [PEAKS*16-1:0] down_values,
+
+    output reg                 word_valid,
+    output reg  [48:0]         word_data,
+    output reg                 pixel_done,
+    output reg                 event_fallback
+);
+
+    localparam ORDERS      = PEAKS * (PEAKS - 1) / 2;
+    localparam PIXEL_WORDS = (PEAKS > 4) ? PEAKS : 4;
+    localparam integer LAST_UP  = PEAKS - 1;
+    localparam [2:0]   LAST_PICK = LAST_UP[2:0];
+
+    // Position of the pair (lower, upper), lower < upper, in a packed triangle of PEAKS entries.
+    function integer order_index;
+        input integer lower;
+        input integer upper;
+        begin
+            order_index = lower * (PEAKS - 1) - lower * (lower - 1) / 2 + upper - lower - 1;
+        end
+    endfunction
+
+    function [10:0] median;
+        input [10:0] first;
+        input [10:0] second;
+        input [10:0] third;
+        reg first_ge_second;
+        reg second_ge_third;
+        reg first_ge_third;
+        begin
+            first_ge_second = first >= second;
+            second_ge_third = second >= third;
+            first_ge_third  = first >= third;
+            if (first_ge_second == second_ge_third) begin
+                median = second;
+            end else if (first_ge_second) begin
+                median = first_ge_third ? third : first;
+            end else begin
+                median = first_ge_third ? first : third;
+            end
+        end
+    endfunction
+
+    function [8:0] median_magnitude;
+        input [8:0] first;
+        input [8:0] second;
+        input [8:0] third;
+        reg first_ge_second;
+        reg second_ge_third;
+        reg first_ge_third;
+        begin
+            first_ge_second = first >= second;
+            second_ge_third = second >= third;
+            first_ge_third  = first >= third;
+            if (first_ge_second == second_ge_third) begin
+                median_magnitude = second;
+            end else if (first_ge_second) begin
+                median_magnitude = first_ge_third ? third : first;
+            end else begin
+                median_magnitude = first_ge_third ? first : third;
+            end
+        end
+    endfunction
+
+    function [2:0] encode;
+        input [PEAKS-1:0] one_hot;
+        integer index;
+        begin
+            encode = 3'd0;
+            for (index = 0; index < PEAKS; index = index + 1) begin
+                encode = encode | ({3{one_hot[index]}} & index[2:0]);
+            end
+        end
+    endfunction
+
+    genvar up;
+    genvar down;
+    genvar other;
+
+    // DISTANCES AND REACH
+    // These stages run freely. The lists hold still from lists_valid until the next pixel's mask pass.
+    reg [PEAKS*PEAKS*16-1:0] distance;
+    reg [PEAKS*12-1:0]       up_reach;
+    reg [PEAKS*12-1:0]       down_reach;
+
+    generate
+        for (up = 0; up < PEAKS; up = up + 1) begin : reach
+            always @(posedge clk) begin
+                up_reach[up*12 +: 12]   <= {1'b0, up_bins[up*11 +: 11]} + {1'b0, pass_doppler_window};
+                down_reach[up*12 +: 12] <= {1'b0, down_bins[up*11 +: 11]} + {1'b0, pass_doppler_window};
+            end
+        end
+
+        for (up = 0; up < PEAKS; up = up + 1) begin : distance_row
+            for (down = 0; down < PEAKS; down = down + 1) begin : distance_column
+                wire [16:0] up_minus_down = {1'b0, up_values[up*16 +: 16]} - {1'b0, down_values[down*16 +: 16]};
+                wire [15:0] down_minus_up = down_values[down*16 +: 16] - up_values[up*16 +: 16];
+
+                always @(posedge clk) begin
+                    distance[(up*PEAKS + down)*16 +: 16] <= up_minus_down[16] ? down_minus_up : up_minus_down[15:0];
+                end
+            end
+        end
+    endgenerate
+
+    // CANDIDATES AND PREFERENCES
+    reg [PEAKS*PEAKS-1:0]  reachable;
+    reg [PEAKS*ORDERS-1:0] nearer;
+
+    generate
+        for (up = 0; up < PEAKS; up = up + 1) begin : reachable_row
+            for (down = 0; down < PEAKS; down = down + 1) begin : reachable_column
+                always @(posedge clk) begin
+                    reachable[up*PEAKS + down] <= up_valid[up] & down_valid[down]
+                                                & ({1'b0, down_bins[down*11 +: 11]} <= up_reach[up*12 +: 12])
+                                                & ({1'b0, up_bins[up*11 +: 11]} <= down_reach[down*12 +: 12]);
+                end
+            end
+        end
+
+        // Down peak a is preferred to a later down peak b when it is at most as far in value.
+        for (up = 0; up < PEAKS; up = up + 1) begin : nearer_row
+            for (down = 0; down < PEAKS; down = down + 1) begin : nearer_first
+                for (other = down + 1; other < PEAKS; other = other + 1) begin : nearer_second
+                    always @(posedge clk) begin
+                        nearer[up*ORDERS + order_index(down, other)] <= distance[(up*PEAKS + down)*16 +: 16]
+                                                                     <= distance[(up*PEAKS + other)*16 +: 16];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // GREEDY PICKS
+    // One up peak a cycle, in rank order, takes the preferred unused down peak that it can reach.
+    reg                     prepare;
+    reg                     picking;
+    reg  [2:0]              pick_index;
+    reg  [PEAKS-1:0]        down_used;
+    reg  [2:0]              pair_count;
+    reg  [PIXEL_WORDS*3-1:0] pair_up;
+    reg  [PIXEL_WORDS*3-1:0] pair_down;
+    wire [PEAKS-1:0]        row_reachable = reachable[pick_index*PEAKS +: PEAKS];
+    wire [ORDERS-1:0]       row_nearer    = nearer[pick_index*ORDERS +: ORDERS];
+    wire [PEAKS-1:0]        available     = {PEAKS{picking}} & row_reachable & ~down_used;
+    wire [PEAKS-1:0]        chosen;
+
+    generate
+        for (down = 0; down < PEAKS; down = down + 1) begin : choose
+            wire [PEAKS-1:0] beats;
+            for (other = 0; other < PEAKS; other = other + 1) begin : versus
+                if (other < down) begin : earlier
+                    assign beats[other] = ~available[other] | ~row_nearer[order_index(other, down)];
+                end else if (other > down) begin : later
+                    assign beats[other] = ~available[other] | row_nearer[order_index(down, other)];
+                end else begin : itself
+                    assign beats[other] = available[down];
+                end
+            end
+            assign chosen[down] = &beats;
+        end
+    endgenerate
+
+    // EMISSION CONTROL
+    reg        emitting;
+    reg  [2:0] emit_index;
+    wire       pixel_fallback = mask_over_half | (pair_count == 3'd0);
+    wire [2:0] emit_last      = (pixel_fallback | (pair_count <= 3'd4)) ? 3'd3 : pair_count - 3'd1;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            prepare        <= 1'b0;
+            picking        <= 1'b0;
+            emitting       <= 1'b0;
+            pixel_done     <= 1'b0;
+            event_fallback <= 1'b0;
+        end else begin
+            prepare        <= lists_valid;
+            pixel_done     <= emitting & (emit_index == emit_last);
+            event_fallback <= emitting & (emit_index == 3'd0) & pixel_fallback;
+            if (prepare) begin
+                picking <= 1'b1;
+            end else if (pick_index == LAST_PICK) begin
+                picking <= 1'b0;
+            end
+            if (picking & (pick_index == LAST_PICK)) begin
+                emitting <= 1'b1;
+            end else if (emit_index == emit_last) begin
+                emitting <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (prepare) begin
+            pick_index <= 3'd0;
+            down_used  <= {PEAKS{1'b0}};
+            pair_count <= 3'd0;
+        end else if (picking) begin
+            pick_index <= pick_index + 3'd1;
+            down_used  <= down_used | chosen;
+            if (|chosen) begin
+                pair_up[pair_count*3 +: 3]   <= pick_index;
+                pair_down[pair_count*3 +: 3] <= encode(chosen);
+                pair_count                   <= pair_count + 3'd1;
+            end
+        end
+        if (~emitting) begin
+            emit_index <= 3'd0;
+        end else begin
+            emit_index <= emit_index + 3'd1;
+        end
+    end
+
+    // HISTORY READS
+    // Own channel, then the lower and the upper neighbour, for each slot in turn.
+    reg       reading;
+    reg [1:0] read_slot;
+    reg [1:0] read_entry;
+    reg [3:0] median_due;
+    reg [7:0] median_slots;
+    wire      read_last = reading & (read_entry == 2'd2);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            reading    <= 1'b0;
+            median_due <= 4'd0;
+        end else begin
+            median_due <= {median_due[2:0], read_last};
+            if (pass_start) begin
+                reading <= 1'b1;
+            end else if (read_last & (read_slot == 2'd3)) begin
+                reading <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        median_slots <= {median_slots[5:0], read_slot};
+        if (pass_start | read_last) begin
+            read_entry <= 2'd0;
+        end else if (reading) begin
+            read_entry <= read_entry + 2'd1;
+        end
+        if (pass_start) begin
+            read_slot <= 2'd0;
+        end else if (read_last) begin
+            read_slot <= read_slot + 2'd1;
+        end
+    end
+
+    reg  [5:0]  read_channel;
+    wire [31:0] history_read_data;
+    reg  [31:0] history_newest;
+    reg  [31:0] history_middle;
+    reg  [31:0] history_oldest;
+
+    always @* begin
+        case (read_entry)
+            2'd1:    read_channel = pass_channel - 6'd1;
+            2'd2:    read_channel = pass_channel + 6'd1;
+            default: read_channel = pass_channel;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        history_newest <= history_read_data;
+        history_middle <= history_newest;
+        history_oldest <= history_middle;
+    end
+
+    // MEDIAN OF THREE
+    // An invalid entry is replaced by the first valid one of own, lower and upper. Channels -1 and 64
+    // do not exist, so their entries are invalid whatever the read returned.
+    wire        own_valid   = history_oldest[31];
+    wire        lower_valid = history_middle[31] & (pass_channel != 6'd0);
+    wire        upper_valid = history_newest[31] & (pass_channel != 6'd63);
+    wire        any_valid   = own_valid | lower_valid | upper_valid;
+    wire [30:0] first_valid = own_valid ? history_oldest[30:0] : lower_valid ? history_middle[30:0] : history_newest[30:0];
+    wire [30:0] own_entry   = own_valid ? history_oldest[30:0] : first_valid;
+    wire [30:0] lower_entry = lower_valid ? history_middle[30:0] : first_valid;
+    wire [30:0] upper_entry = upper_valid ? history_newest[30:0] : first_valid;
+    wire [10:0] median_up   = median(own_entry[10:0], lower_entry[10:0], upper_entry[10:0]);
+    wire [10:0] median_down = median(own_entry[21:11], lower_entry[21:11], upper_entry[21:11]);
+    wire [8:0]  median_mag  = median_magnitude(own_entry[30:22], lower_entry[30:22], upper_entry[30:22]);
+    wire [31:0] median_word = any_valid ? {1'b1, median_mag, median_down, median_up} : 32'd0;
+    wire [1:0]  median_slot = median_slots[7:6];
+
+    wire [127:0] results;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : result
+            wire       result_clk;
+            reg [31:0] result_word;
+
+            ifg_clock_gate u_result_gate (
+                .clk         (clk),
+                .enable      (median_due[3] & (median_slot == slot)),
+                .test_enable (scan_en),
+                .gated_clk   (result_clk)
+            );
+
+            always @(posedge result_clk) begin
+                result_word <= median_word;
+            end
+
+            assign results[slot*32 +: 32] = result_word;
+        end
+    endgenerate
+
+    wire [3:0] result_valid = {results[127], results[95], results[63], results[31]};
+    wire       any_result   = |result_valid;
+    wire [2:0] last_result  = result_valid[3] ? 3'd3 : result_valid[2] ? 3'd2 : result_valid[1] ? 3'd1 : 3'd0;
+
+    // WORDS AND HISTORY ENTRIES
+    wire [2:0]  up_index   = pair_up[emit_index*3 +: 3];
+    wire [2:0]  down_index = pair_down[emit_index*3 +: 3];
+    wire [31:0] result_now = results[emit_index[1:0]*32 +: 32];
+    wire [15:0] up_value   = up_values[up_index*16 +: 16];
+    wire [15:0] down_value = down_values[down_index*16 +: 16];
+    wire [15:0] value_mean = {1'b0, up_value[15:1]} + {1'b0, down_value[15:1]} + {15'd0, up_value[0] & down_value[0]};
+    wire        pair_now   = emit_index < pair_count;
+
+    wire [10:0] word_up    = pixel_fallback ? result_now[10:0] : up_bins[up_index*11 +: 11];
+    wire [10:0] word_down  = pixel_fallback ? result_now[21:11] : down_bins[down_index*11 +: 11];
+    wire [15:0] word_mag   = pixel_fallback ? {result_now[30:22], 7'd0} : value_mean;
+    wire [11:0] word_range = {1'b0, word_up} + {1'b0, word_down};
+    wire [11:0] word_speed = {1'b0, word_down} - {1'b0, word_up};
+    wire        word_empty = pixel_fallback & ~any_result;
+    wire        word_here  = pixel_fallback ? (result_now[31] | (word_empty & (emit_index == 3'd0)))
+                                            : pair_now;
+    wire        word_last  = pixel_fallback ? (word_empty | (emit_index == last_result))
+                                            : (emit_index == pair_count - 3'd1);
+    wire [31:0] store_data = pixel_fallback ? result_now
+                                            : {pair_now, pair_now ? {word_mag[15:7], word_down, word_up} : 31'd0};
+    wire        store_now  = emitting & (emit_index < 3'd4);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= emitting & word_here;
+        end
+        word_data <= {word_last, word_empty, pixel_fallback, pass_channel, word_range, word_speed, word_mag};
+    end
+
+    // HISTORY PORT
+    // Sweep, stores and reads never overlap in time. The sweep clears every word after reset.
+    reg        history_enable;
+    reg        history_write;
+    reg [7:0]  history_address;
+    reg [31:0] history_write_data;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            history_enable <= 1'b0;
+            history_write  <= 1'b0;
+        end else begin
+            history_enable <= sweep_active | store_now | reading;
+            history_write  <= sweep_active | store_now;
+        end
+        if (sweep_active) begin
+            history_address    <= sweep_address;
+            history_write_data <= 32'd0;
+        end else if (store_now) begin
+            history_address    <= {pass_channel, emit_index[1:0]};
+            history_write_data <= store_data;
+        end else begin
+            history_address    <= {read_channel, read_slot};
+            history_write_data <= store_data;
+        end
+    end
+
+    ifg_sram_history u_history (
+        .clk          (clk),
+        .enable       (history_enable),
+        .write_enable (history_write),
+        .address      (history_address),
+        .write_data   (history_write_data),
+        .read_data    (history_read_data)
+    );
+
+endmodule
