@@ -420,7 +420,8 @@ module ifg_axil_regs #(
         end
     end
 
-    assign irq = irq_level;
+    // Forced low with the slave's outputs, so irq is known while clk_axil is stopped in a joint reset.
+    assign irq = irq_level & ~axil_port_hold;
 
     // READ CHANNEL
     // Read data is taken on the accepting edge, so counters and status give their value on that clk edge.
