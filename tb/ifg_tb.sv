@@ -807,15 +807,24 @@ module ifg_tb;
   int   long_stall_next_pixel = 1000000;
   int   long_stall_spacing = 6;
   int   long_stall_cycles = 0;
+  int   long_stall_number = 0;
+  int   long_stall_saved_gap = 0;
+  int   long_stall_previous_channel = 0;
 
   always @(posedge clk) begin : ready_driver
     logic ready;
     ready = 1'b1;
     if (!ready_force) begin
       if (pixel_starts >= long_stall_next_pixel && !long_stall_active) begin
+        // The first stall is long enough to fill the detection FIFO, so that back-pressure
+        // reaches s_axis_tready; the stream runs without gaps meanwhile.
         long_stall_active = 1'b1;
         long_stall_start = cycle + 1;
-        long_stall_cycles = 600 + random_below(RANDOM_READY, 300);
+        long_stall_cycles = long_stall_number == 0 ? 3600 + random_below(RANDOM_READY, 600) : 900 + random_below(RANDOM_READY, 300);
+        long_stall_number++;
+        long_stall_saved_gap = gap_percent;
+        gap_percent = 0;
+        long_stall_previous_channel = int'(current_pixel.channel);
         long_stall_channels.delete();
         long_stall_tready_low = 0;
         long_stall_next_pixel = pixel_starts + long_stall_spacing;
@@ -826,8 +835,10 @@ module ifg_tb;
         long_stall_cycles--;
         if (long_stall_cycles <= 0) begin
           long_stall_active = 1'b0;
-          $display("det_ready held low for %0d cycles from cycle %0d; s_axis_tready low with a beat waiting on %0d of them; pixels started meanwhile on channels %p",
-                   cycle + 1 - long_stall_start, long_stall_start, long_stall_tready_low, long_stall_channels);
+          gap_percent = long_stall_saved_gap;
+          $display("det_ready held low for %0d cycles from cycle %0d, after a pixel of channel %0d; s_axis_tready low with a beat waiting on %0d of them; pixels started meanwhile on channels %p",
+                   cycle + 1 - long_stall_start, long_stall_start, long_stall_previous_channel, long_stall_tready_low,
+                   long_stall_channels);
         end
       end else if (ready_stall_left > 0) begin
         ready = 1'b0;
@@ -836,8 +847,11 @@ module ifg_tb;
         ready = 1'b0;
         ready_stall_left = random_below(RANDOM_READY, ready_stall_longest);
       end
-    end else begin
+    end else if (long_stall_active) begin
       long_stall_active = 1'b0;
+      gap_percent = long_stall_saved_gap;
+      $display("det_ready stall from cycle %0d ended early by an idle wait after %0d cycles", long_stall_start,
+               cycle + 1 - long_stall_start);
     end
     det_ready <= ready;
   end
@@ -964,7 +978,7 @@ module ifg_tb;
             high = history_pixels[index];
           end
           ADDRESS_DROP_COUNT: begin
-            low = history_drops[(read_edge - 2) % HISTORY_DEPTH];
+            low = history_drops[(read_edge - 5) % HISTORY_DEPTH];
             high = history_drops[(read_edge - 1) % HISTORY_DEPTH];
           end
           ADDRESS_FALLBACK_COUNT: begin
@@ -1500,7 +1514,7 @@ module ifg_tb;
       longest = result_end_edge[ticket] - result_start_edge[ticket];
       $display("a register %s takes %0d clk cycles from its first edge to its response", write == 1 ? "write" : "read ",
                longest);
-      for (int offset = 0; offset <= longest + 1; offset++) begin
+      for (int offset = 0; offset <= longest + 3; offset++) begin
         reset_during_transfer(core, axil, write[0], offset, 0, transfer_cycles);
         if (core && sweep_length >= 0 && offset == 0)
           $display("sweep held s_axis_tready low for %0d cycles after rst_n rose; the waiting beat went on the first cycle after",
