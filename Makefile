@@ -1,0 +1,82 @@
+FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+BUILD      := build/flow
+ROOT       := $(CURDIR)
+NUM_CORES  ?= 4
+VARIANT    ?= base
+RESULTS    := $(BUILD)/results/asap7/ifg/$(VARIANT)
+STAMPS     := $(BUILD)/stamps/$(VARIANT)
+
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = cd $(ROOT) && RESULTS=$(RESULTS) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+	openroad -exit -no_init -threads $(NUM_CORES)
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ifneq ($(VARIANT),base)
+RTL := $(wildcard $(BUILD)/$(VARIANT)/*.v) rtl/ifg_clock_gate.v rtl/ifg_reset_sync.v $(wildcard rtl/ifg_sram_*.v)
+ORFS += VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL))"
+endif
+
+.PHONY: synth floorplan place check-placed early bench clean
+.DELETE_ON_ERROR:
+
+# A stamp holds the hash of a stage's inputs, and its target reruns only when that changes.
+define stamp
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum | cut -d' ' -f1 > $$@.new
+	@echo "$(DONT_USE) $(NUM_CORES)" | sha256sum | cut -c1-8 >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/ifg_func.sdc design.json
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) synth
+	touch $@
+synth: $(RESULTS)/1_synth.odb
+
+# FLOORPLAN, POWER GRID AND SCAN
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/common.tcl flow/ifg.pins
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(RESULTS)/3_scan.odb: $(STAMPS)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-floorplan.log
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-scan.log
+floorplan: $(RESULTS)/3_scan.odb
+
+# PLACEMENT
+GLOBAL_INPUTS = $(RESULTS)/3_scan.odb flow/global_place.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+$(eval $(call stamp,global,$(GLOBAL_INPUTS)))
+$(RESULTS)/4_1_global.odb: $(STAMPS)/global.hash
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-global.log
+
+PLACE_INPUTS = $(RESULTS)/4_1_global.odb flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(RESULTS)/4_place.odb: $(STAMPS)/place.hash
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-place.log
+place: $(RESULTS)/4_place.odb
+
+# CHECKS
+check-placed: $(RESULTS)/4_place.odb
+	$(OPENROAD) flow/check_placed.tcl
+
+early: $(RESULTS)/4_place.odb
+	signoff run signoff/ifg.toml --early $(RESULTS)/4_place.odb --out $(BUILD)/signoff-early
+
+bench:
+	signoff run signoff/ifg.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+clean:
+	rm -rf $(BUILD)/results/asap7/ifg/$(VARIANT) $(BUILD)/logs/asap7/ifg/$(VARIANT) \
+		$(BUILD)/reports/asap7/ifg/$(VARIANT) $(BUILD)/objects/asap7/ifg/$(VARIANT) $(STAMPS)
