@@ -313,7 +313,6 @@ module ifg_tb;
   int count_drops = 0;
   int count_words = 0;
   int count_groups_started = 0;
-  int count_groups_done = 0;
   int count_fallback_groups = 0;
   logic status_frame_error = 1'b0;
   logic status_fallback = 1'b0;
@@ -353,7 +352,6 @@ module ifg_tb;
   int     interval_sum = 0;
   int     interval_count = 0;
   int     latency_max = 0;
-  int     latency_pixels = 0;
 
   // DETECTION GROUPS
   logic   group_open = 1'b0;
@@ -455,7 +453,7 @@ module ifg_tb;
         fail($sformatf("pixel of channel %0d with all bins zero sent a detection that is not fallback", group_pixel.channel));
     end
     group_words++;
-    word_limit = (peaks > 4) ? peaks : 4;
+    word_limit = group_fallback ? 4 : peaks;
     if (word[45:40] != group_pixel.channel)
       fail($sformatf("detection word %016x has channel %0d, pixel was channel %0d", word, word[45:40], group_pixel.channel));
     if (word[46] != group_fallback)
@@ -463,7 +461,8 @@ module ifg_tb;
     if (word[47] && group_words != 1)
       fail($sformatf("empty detection word %016x is not the only word of its pixel", word));
     if (group_words > word_limit)
-      fail($sformatf("pixel of channel %0d sent more than %0d words", group_pixel.channel, word_limit));
+      fail($sformatf("%s pixel of channel %0d sent more than %0d words", group_fallback ? "fallback" : "paired",
+                     group_pixel.channel, word_limit));
     if (!word[46] && group_pixel.config_known) begin
       if (word[15:0] <= group_pixel.peak_threshold)
         fail($sformatf("paired word %016x has magnitude not above PEAK_THRESHOLD %04x", word, group_pixel.peak_threshold));
@@ -474,9 +473,7 @@ module ifg_tb;
     if (word[48]) begin
       int latency;
       group_open = 1'b0;
-      count_groups_done++;
       latency = edge_now - group_pixel.beat255_edge;
-      latency_pixels++;
       if (latency > latency_max) latency_max = latency;
       if (last_ready_low_edge < group_pixel.beat255_edge && word_valid_since - 1 - group_pixel.beat255_edge > 320)
         fail($sformatf("last word of a pixel of channel %0d presented %0d cycles after its beat 255 with det_ready high",
@@ -541,7 +538,6 @@ module ifg_tb;
     count_drops = 0;
     count_words = 0;
     count_groups_started = 0;
-    count_groups_done = 0;
     count_fallback_groups = 0;
     status_frame_error = 1'b0;
     status_fallback = 1'b0;
@@ -561,7 +557,6 @@ module ifg_tb;
     logic axil_low_now;
     logic core_hold;
     logic axil_hold;
-    logic axil_edge_now;
 
     edge_now = cycle + 1;
     core_low_now = !rst_n;
@@ -930,7 +925,7 @@ module ifg_tb;
     end
   endtask
 
-  task automatic check_read(input request_t request, input logic [31:0] data, input int read_edge, input int ticket);
+  task automatic check_read(input request_t request, input logic [31:0] data, input int read_edge);
     string where;
     logic [31:0] expected;
     int index;
@@ -1014,7 +1009,7 @@ module ifg_tb;
         if (config_quiet_edge < edge_now + 4) config_quiet_edge = edge_now + 4;
       end
     end
-    if (active.kind != REQUEST_WRITE && r_done) check_read(active, result_data[active_ticket], ar_edge, active_ticket);
+    if (active.kind != REQUEST_WRITE && r_done) check_read(active, result_data[active_ticket], ar_edge);
     if (result_abandoned[active_ticket] && is_config(active.address)) config_write_active = 1'b0;
     result_end_edge[active_ticket] = edge_now;
     result_accept_write_edge[active_ticket] = (aw_edge > w_edge) ? aw_edge : w_edge;
@@ -1501,7 +1496,6 @@ module ifg_tb;
   task automatic reset_tests(input logic core, input logic axil);
     int transfer_cycles;
     int longest;
-    int sweep_reported;
     stream_source = SOURCE_RANDOM;
     source_beat = 0;
     word_mode = WORDS_FREE;
