@@ -311,6 +311,8 @@ module ifg_tb;
   // stream and its view of det_. Cleared with the core reset.
   int count_pixels = 0;            // well formed pixels whose beat 255 was accepted
   int count_drops = 0;
+  int drops_on_axil_edge = 0;
+  int drops_between_axil_edges = 0;
   int count_words = 0;
   int count_groups_started = 0;
   int count_fallback_groups = 0;
@@ -513,6 +515,8 @@ module ifg_tb;
     well = user[5:0] == current_pixel.channel && user[6] == (frame_beat >= 128) && last == (frame_beat == 127 || frame_beat == 255);
     if (!well) begin
       count_drops++;
+      if ((edge_now - last_axil_edge) % 2 == 0) drops_on_axil_edge++;
+      else drops_between_axil_edges++;
       status_frame_error = 1'b1;
       frame_beat = 0;
       frame_dropping = !(last && user[6]);
@@ -709,7 +713,11 @@ module ifg_tb;
     last = 1'b0;
     case (stream_source)
       SOURCE_FILE: begin
-        while (stream_line < release_line && stimulus[stream_line][271:264] != KIND_BEAT) stream_line++;
+        while (stream_line < release_line && stimulus[stream_line][271:264] != KIND_BEAT) begin
+          if (stimulus[stream_line][271:264] == KIND_MARK)
+            $display("mark %0d: beats before it accepted by cycle %0d", stimulus[stream_line][31:0], cycle);
+          stream_line++;
+        end
         if (stream_line < release_line) begin
           available = 1'b1;
           data = stimulus[stream_line][255:0];
@@ -1298,10 +1306,7 @@ module ifg_tb;
           pulse_reset(kind != KIND_AXIL_RESET, kind != KIND_CORE_RESET, int'(line_word[15:0]));
           release_line = line + 1;
         end
-        KIND_MARK: begin
-          $display("mark %0d at cycle %0d", line_word[31:0], cycle);
-          release_line = line + 1;
-        end
+        KIND_MARK: release_line = line + 1;
         KIND_END: begin
           wait_idle();
           release_line = line + 1;
@@ -1697,6 +1702,9 @@ module ifg_tb;
     endcase
 
     fabric_wait_for(tickets_issued);
+    if (drops_on_axil_edge + drops_between_axil_edges > 0)
+      $display("erroneous beats accepted on an axil_clk edge: %0d, between axil_clk edges: %0d", drops_on_axil_edge,
+               drops_between_axil_edges);
     $display("run %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
