@@ -97,6 +97,7 @@ module ifg_pair_select #(
     genvar up;
     genvar down;
     genvar other;
+    genvar entry;
 
     // DISTANCES AND REACH
     // These stages run freely. The lists hold still from lists_valid until the next pixel's mask pass.
@@ -193,11 +194,9 @@ module ifg_pair_select #(
             prepare        <= 1'b0;
             picking        <= 1'b0;
             emitting       <= 1'b0;
-            pixel_done     <= 1'b0;
             event_fallback <= 1'b0;
         end else begin
             prepare        <= lists_valid;
-            pixel_done     <= emitting & (emit_index == emit_last);
             event_fallback <= emitting & (emit_index == 3'd0) & pixel_fallback;
             if (prepare) begin
                 picking <= 1'b1;
@@ -221,9 +220,7 @@ module ifg_pair_select #(
             pick_index <= pick_index + 3'd1;
             down_used  <= down_used | chosen;
             if (|chosen) begin
-                pair_up[pair_count*3 +: 3]   <= pick_index;
-                pair_down[pair_count*3 +: 3] <= encode(chosen);
-                pair_count                   <= pair_count + 3'd1;
+                pair_count <= pair_count + 3'd1;
             end
         end
         if (~emitting) begin
@@ -232,6 +229,20 @@ module ifg_pair_select #(
             emit_index <= emit_index + 3'd1;
         end
     end
+
+    // PAIR STORE
+    // Each entry has its own decoded write, because a write at a computed part-select offset is
+    // written out by Yosys as a partly negative part-select, which Verilator evaluates wrongly.
+    generate
+        for (entry = 0; entry < PIXEL_WORDS; entry = entry + 1) begin : pair_store
+            always @(posedge clk) begin
+                if (~prepare & picking & (|chosen) & (pair_count == entry)) begin
+                    pair_up[entry*3 +: 3]   <= pick_index;
+                    pair_down[entry*3 +: 3] <= encode(chosen);
+                end
+            end
+        end
+    endgenerate
 
     // HISTORY READS
     // Own channel, then the lower and the upper neighbour, for each slot in turn.
@@ -334,36 +345,75 @@ module ifg_pair_select #(
     wire       any_result   = |result_valid;
     wire [2:0] last_result  = result_valid[3] ? 3'd3 : result_valid[2] ? 3'd2 : result_valid[1] ? 3'd1 : 3'd0;
 
-    // WORDS AND HISTORY ENTRIES
+    // WORD SELECTION
+    // A fallback entry carries its Q8.1 magnitude as both values, so that their mean is the magnitude.
     wire [2:0]  up_index   = pair_up[emit_index*3 +: 3];
     wire [2:0]  down_index = pair_down[emit_index*3 +: 3];
     wire [31:0] result_now = results[emit_index[1:0]*32 +: 32];
-    wire [15:0] up_value   = up_values[up_index*16 +: 16];
-    wire [15:0] down_value = down_values[down_index*16 +: 16];
-    wire [15:0] value_mean = {1'b0, up_value[15:1]} + {1'b0, down_value[15:1]} + {15'd0, up_value[0] & down_value[0]};
     wire        pair_now   = emit_index < pair_count;
-
-    wire [10:0] word_up    = pixel_fallback ? result_now[10:0] : up_bins[up_index*11 +: 11];
-    wire [10:0] word_down  = pixel_fallback ? result_now[21:11] : down_bins[down_index*11 +: 11];
-    wire [15:0] word_mag   = pixel_fallback ? {result_now[30:22], 7'd0} : value_mean;
-    wire [11:0] word_range = {1'b0, word_up} + {1'b0, word_down};
-    wire [11:0] word_speed = {1'b0, word_down} - {1'b0, word_up};
     wire        word_empty = pixel_fallback & ~any_result;
     wire        word_here  = pixel_fallback ? (result_now[31] | (word_empty & (emit_index == 3'd0)))
                                             : pair_now;
     wire        word_last  = pixel_fallback ? (word_empty | (emit_index == last_result))
                                             : (emit_index == pair_count - 3'd1);
-    wire [31:0] store_data = pixel_fallback ? result_now
-                                            : {pair_now, pair_now ? {word_mag[15:7], word_down, word_up} : 31'd0};
-    wire        store_now  = emitting & (emit_index < 3'd4);
+
+    reg         entry_word;
+    reg         entry_store;
+    reg         entry_done;
+    reg         entry_valid;
+    reg         entry_last;
+    reg         entry_empty;
+    reg         entry_fallback;
+    reg [1:0]   entry_slot;
+    reg [10:0]  entry_up_bin;
+    reg [10:0]  entry_down_bin;
+    reg [15:0]  entry_up_value;
+    reg [15:0]  entry_down_value;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            entry_word  <= 1'b0;
+            entry_store <= 1'b0;
+            entry_done  <= 1'b0;
+        end else begin
+            entry_word  <= emitting & word_here;
+            entry_store <= emitting & (emit_index < 3'd4);
+            entry_done  <= emitting & (emit_index == emit_last);
+        end
+        entry_valid    <= pixel_fallback ? result_now[31] : pair_now;
+        entry_last     <= word_last;
+        entry_empty    <= word_empty;
+        entry_fallback <= pixel_fallback;
+        entry_slot     <= emit_index[1:0];
+        if (pixel_fallback) begin
+            entry_up_bin     <= result_now[10:0];
+            entry_down_bin   <= result_now[21:11];
+            entry_up_value   <= {result_now[30:22], 7'd0};
+            entry_down_value <= {result_now[30:22], 7'd0};
+        end else begin
+            entry_up_bin     <= up_bins[up_index*11 +: 11];
+            entry_down_bin   <= down_bins[down_index*11 +: 11];
+            entry_up_value   <= up_values[up_index*16 +: 16];
+            entry_down_value <= down_values[down_index*16 +: 16];
+        end
+    end
+
+    // WORDS AND HISTORY ENTRIES
+    wire [15:0] word_mag   = {1'b0, entry_up_value[15:1]} + {1'b0, entry_down_value[15:1]}
+                           + {15'd0, entry_up_value[0] & entry_down_value[0]};
+    wire [11:0] word_range = {1'b0, entry_up_bin} + {1'b0, entry_down_bin};
+    wire [11:0] word_speed = {1'b0, entry_down_bin} - {1'b0, entry_up_bin};
+    wire [31:0] store_data = entry_valid ? {1'b1, word_mag[15:7], entry_down_bin, entry_up_bin} : 32'd0;
 
     always @(posedge clk) begin
         if (core_reset) begin
             word_valid <= 1'b0;
+            pixel_done <= 1'b0;
         end else begin
-            word_valid <= emitting & word_here;
+            word_valid <= entry_word;
+            pixel_done <= entry_done;
         end
-        word_data <= {word_last, word_empty, pixel_fallback, pass_channel, word_range, word_speed, word_mag};
+        word_data <= {entry_last, entry_empty, entry_fallback, pass_channel, word_range, word_speed, word_mag};
     end
 
     // HISTORY PORT
@@ -378,14 +428,14 @@ module ifg_pair_select #(
             history_enable <= 1'b0;
             history_write  <= 1'b0;
         end else begin
-            history_enable <= sweep_active | store_now | reading;
-            history_write  <= sweep_active | store_now;
+            history_enable <= sweep_active | entry_store | reading;
+            history_write  <= sweep_active | entry_store;
         end
         if (sweep_active) begin
             history_address    <= sweep_address;
             history_write_data <= 32'd0;
-        end else if (store_now) begin
-            history_address    <= {pass_channel, emit_index[1:0]};
+        end else if (entry_store) begin
+            history_address    <= {pass_channel, entry_slot};
             history_write_data <= store_data;
         end else begin
             history_address    <= {read_channel, read_slot};
