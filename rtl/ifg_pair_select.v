@@ -295,7 +295,12 @@ module ifg_pair_select #(
         endcase
     end
 
+    reg         lower_exists;
+    reg         upper_exists;
+
     always @(posedge clk) begin
+        lower_exists   <= pass_channel != 6'd0;
+        upper_exists   <= pass_channel != 6'd63;
         history_newest <= history_read_data;
         history_middle <= history_newest;
         history_oldest <= history_middle;
@@ -305,8 +310,8 @@ module ifg_pair_select #(
     // An invalid entry is replaced by the first valid one of own, lower and upper. Channels -1 and 64
     // do not exist, so their entries are invalid whatever the read returned.
     wire        own_valid   = history_oldest[31];
-    wire        lower_valid = history_middle[31] & (pass_channel != 6'd0);
-    wire        upper_valid = history_newest[31] & (pass_channel != 6'd63);
+    wire        lower_valid = history_middle[31] & lower_exists;
+    wire        upper_valid = history_newest[31] & upper_exists;
     wire        any_valid   = own_valid | lower_valid | upper_valid;
     wire [30:0] first_valid = own_valid ? history_oldest[30:0] : lower_valid ? history_middle[30:0] : history_newest[30:0];
     wire [30:0] own_entry   = own_valid ? history_oldest[30:0] : first_valid;
