@@ -94,60 +94,80 @@ module ifg_pair_select #(
         end
     endfunction
 
-    genvar up;
     genvar down;
     genvar other;
     genvar entry;
 
-    // DISTANCES AND REACH
-    // These stages run freely. The lists hold still from lists_valid until the next pixel's mask pass.
-    reg [PEAKS*PEAKS*16-1:0] distance;
-    reg [PEAKS*12-1:0]       up_reach;
-    reg [PEAKS*12-1:0]       down_reach;
+    // UP PEAK ROWS
+    // The up peaks pass one a cycle, in rank order, through the distance and preference stages ahead
+    // of the picks. These stages run freely, and the lists hold still from lists_valid until the next
+    // pixel's mask pass.
+    reg [PEAKS*11-1:0] row_bins;
+    reg [PEAKS*16-1:0] row_values;
+    reg [PEAKS-1:0]    row_valid;
+    reg [PEAKS*12-1:0] down_reach;
+
+    always @(posedge clk) begin
+        if (lists_valid) begin
+            row_bins   <= up_bins;
+            row_values <= up_values;
+            row_valid  <= up_valid;
+        end else begin
+            row_bins   <= row_bins >> 11;
+            row_values <= row_values >> 16;
+            row_valid  <= row_valid >> 1;
+        end
+    end
 
     generate
-        for (up = 0; up < PEAKS; up = up + 1) begin : reach
+        for (down = 0; down < PEAKS; down = down + 1) begin : reach
             always @(posedge clk) begin
-                up_reach[up*12 +: 12]   <= {1'b0, up_bins[up*11 +: 11]} + {1'b0, pass_doppler_window};
-                down_reach[up*12 +: 12] <= {1'b0, down_bins[up*11 +: 11]} + {1'b0, pass_doppler_window};
+                down_reach[down*12 +: 12] <= {1'b0, down_bins[down*11 +: 11]} + {1'b0, pass_doppler_window};
             end
         end
+    endgenerate
 
-        for (up = 0; up < PEAKS; up = up + 1) begin : distance_row
-            for (down = 0; down < PEAKS; down = down + 1) begin : distance_column
-                wire [16:0] up_minus_down = {1'b0, up_values[up*16 +: 16]} - {1'b0, down_values[down*16 +: 16]};
-                wire [15:0] down_minus_up = down_values[down*16 +: 16] - up_values[up*16 +: 16];
+    // DISTANCES
+    reg [PEAKS*16-1:0] distance;
+    reg [11:0]         up_reach;
+    reg [10:0]         up_bin;
+    reg                up_present;
 
-                always @(posedge clk) begin
-                    distance[(up*PEAKS + down)*16 +: 16] <= up_minus_down[16] ? down_minus_up : up_minus_down[15:0];
-                end
+    always @(posedge clk) begin
+        up_reach   <= {1'b0, row_bins[10:0]} + {1'b0, pass_doppler_window};
+        up_bin     <= row_bins[10:0];
+        up_present <= row_valid[0];
+    end
+
+    generate
+        for (down = 0; down < PEAKS; down = down + 1) begin : distance_column
+            wire [16:0] up_minus_down = {1'b0, row_values[15:0]} - {1'b0, down_values[down*16 +: 16]};
+            wire [15:0] down_minus_up = down_values[down*16 +: 16] - row_values[15:0];
+
+            always @(posedge clk) begin
+                distance[down*16 +: 16] <= up_minus_down[16] ? down_minus_up : up_minus_down[15:0];
             end
         end
     endgenerate
 
     // CANDIDATES AND PREFERENCES
-    reg [PEAKS*PEAKS-1:0]  reachable;
-    reg [PEAKS*ORDERS-1:0] nearer;
+    reg [PEAKS-1:0]  row_reachable;
+    reg [ORDERS-1:0] row_nearer;
 
     generate
-        for (up = 0; up < PEAKS; up = up + 1) begin : reachable_row
-            for (down = 0; down < PEAKS; down = down + 1) begin : reachable_column
-                always @(posedge clk) begin
-                    reachable[up*PEAKS + down] <= up_valid[up] & down_valid[down]
-                                                & ({1'b0, down_bins[down*11 +: 11]} <= up_reach[up*12 +: 12])
-                                                & ({1'b0, up_bins[up*11 +: 11]} <= down_reach[down*12 +: 12]);
-                end
+        for (down = 0; down < PEAKS; down = down + 1) begin : reachable_column
+            always @(posedge clk) begin
+                row_reachable[down] <= up_present & down_valid[down]
+                                     & ({1'b0, down_bins[down*11 +: 11]} <= up_reach)
+                                     & ({1'b0, up_bin} <= down_reach[down*12 +: 12]);
             end
         end
 
         // Down peak a is preferred to a later down peak b when it is at most as far in value.
-        for (up = 0; up < PEAKS; up = up + 1) begin : nearer_row
-            for (down = 0; down < PEAKS; down = down + 1) begin : nearer_first
-                for (other = down + 1; other < PEAKS; other = other + 1) begin : nearer_second
-                    always @(posedge clk) begin
-                        nearer[up*ORDERS + order_index(down, other)] <= distance[(up*PEAKS + down)*16 +: 16]
-                                                                     <= distance[(up*PEAKS + other)*16 +: 16];
-                    end
+        for (down = 0; down < PEAKS; down = down + 1) begin : nearer_first
+            for (other = down + 1; other < PEAKS; other = other + 1) begin : nearer_second
+                always @(posedge clk) begin
+                    row_nearer[order_index(down, other)] <= distance[down*16 +: 16] <= distance[other*16 +: 16];
                 end
             end
         end
@@ -155,17 +175,16 @@ module ifg_pair_select #(
 
     // GREEDY PICKS
     // One up peak a cycle, in rank order, takes the preferred unused down peak that it can reach.
-    reg                     prepare;
+    reg  [1:0]              prepare;
     reg                     picking;
     reg  [2:0]              pick_index;
     reg  [PEAKS-1:0]        down_used;
     reg  [2:0]              pair_count;
     reg  [PIXEL_WORDS*3-1:0] pair_up;
     reg  [PIXEL_WORDS*3-1:0] pair_down;
-    wire [PEAKS-1:0]        row_reachable = reachable[pick_index*PEAKS +: PEAKS];
-    wire [ORDERS-1:0]       row_nearer    = nearer[pick_index*ORDERS +: ORDERS];
     wire [PEAKS-1:0]        available     = {PEAKS{picking}} & row_reachable & ~down_used;
     wire [PEAKS-1:0]        chosen;
+    wire [2:0]              chosen_index;
 
     generate
         for (down = 0; down < PEAKS; down = down + 1) begin : choose
@@ -183,6 +202,8 @@ module ifg_pair_select #(
         end
     endgenerate
 
+    assign chosen_index = encode(chosen);
+
     // EMISSION CONTROL
     reg        emitting;
     reg  [2:0] emit_index;
@@ -191,14 +212,14 @@ module ifg_pair_select #(
 
     always @(posedge clk) begin
         if (core_reset) begin
-            prepare        <= 1'b0;
+            prepare        <= 2'd0;
             picking        <= 1'b0;
             emitting       <= 1'b0;
             event_fallback <= 1'b0;
         end else begin
-            prepare        <= lists_valid;
+            prepare        <= {prepare[0], lists_valid};
             event_fallback <= emitting & (emit_index == 3'd0) & pixel_fallback;
-            if (prepare) begin
+            if (prepare[1]) begin
                 picking <= 1'b1;
             end else if (pick_index == LAST_PICK) begin
                 picking <= 1'b0;
@@ -212,7 +233,7 @@ module ifg_pair_select #(
     end
 
     always @(posedge clk) begin
-        if (prepare) begin
+        if (prepare[1]) begin
             pick_index <= 3'd0;
             down_used  <= {PEAKS{1'b0}};
             pair_count <= 3'd0;
@@ -236,9 +257,9 @@ module ifg_pair_select #(
     generate
         for (entry = 0; entry < PIXEL_WORDS; entry = entry + 1) begin : pair_store
             always @(posedge clk) begin
-                if (~prepare & picking & (|chosen) & (pair_count == entry)) begin
+                if (~prepare[1] & picking & (|chosen) & (pair_count == entry)) begin
                     pair_up[entry*3 +: 3]   <= pick_index;
-                    pair_down[entry*3 +: 3] <= encode(chosen);
+                    pair_down[entry*3 +: 3] <= chosen_index;
                 end
             end
         end
@@ -307,20 +328,22 @@ module ifg_pair_select #(
     end
 
     // MEDIAN OF THREE
-    // An invalid entry is replaced by the first valid one of own, lower and upper. Channels -1 and 64
-    // do not exist, so their entries are invalid whatever the read returned.
+    // An invalid entry is replaced by the first valid one of own, lower and upper. With one entry
+    // missing the first valid one then appears twice and is the median of every field, so the field
+    // medians are needed only when all three are valid. Channels -1 and 64 do not exist, and their
+    // entries are invalid whatever the read returned.
     wire        own_valid   = history_oldest[31];
     wire        lower_valid = history_middle[31] & lower_exists;
     wire        upper_valid = history_newest[31] & upper_exists;
     wire        any_valid   = own_valid | lower_valid | upper_valid;
+    wire        all_valid   = own_valid & lower_valid & upper_valid;
     wire [30:0] first_valid = own_valid ? history_oldest[30:0] : lower_valid ? history_middle[30:0] : history_newest[30:0];
-    wire [30:0] own_entry   = own_valid ? history_oldest[30:0] : first_valid;
-    wire [30:0] lower_entry = lower_valid ? history_middle[30:0] : first_valid;
-    wire [30:0] upper_entry = upper_valid ? history_newest[30:0] : first_valid;
-    wire [10:0] median_up   = median(own_entry[10:0], lower_entry[10:0], upper_entry[10:0]);
-    wire [10:0] median_down = median(own_entry[21:11], lower_entry[21:11], upper_entry[21:11]);
-    wire [8:0]  median_mag  = median_magnitude(own_entry[30:22], lower_entry[30:22], upper_entry[30:22]);
-    wire [31:0] median_word = any_valid ? {1'b1, median_mag, median_down, median_up} : 32'd0;
+    wire [10:0] median_up   = median(history_oldest[10:0], history_middle[10:0], history_newest[10:0]);
+    wire [10:0] median_down = median(history_oldest[21:11], history_middle[21:11], history_newest[21:11]);
+    wire [8:0]  median_mag  = median_magnitude(history_oldest[30:22], history_middle[30:22], history_newest[30:22]);
+    wire [31:0] median_word = ~any_valid ? 32'd0
+                            : all_valid  ? {1'b1, median_mag, median_down, median_up}
+                            :              {1'b1, first_valid};
     wire [1:0]  median_slot = median_slots[7:6];
 
     wire [127:0] results;
