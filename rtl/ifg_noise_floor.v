@@ -16,28 +16,31 @@ module ifg_noise_floor (
     input  wire         learning_up,
     input  wire         learning_down,
 
-    output reg  [15:0]  floor_limit,        // limit of the beat three cycles behind beat_data
+    output wire [15:0]  floor_limit,        // limit of the beat three cycles behind beat_data
     output reg          pixel_seeding
 );
 
     reg  [63:0]  seeded;
     reg          update_active;
-    reg  [2:0]   update_phase;
+    reg  [3:0]   update_phase;
+    reg          update_access;
+    reg          update_write;
+    reg  [1:0]   update_group;
+    reg          merge_enable;
+    reg  [1:0]   merge_group;
+    reg  [255:0] update_word;
     wire [255:0] floor_word;
-    wire [255:0] update_word;
 
     // FLOOR MEMORY PORT
     // Group words are read as the stream reaches them. After a finished pixel every group is read
-    // again and written back, in the order read 0, read 1, write 0, write 1, then groups 2 and 3.
-    wire       stream_read = beat_valid & (beat_number[5:0] == 6'd0);
-    wire [1:0] update_group = {update_phase[2], update_phase[0]};
-    wire       update_write = update_active & update_phase[1];
+    // again, merged with the staged floors into a register, and written back from it.
+    wire stream_read = beat_valid & (beat_number[5:0] == 6'd0);
 
     ifg_sram_floor u_floor (
         .clk          (clk),
-        .enable       (stream_read | update_active),
+        .enable       (stream_read | update_access),
         .write_enable (update_write),
-        .address      ({pixel_channel, update_active ? update_group : beat_number[7:6]}),
+        .address      ({pixel_channel, update_access ? update_group : beat_number[7:6]}),
         .write_data   (update_word),
         .read_data    (floor_word)
     );
@@ -46,7 +49,7 @@ module ifg_noise_floor (
     always @(posedge clk) begin
         if (core_reset) begin
             seeded <= 64'd0;
-        end else if (update_active & (update_phase == 3'd7)) begin
+        end else if (update_active & (update_phase == 4'd9)) begin
             seeded[pixel_channel] <= 1'b1;
         end
     end
@@ -84,16 +87,46 @@ module ifg_noise_floor (
     end
 
     // LIMIT
-    wire [15:0] floor_selected = floor_word[16*stage2_number[5:2] +: 16];
-    wire [16:0] limit_sum = {1'b0, floor_selected} + {1'b0, pixel_det_threshold};
+    // The sum of floor and threshold is registered as a carry-select pair of half sums, and the
+    // halves are joined in front of the lane compares. Floor word 0 arrives just in time for beat 0,
+    // so the full 16-bit sum does not fit in the cycle after the sub-band select.
+    reg  [15:0] stage2_subband;
+    reg  [15:0] floor_selected;
+    integer     select_index;
+
+    always @(posedge clk) begin
+        stage2_subband <= 16'd1 << stage1_number[5:2];
+    end
+
+    always @(*) begin
+        floor_selected = 16'd0;
+        for (select_index = 0; select_index < 16; select_index = select_index + 1) begin
+            floor_selected = floor_selected | ({16{stage2_subband[select_index]}} & floor_word[16*select_index +: 16]);
+        end
+    end
+
+    wire [8:0]  low_sum = {1'b0, floor_selected[7:0]} + {1'b0, pixel_det_threshold[7:0]};
+    wire [8:0]  high_sum = {1'b0, floor_selected[15:8]} + {1'b0, pixel_det_threshold[15:8]};
+    wire [8:0]  high_carried_sum = {1'b0, floor_selected[15:8]} + {1'b0, pixel_det_threshold[15:8]} + 9'd1;
+    reg  [7:0]  limit_low;
+    reg         limit_carry;
+    reg  [8:0]  limit_high;
+    reg  [8:0]  limit_high_carried;
     reg  [15:0] stage3_floor;
 
     always @(posedge clk) begin
         if (stage2_valid) begin
-            floor_limit <= limit_sum[16] ? 16'hFFFF : limit_sum[15:0];
+            limit_low <= low_sum[7:0];
+            limit_carry <= low_sum[8];
+            limit_high <= high_sum;
+            limit_high_carried <= high_carried_sum;
             stage3_floor <= floor_selected;
         end
     end
+
+    wire [8:0] limit_joined = limit_carry ? limit_high_carried : limit_high;
+
+    assign floor_limit = limit_joined[8] ? 16'hFFFF : {limit_joined[7:0], limit_low};
 
     // SUB-BAND SUMS
     reg  [17:0] stage1_partial [0:3];
@@ -150,7 +183,25 @@ module ifg_noise_floor (
     wire signed [16:0] step = $signed(candidate_difference) >>> pixel_floor_shift;
     wire signed [17:0] moved = $signed({2'b00, candidate_floor}) + step;
     wire [15:0] moved_clamped = moved[17] ? 16'h0000 : (moved[16] ? 16'hFFFF : moved[15:0]);
-    wire [15:0] candidate = pixel_seeding ? candidate_mean : moved_clamped;
+    // The new floor is registered once before it fans out to the 64 staging registers.
+    reg         staging_valid;
+    reg  [5:0]  staging_index;
+    reg  [15:0] staging_floor;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            staging_valid <= 1'b0;
+        end else begin
+            staging_valid <= candidate_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (candidate_valid) begin
+            staging_index <= candidate_index;
+            staging_floor <= pixel_seeding ? candidate_mean : moved_clamped;
+        end
+    end
 
     wire [1023:0] staged_floor;
 
@@ -163,13 +214,13 @@ module ifg_noise_floor (
 
             ifg_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (candidate_valid & (candidate_index == INDEX)),
+                .enable      (staging_valid & (staging_index == INDEX)),
                 .test_enable (scan_en),
                 .gated_clk   (stage_clock)
             );
 
             always @(posedge stage_clock) begin
-                value <= candidate;
+                value <= staging_floor;
             end
 
             assign staged_floor[16*subband +: 16] = value;
@@ -180,28 +231,103 @@ module ifg_noise_floor (
     always @(posedge clk) begin
         if (core_reset) begin
             update_active <= 1'b0;
-            update_phase <= 3'd0;
+            update_phase <= 4'd0;
         end else if (learning_valid) begin
             update_active <= 1'b1;
-            update_phase <= 3'd0;
+            update_phase <= 4'd0;
         end else if (update_active) begin
-            update_phase <= update_phase + 3'd1;
-            if (update_phase == 3'd7) begin
+            update_phase <= update_phase + 4'd1;
+            if (update_phase == 4'd9) begin
                 update_active <= 1'b0;
             end
         end
     end
 
+    // Read data follows its request by two cycles, so each pair of groups is read, merged and written
+    // in five cycles.
+    always @(*) begin
+        update_access = 1'b0;
+        update_write = 1'b0;
+        update_group = 2'd0;
+        merge_enable = 1'b0;
+        merge_group = 2'd0;
+        if (update_active) begin
+            case (update_phase)
+                4'd0: begin
+                    update_access = 1'b1;
+                end
+                4'd1: begin
+                    update_access = 1'b1;
+                    update_group = 2'd1;
+                end
+                4'd2: begin
+                    merge_enable = 1'b1;
+                end
+                4'd3: begin
+                    update_access = 1'b1;
+                    update_write = 1'b1;
+                    merge_enable = 1'b1;
+                    merge_group = 2'd1;
+                end
+                4'd4: begin
+                    update_access = 1'b1;
+                    update_write = 1'b1;
+                    update_group = 2'd1;
+                end
+                4'd5: begin
+                    update_access = 1'b1;
+                    update_group = 2'd2;
+                end
+                4'd6: begin
+                    update_access = 1'b1;
+                    update_group = 2'd3;
+                end
+                4'd7: begin
+                    merge_enable = 1'b1;
+                    merge_group = 2'd2;
+                end
+                4'd8: begin
+                    update_access = 1'b1;
+                    update_write = 1'b1;
+                    update_group = 2'd2;
+                    merge_enable = 1'b1;
+                    merge_group = 2'd3;
+                end
+                4'd9: begin
+                    update_access = 1'b1;
+                    update_write = 1'b1;
+                    update_group = 2'd3;
+                end
+                default: begin
+                    update_access = 1'b0;
+                end
+            endcase
+        end
+    end
+
     // A flagged sub-band writes back the floor that was just read.
-    wire         learning_group = update_group[1] ? learning_down : learning_up;
-    wire [255:0] staged_group = staged_floor[256*update_group +: 256];
-    wire [15:0]  flagged = subband_plateau[16*update_group +: 16] & ~{16{learning_group}};
+    wire         learning_group = merge_group[1] ? learning_down : learning_up;
+    wire [255:0] staged_group = staged_floor[256*merge_group +: 256];
+    wire [15:0]  flagged = subband_plateau[16*merge_group +: 16] & ~{16{learning_group}};
+    wire [255:0] merged_word;
+    wire         merge_clock;
 
     genvar lane;
     generate
         for (lane = 0; lane < 16; lane = lane + 1) begin : g_merge
-            assign update_word[16*lane +: 16] = flagged[lane] ? floor_word[16*lane +: 16] : staged_group[16*lane +: 16];
+            assign merged_word[16*lane +: 16] = flagged[lane] ? floor_word[16*lane +: 16] : staged_group[16*lane +: 16];
         end
     endgenerate
+
+    ifg_clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (merge_enable),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clock)
+    );
+
+    always @(posedge merge_clock) begin
+        update_word <= merged_word;
+    end
 
 endmodule
