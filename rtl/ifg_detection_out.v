@@ -22,7 +22,7 @@ module ifg_detection_out #(
 
     // FIFO STORAGE
     reg  [3:0]         write_pointer;
-    reg  [3:0]         read_pointer;
+    reg  [15:0]        read_select;       // one-hot head entry
     reg  [4:0]         fill;
     wire [16*49-1:0] entries;
 
@@ -57,12 +57,14 @@ module ifg_detection_out #(
     always @(posedge clk) begin
         if (core_reset) begin
             write_pointer <= 4'd0;
-            read_pointer  <= 4'd0;
+            read_select   <= 16'd1;
             fill          <= 5'd0;
             fifo_room     <= 1'b0;
         end else begin
             write_pointer <= write_pointer + {3'd0, word_valid};
-            read_pointer  <= read_pointer + {3'd0, fifo_pop};
+            if (fifo_pop) begin
+                read_select <= {read_select[14:0], read_select[15]};
+            end
             fill          <= fill_next;
             fifo_room     <= fill_next <= DEPTH - PIXEL_WORDS;
         end
@@ -73,7 +75,16 @@ module ifg_detection_out #(
     // registers, so det_valid and det_data come straight from flops.
     reg  [48:0] skid_word;
     reg  [48:0] output_word;
-    wire [48:0] fifo_word  = entries[read_pointer*49 +: 49];
+    reg  [48:0] fifo_word;
+
+    always @* begin : head_select
+        integer index;
+        fifo_word = 49'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            fifo_word = fifo_word | ({49{read_select[index]}} & entries[index*49 +: 49]);
+        end
+    end
+
     wire        output_free = det_ready | ~det_valid;
 
     always @(posedge clk) begin
