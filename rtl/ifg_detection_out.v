@@ -24,7 +24,8 @@ module ifg_detection_out #(
     reg  [3:0]         write_pointer;
     reg  [15:0]        read_select;       // one-hot head entry
     reg  [4:0]         fill;
-    wire [16*49-1:0] entries;
+    wire [16*49-1:0]   entries;
+    wire               push;
 
     genvar entry;
     generate
@@ -34,7 +35,7 @@ module ifg_detection_out #(
 
             ifg_clock_gate u_entry_gate (
                 .clk         (clk),
-                .enable      (word_valid & (write_pointer == entry)),
+                .enable      (push & (write_pointer == entry)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -49,10 +50,14 @@ module ifg_detection_out #(
 
     // FIFO CONTROL
     // A mask pass starts only while fifo_room shows space for a whole pixel, so a push never meets a
-    // full FIFO.
+    // full FIFO. A word that finds the FIFO empty and the skid register free bypasses the FIFO.
     reg        skid_valid;
-    wire       fifo_pop = (fill != 5'd0) & ~skid_valid;
-    wire [4:0] fill_next = fill + {4'd0, word_valid} - {4'd0, fifo_pop};
+    wire       fifo_ready = (fill != 5'd0);
+    wire       take       = (fifo_ready | word_valid) & ~skid_valid;
+    wire       fifo_pop   = take & fifo_ready;
+    wire [4:0] fill_next  = fill + {4'd0, push} - {4'd0, fifo_pop};
+
+    assign push = word_valid & (fifo_ready | skid_valid);
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -61,7 +66,7 @@ module ifg_detection_out #(
             fill          <= 5'd0;
             fifo_room     <= 1'b0;
         end else begin
-            write_pointer <= write_pointer + {3'd0, word_valid};
+            write_pointer <= write_pointer + {3'd0, push};
             if (fifo_pop) begin
                 read_select <= {read_select[14:0], read_select[15]};
             end
@@ -71,11 +76,12 @@ module ifg_detection_out #(
     end
 
     // SKID BUFFER
-    // Its upstream ready is the registered ~skid_valid. det_ready only steers the output and skid
-    // registers, so det_valid and det_data come straight from flops.
+    // Its upstream ready is the registered ~skid_valid, and det_valid and det_data come straight from
+    // flops. det_ready reaches only the valid flags and the enable of the output gate.
     reg  [48:0] skid_word;
     reg  [48:0] output_word;
     reg  [48:0] fifo_word;
+    wire [48:0] input_word;
 
     always @* begin : head_select
         integer index;
@@ -84,6 +90,8 @@ module ifg_detection_out #(
             fifo_word = fifo_word | ({49{read_select[index]}} & entries[index*49 +: 49]);
         end
     end
+
+    assign input_word = fifo_ready ? fifo_word : word_data;
 
     wire        output_free = det_ready | ~det_valid;
 
@@ -95,21 +103,38 @@ module ifg_detection_out #(
         end else begin
             event_detection <= det_valid & det_ready;
             if (output_free) begin
-                det_valid  <= skid_valid | fifo_pop;
+                det_valid  <= skid_valid | take;
                 skid_valid <= 1'b0;
-            end else if (fifo_pop) begin
+            end else if (take) begin
                 skid_valid <= 1'b1;
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (output_free) begin
-            output_word <= skid_valid ? skid_word : fifo_word;
-        end
-        if (~output_free & fifo_pop) begin
-            skid_word <= fifo_word;
-        end
+    wire output_clk;
+    wire skid_clk;
+
+    ifg_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_free),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    ifg_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge output_clk) begin
+        output_word <= skid_valid ? skid_word : input_word;
+    end
+
+    // A taken word is also copied to the skid register, which counts only when the output is held.
+    always @(posedge skid_clk) begin
+        skid_word <= input_word;
     end
 
     assign det_data = {15'd0, output_word};

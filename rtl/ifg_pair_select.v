@@ -100,22 +100,25 @@ module ifg_pair_select #(
 
     // UP PEAK ROWS
     // The up peaks pass one a cycle, in rank order, through the distance and preference stages ahead
-    // of the picks. These stages run freely, and the lists hold still from lists_valid until the next
-    // pixel's mask pass.
+    // of the picks. The up list is final from the up-chirp's last beat, so the rows load it freely
+    // until lists_valid starts the shifts. The later stages run freely, and the lists hold still from
+    // lists_valid until the next pixel's mask pass.
     reg [PEAKS*11-1:0] row_bins;
     reg [PEAKS*16-1:0] row_values;
     reg [PEAKS-1:0]    row_valid;
     reg [PEAKS*12-1:0] down_reach;
+    reg                prepare;
+    reg                picking;
 
     always @(posedge clk) begin
-        if (lists_valid) begin
-            row_bins   <= up_bins;
-            row_values <= up_values;
-            row_valid  <= up_valid;
-        end else begin
+        if (lists_valid | prepare | picking) begin
             row_bins   <= row_bins >> 11;
             row_values <= row_values >> 16;
             row_valid  <= row_valid >> 1;
+        end else begin
+            row_bins   <= up_bins;
+            row_values <= up_values;
+            row_valid  <= up_valid;
         end
     end
 
@@ -175,8 +178,6 @@ module ifg_pair_select #(
 
     // GREEDY PICKS
     // One up peak a cycle, in rank order, takes the preferred unused down peak that it can reach.
-    reg  [1:0]              prepare;
-    reg                     picking;
     reg  [2:0]              pick_index;
     reg  [PEAKS-1:0]        down_used;
     reg  [2:0]              pair_count;
@@ -212,14 +213,14 @@ module ifg_pair_select #(
 
     always @(posedge clk) begin
         if (core_reset) begin
-            prepare        <= 2'd0;
+            prepare        <= 1'b0;
             picking        <= 1'b0;
             emitting       <= 1'b0;
             event_fallback <= 1'b0;
         end else begin
-            prepare        <= {prepare[0], lists_valid};
+            prepare        <= lists_valid;
             event_fallback <= emitting & (emit_index == 3'd0) & pixel_fallback;
-            if (prepare[1]) begin
+            if (prepare) begin
                 picking <= 1'b1;
             end else if (pick_index == LAST_PICK) begin
                 picking <= 1'b0;
@@ -233,7 +234,7 @@ module ifg_pair_select #(
     end
 
     always @(posedge clk) begin
-        if (prepare[1]) begin
+        if (prepare) begin
             pick_index <= 3'd0;
             down_used  <= {PEAKS{1'b0}};
             pair_count <= 3'd0;
@@ -257,7 +258,7 @@ module ifg_pair_select #(
     generate
         for (entry = 0; entry < PIXEL_WORDS; entry = entry + 1) begin : pair_store
             always @(posedge clk) begin
-                if (~prepare[1] & picking & (|chosen) & (pair_count == entry)) begin
+                if (~prepare & picking & (|chosen) & (pair_count == entry)) begin
                     pair_up[entry*3 +: 3]   <= pick_index;
                     pair_down[entry*3 +: 3] <= chosen_index;
                 end
