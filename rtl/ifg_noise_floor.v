@@ -157,9 +157,10 @@ module ifg_noise_floor (
     // UPDATE CANDIDATE
     // The candidate of each sub-band is staged and only reaches the memory if the pixel finishes.
     wire [15:0] mean = stage3_sum[21:6];
+    wire [16:0] difference = {1'b0, mean} - {1'b0, stage3_floor};
     reg         candidate_valid;
     reg  [5:0]  candidate_index;
-    reg  [16:0] candidate_difference;
+    reg  [16:0] candidate_step;
     reg  [15:0] candidate_mean;
     reg  [15:0] candidate_floor;
 
@@ -174,15 +175,15 @@ module ifg_noise_floor (
     always @(posedge clk) begin
         if (stage3_valid) begin
             candidate_index <= stage3_number[7:2];
-            candidate_difference <= {1'b0, mean} - {1'b0, stage3_floor};
+            candidate_step <= $signed(difference) >>> pixel_floor_shift;
             candidate_mean <= mean;
             candidate_floor <= stage3_floor;
         end
     end
 
-    wire signed [16:0] step = $signed(candidate_difference) >>> pixel_floor_shift;
-    wire signed [17:0] moved = $signed({2'b00, candidate_floor}) + step;
+    wire signed [17:0] moved = $signed({2'b00, candidate_floor}) + $signed({candidate_step[16], candidate_step});
     wire [15:0] moved_clamped = moved[17] ? 16'h0000 : (moved[16] ? 16'hFFFF : moved[15:0]);
+
     // The new floor is registered once before it fans out to the 64 staging registers.
     reg         staging_valid;
     reg  [5:0]  staging_index;
