@@ -60,6 +60,14 @@ set_input_delay {*}$axil -min 0 $axil_inputs
 set_output_delay {*}$axil -max 941 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
+# The port hold register forces the slave's ready, valid and irq low from clk. Its enable is the
+# divider's phase, so it changes only on clk edges that are also clk_axil edges, and no clk_axil
+# edge comes while the phase is held in a joint reset. Its paths to these ports therefore have a
+# whole clk_axil period, as if launched by clk_axil.
+set port_hold [get_cells u_clock_divider/axil_port_hold*]
+set_multicycle_path -setup -start 2 -from $port_hold -to $axil_outputs
+set_multicycle_path -hold -start 1 -from $port_hold -to $axil_outputs
+
 # RESETS
 # Both reset pins are asynchronous and enter two-flop synchronizers on clk, so only their
 # delay to the first stage is bounded and hold is not checked. The zero input delay only
@@ -70,9 +78,9 @@ set_max_delay -ignore_clock_latency -from $reset_inputs 941
 set_false_path -hold -from $reset_inputs
 
 # SCAN PORTS
-# The chains are read only in shift mode. Here scan_out is held to one clk cycle so that
-# no endpoint is left unconstrained.
-set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
+# The chains are read only in shift, where the ports have a quarter of the period. Here they keep
+# the same share of the clk period so that no port is left unconstrained.
+set_input_delay {*}$core -max 235 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 235 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -34,10 +34,9 @@ foreach port $reset_inputs {
 set_input_delay {*}$core -max 2500 $clocked_inputs
 set_input_delay {*}$core -min 0 $clocked_inputs
 
-set clocked_outputs [all_outputs]
-set clocked_outputs [lsearch -all -inline -not -exact $clocked_outputs [get_ports axil_clk]]
-set_output_delay {*}$core -max 2500 $clocked_outputs
-set_output_delay {*}$core -min 0 $clocked_outputs
+# axil_clk carries clk through the open gate in shift and is timed as data like the other outputs.
+set_output_delay {*}$core -max 2500 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]
 
 # RESETS
 # Both reset pins are asynchronous and enter two-flop synchronizers on clk, so only their
