@@ -1,0 +1,121 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+
+# LIBRARIES
+source $platform/liberty_suppressions.tcl
+foreach flavor {LVT SLVT} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${suffix}_nldm_*.lib*] {
+        read_liberty $lib
+    }
+}
+# The SRAM views are typical only, so every corner reads the same file.
+foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# CLOCKS
+# Derates are removed, so the figures are the tree's own delays at the corner. OCV is left to
+# the timing sign-off.
+read_sdc flow/ifg_func.sdc
+unset_timing_derate
+set_propagated_clock [all_clocks]
+if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} { error "time unit is [sta::unit_scale time] s, not 1 ps" }
+
+# PARASITICS
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics "read from $::env(SPEF)"
+} else {
+    # The tree routes on M5 to M7, and the platform's clock wire is far more resistive than
+    # those, so clock wires are estimated as M5, the slowest of them.
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement with the platform's wire RC and clock wires as M5, no SPEF read"
+}
+puts "corner $corner ($suffix libraries), parasitics $parasitics"
+
+# A clock net without parasitics would shorten the tree, so every loaded net of a clock
+# network must be annotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+}
+set unannotated {}
+foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    if {[llength [get_ports -quiet $name]]} {
+        if {[get_full_name [get_ports $name]] in $sources} { lappend unannotated $name }
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} { error "cannot find the unannotated driver $name" }
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net] || $net eq "NULL" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+    if {[llength [get_property $driver clocks]]} { lappend unannotated $name }
+}
+if {[llength $unannotated]} {
+    error "[llength $unannotated] clock drivers without parasitics: [lrange $unannotated 0 4]"
+}
+
+# SINKS
+# Every edge-triggered register and SRAM clock pin, by the clock that reaches it.
+set expected 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} { incr expected }
+}
+set arrivals {clk {} clk_axil {}}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set names [lmap clock [get_property $pin clocks] {get_property $clock name}]
+    if {"clk_axil" in $names} {
+        set clock clk_axil
+    } elseif {"clk" in $names} {
+        set clock clk
+    } else {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    dict lappend arrivals $clock [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+        [get_full_name $pin] [get_property [get_cells -of_objects $pin] is_memory]]
+}
+set found [expr {[llength [dict get $arrivals clk]] + [llength [dict get $arrivals clk_axil]]}]
+set failed 0
+if {[llength $unclocked]} {
+    puts "CLOCK FAIL: [llength $unclocked] register clock pins reached by neither clock: [lrange $unclocked 0 4]"
+    set failed 1
+}
+if {$found + [llength $unclocked] != $expected} {
+    puts "CLOCK FAIL: [expr {$found + [llength $unclocked]}] register clock pins found for $expected registers and SRAMs"
+    set failed 1
+}
+
+# INSERTION AND SKEW
+foreach {clock limit} {clk 350.0 clk_axil 420.0} {
+    set sinks [dict get $arrivals $clock]
+    if {![llength $sinks]} {
+        puts "CLOCK $clock FAIL: no sinks"
+        set failed 1
+        continue
+    }
+    set latest [lindex [lsort -real -decreasing -index 0 $sinks] 0]
+    set earliest [lindex [lsort -real -increasing -index 1 $sinks] 0]
+    set insertion [lindex $latest 0]
+    set skew [expr {$insertion - [lindex $earliest 1]}]
+    set memories [llength [lsearch -all -index 3 $sinks 1]]
+    puts [format "%s: latest %.1f ps at %s, earliest %.1f ps at %s" $clock $insertion [lindex $latest 2] \
+        [lindex $earliest 1] [lindex $earliest 2]]
+    set verdict [expr {$insertion <= $limit && $skew <= 80.0 ? "PASS" : "FAIL"}]
+    if {$verdict ne "PASS"} { set failed 1 }
+    puts [format "CLOCK %s %s at %s: insertion %.1f ps against at most %.0f, skew %.1f ps against at most 80, %d sinks (%d SRAMs)" \
+        $clock $verdict $corner $insertion $limit $skew [llength $sinks] $memories]
+}
+if {$failed} { exit 1 }
