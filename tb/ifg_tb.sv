@@ -819,18 +819,18 @@ module ifg_tb;
     ready = 1'b1;
     if (!ready_force) begin
       if (pixel_starts >= long_stall_next_pixel && !long_stall_active) begin
-        // The first stall is long enough to fill the detection FIFO, so that back-pressure
-        // reaches s_axis_tready; the stream runs without gaps meanwhile.
+        // Every stall is long enough to fill the detection FIFO, so that back-pressure reaches
+        // s_axis_tready and both banks hold a waiting context. The next stall is counted from the
+        // end of this one. The stream runs without gaps meanwhile.
         long_stall_active = 1'b1;
         long_stall_start = cycle + 1;
-        long_stall_cycles = long_stall_number == 0 ? 3600 + random_below(RANDOM_READY, 600) : 900 + random_below(RANDOM_READY, 300);
+        long_stall_cycles = 3600 + random_below(RANDOM_READY, 600);
         long_stall_number++;
         long_stall_saved_gap = gap_percent;
         gap_percent = 0;
         long_stall_previous_channel = int'(current_pixel.channel);
         long_stall_channels.delete();
         long_stall_tready_low = 0;
-        long_stall_next_pixel = pixel_starts + long_stall_spacing;
       end
       if (long_stall_active) begin
         ready = 1'b0;
@@ -838,6 +838,7 @@ module ifg_tb;
         long_stall_cycles--;
         if (long_stall_cycles <= 0) begin
           long_stall_active = 1'b0;
+          long_stall_next_pixel = pixel_starts + long_stall_spacing;
           gap_percent = long_stall_saved_gap;
           $display("det_ready held low for %0d cycles from cycle %0d, after a pixel of channel %0d; s_axis_tready low with a beat waiting on %0d of them; pixels started meanwhile on channels %p",
                    cycle + 1 - long_stall_start, long_stall_start, long_stall_previous_channel, long_stall_tready_low,
@@ -852,6 +853,7 @@ module ifg_tb;
       end
     end else if (long_stall_active) begin
       long_stall_active = 1'b0;
+      long_stall_next_pixel = pixel_starts + long_stall_spacing;
       gap_percent = long_stall_saved_gap;
       $display("det_ready stall from cycle %0d ended early by an idle wait after %0d cycles", long_stall_start,
                cycle + 1 - long_stall_start);
@@ -1529,6 +1531,67 @@ module ifg_tb;
     wait_idle();
   endtask
 
+  // CORE RESET AT THE END OF A MASK PASS
+  // With det_ready high and nothing waiting, the last word of a pixel leaves a fixed number of
+  // cycles after its beat 255. The reset falls in each of the cycles before that word, so that it
+  // meets the last beats of the mask pass, the ranking and pairing behind them and the words on
+  // their way out. After each reset a zero pixel must send exactly one empty word.
+  localparam int PASS_END_RESETS = 48;
+
+  task automatic send_zero_pixel(input logic [5:0] channel);
+    zero_channel = channel;
+    zero_pixels_left = 1;
+    source_beat = 0;
+    stream_source = SOURCE_ZERO;
+  endtask
+
+  task automatic reset_near_pass_end();
+    int latency;
+    int beat255_edge;
+    int pixels_before;
+    logic [5:0] channel;
+    gap_percent = 0;
+    ready_stall_percent = 0;
+    background_reads = 1'b0;
+    word_mode = WORDS_FREE;
+
+    // latency of a zero pixel
+    wait_idle();
+    send_zero_pixel(6'(random_below(RANDOM_TEST, 64)));
+    wait_idle();
+    latency = last_word_edge - holdoff_edge;
+    $display("a zero pixel sends its last word %0d cycles after its beat 255", latency);
+
+    for (int early = 0; early < PASS_END_RESETS; early++) begin
+      wait_idle();
+      word_mode = WORDS_FREE;
+      pixels_before = count_pixels;
+      send_zero_pixel(6'(random_below(RANDOM_TEST, 64)));
+      while (count_pixels == pixels_before) @(negedge clk);
+      beat255_edge = holdoff_edge;
+      while (cycle < beat255_edge + latency - early) @(negedge clk);
+
+      stream_source = SOURCE_NONE;
+      channel = 6'(random_below(RANDOM_TEST, 64));
+      own_expected.delete();
+      own_expected.push_back(empty_word(channel));
+      #(low_ns * 0.5);
+      rst_n = 1'b0;
+      #(period_ns * 4);
+      rst_n = 1'b1;
+
+      send_zero_pixel(channel);
+      while (own_expected.size() > 0) @(negedge clk);
+      wait_cycles(200);
+      if (count_pixels != 1 || count_words != 1)
+        fail($sformatf("core reset %0d cycles before the last word of a pixel: %0d pixels and %0d words after it, expected one of each",
+                       early, count_pixels, count_words));
+    end
+    stream_source = SOURCE_NONE;
+    wait_idle();
+    $display("core resets in each of the %0d cycles before the last word of a pixel", PASS_END_RESETS);
+  endtask
+
   // REGISTER FILE TESTS
   task automatic register_tests();
     int ticket;
@@ -1694,7 +1757,10 @@ module ifg_tb;
     end
 
     case (test_name)
-      "reset_core": reset_tests(1'b1, 1'b0);
+      "reset_core": begin
+        reset_tests(1'b1, 1'b0);
+        reset_near_pass_end();
+      end
       "reset_axil": reset_tests(1'b0, 1'b1);
       "reset_joint": reset_tests(1'b1, 1'b1);
       "registers": register_tests();
