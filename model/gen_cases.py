@@ -1,5 +1,6 @@
 import argparse
 import collections
+import copy
 import os
 import random
 import sys
@@ -88,6 +89,8 @@ class Case:
         self.rng = random.Random(seed)
         self.lines = []
         self.notes = []
+        self.live = model.IfgModel()
+        self.applied = 0
 
     # spectra
 
@@ -138,6 +141,28 @@ class Case:
         self.reset(kind, length)
         if resume_at is not None:
             self.beats(beats[resume_at:])
+
+    # model state
+
+    def state(self):
+        for line in self.lines[self.applied:]:
+            self.live.apply(model.parse_line(line))
+        self.applied = len(self.lines)
+        return self.live
+
+    # A pixel run on a copy of the state, so that the generator can place bins against the
+    # floors, tracks and mask bands that the pixel will meet.
+    def trial(self, channel, up, down):
+        live = self.state()
+        probe = model.IfgModel(live.peaks)
+        for name in ("floors", "registers", "seeded", "tracks", "learning", "history"):
+            setattr(probe, name, copy.deepcopy(getattr(live, name)))
+        config = {address: probe.registers[address] for address in model.CONFIG_REGISTERS}
+        probe.finish_pixel(channel, up, down, config)
+        return probe.pixels[-1]
+
+    def config(self, address):
+        return self.state().registers[address]
 
     # output
 
@@ -253,6 +278,18 @@ def case_backpressure():
     send(9, channel_9)
     send(6, channel_6)
     send(5, channel_5)
+    case.read(*COUNTERS)
+
+    # one to four words a pixel, so that the detection FIFO fills after a varying number of
+    # pixels and either bank can hold the older of two waiting contexts
+    case.write(model.DOPPLER_WINDOW, 128)
+    counts = (1, 4, 2, 3, 4, 1, 1, 3, 4, 2, 2, 4, 1, 3, 3, 4, 2, 1, 4, 4, 1, 2, 3, 1, 4, 2, 3, 4, 1, 2)
+    channels = (5, 9, 6, 17, 40, 41)
+    for index, count in enumerate(counts):
+        shift = 7 * index
+        targets = [target(150 + 450 * i + shift, 165 + 450 * i + shift - 3 * index, 12.0 + i + index / 16.0)
+                   for i in range(count)]
+        case.pixel(channels[index % len(channels)], targets=targets)
     case.read(*COUNTERS)
     return case
 
@@ -493,6 +530,30 @@ def case_edges():
     case.pixel(63, targets=[target(1000, 1050, 14.0)],
                up_plateaus=[(0, 150, 11.0)], down_plateaus=[(1900, 2047, 11.0)])
     case.read(*COUNTERS)
+
+    # many peaks in every lane with close and equal values, so that the four kept in each chirp
+    # come from either half of the ranking network, from one or several candidates in a beat
+    case.write(model.DOPPLER_WINDOW, 0x7FF)
+    for pixel in range(8):
+        peaks = []
+        for direction in (0, 1):
+            lanes = list(range(model.LANES)) * 3
+            beats = case.rng.sample(range(model.BEATS_PER_CHIRP), len(lanes))
+            if pixel % 2:
+                # one peak in a beat, all of them in the lower or the upper half
+                half = 8 * (pixel // 2 % 2)
+                lanes = [half + lane % 8 for lane in lanes]
+            top = 12.0 + pixel / 4.0
+            for index, (beat, lane) in enumerate(zip(beats, lanes)):
+                level = top - case.rng.choice((0, 0, 1, 2, 3, 5, 8, 13)) / 256.0 - (index % 7) / 64.0
+                peaks.append((direction, model.LANES * beat + lane, level))
+            if pixel >= 4:
+                # two peaks of one value in one beat
+                beat = case.rng.randrange(model.BEATS_PER_CHIRP)
+                peaks += [(direction, model.LANES * beat + 3, top + 0.5), (direction, model.LANES * beat + 12, top + 0.5)]
+        case.pixel(pixel % 2, ripple=0.0, peaks=peaks)
+    case.write(model.DOPPLER_WINDOW, 128)
+    case.read(*COUNTERS)
     return case
 
 
@@ -528,7 +589,76 @@ def case_floor():
         case.pixel(12, noise=20.0, targets=targets, **rise)
     case.pixel(12, noise=20.0, targets=targets, up_plateaus=[(900, 1200, 36.0)], **rise)
     case.read(*COUNTERS)
+
+    # exact floors in every sub-band, twice with complementary low bits
+    case.wait()
+    case.reset(model.KIND_CORE_RESET, 4)
+    case.write(model.DET_THRESHOLD, 0x02A7)
+    case.write(model.PEAK_THRESHOLD, PROBE_PEAK_THRESHOLD)
+    case.write(model.DOPPLER_WINDOW, 0x7FF)
+    fractions = [case.rng.randrange(0x400) for _ in range(2 * model.SUB_BANDS_PER_CHIRP)]
+    for pattern, (window, guard) in enumerate(((9, 16), (17, 11))):
+        case.write(model.WINDOW, window)
+        case.write(model.GUARD, guard)
+        for index in range(model.SUB_BANDS_PER_CHIRP):
+            channel = 32 * pattern + index
+            up_band = index
+            down_band = model.SUB_BANDS_PER_CHIRP + (index + 16) % model.SUB_BANDS_PER_CHIRP
+            floors = [0x0400 + case.rng.randrange(0x800) for _ in range(2 * model.SUB_BANDS_PER_CHIRP)]
+            for band in (up_band, down_band):
+                floors[band] = 0x0400 | fractions[band] if pattern == 0 else 0x0800 | (~fractions[band] & 0x3FF)
+            flat = [floors[b // model.SUB_BAND_BINS] for b in range(2 * BINS)]
+            case.beats(pixel_beats(channel, flat[:BINS], flat[BINS:]))
+
+            # the probe, then the same probe against the floors it left
+            for repeat in range(2):
+                above = (index + pattern + repeat) % 2 == 0
+                offsets = ((5 * index + 8 * pattern) % 16, (5 * index + 3 + 8 * pattern) % 16)
+                probe_pixel(case, channel, (up_band, down_band - model.SUB_BANDS_PER_CHIRP), offsets,
+                            window, guard, above)
+    case.read(*COUNTERS)
     return case
+
+
+# Bins sit exactly at floor + threshold, except a run of WINDOW bins one step above it, which is
+# the only plateau. One strong peak lies just outside the masked band and one just inside it, on
+# opposite sides, so that a floor, hot bit or band edge that is off by one step changes the pair.
+PROBE_PEAK_THRESHOLD = 0x1800
+PROBE_VALUES = ((0x1E00, 0x2400), (0x1C00, 0x1E80))     # (visible, hidden) for up and down
+
+
+def probe_chirp(limits, band, offset, window, guard, above, values):
+    bins = [limits[b // model.SUB_BAND_BINS] for b in range(BINS)]
+    start = model.SUB_BAND_BINS * band + 18 + offset
+    start = max(guard + 1, min(start, BINS - 1 - window - guard))
+    end = start + window - 1
+    for b in range(start, end + 1):
+        bins[b] = limits[band] + 1
+
+    # a run of WINDOW hot bins is in a plateau where its window holds the whole run
+    low = max(start, end - model.WINDOW_REACH) - guard
+    high = min(end, start + model.WINDOW_REACH) + guard
+    visible, hidden = values
+    if above:
+        bins[high + 1] = visible
+        bins[low] = hidden
+    else:
+        bins[low - 1] = visible
+        bins[high] = hidden
+    return bins
+
+
+def probe_pixel(case, channel, bands, offsets, window, guard, above):
+    threshold = case.config(model.DET_THRESHOLD)
+    floors = case.state().floors[channel]
+    limits = [min(floor + threshold, 0xFFFF) for floor in floors]
+    up = probe_chirp(limits[:model.SUB_BANDS_PER_CHIRP], bands[0], offsets[0], window, guard, above,
+                     PROBE_VALUES[0])
+    down = probe_chirp(limits[model.SUB_BANDS_PER_CHIRP:], bands[1], offsets[1], window, guard, not above,
+                       PROBE_VALUES[1])
+    record = case.trial(channel, up, down)
+    assert not record.fallback and len(record.pairs) == 1, (channel, record)
+    case.beats(pixel_beats(channel, up, down))
 
 
 # INTERFERER
@@ -565,7 +695,58 @@ def case_interferer():
         case.pixel(21, targets=[target(1500, 1520, 14.0)],
                    down_plateaus=[(low, low + 100, 11.0)] if pixel < 3 else [])
     case.read(*COUNTERS)
+
+    # bands that speed up past the drift clamp, turn, coast and come back, with a peak on each
+    # side of the masked range, one just outside it and one just inside
+    case.write(model.DOPPLER_WINDOW, 0x7FF)
+    case.pixel(24)
+    up_low, down_low = 200, 1800
+    for index, (up_step, down_step) in enumerate(TRACK_STEPS):
+        up_low += up_step or 0
+        down_low += down_step or 0
+        up_band = [(up_low, up_low + 119, 11.0)] if up_step is not None else []
+        down_band = [(down_low, down_low + 89, 11.5)] if down_step is not None else []
+        up, down = case.spectrum(up_plateaus=up_band, down_plateaus=down_band)
+        edge_probes(case, 24, up, down, index % 2 == 0)
+    case.read(*COUNTERS)
     return case
+
+
+# Low-edge steps of the two bands from pixel to pixel; None is a pixel without the band.
+TRACK_STEPS = ((0, 0), (15, -10), (30, -25), (50, -40), (80, -70), (120, -110), (150, -150), (160, -170),
+               (140, -160), (None, None), (None, None), (-40, 60), (-100, 110), (-170, 160), (-170, 150),
+               (None, None), (None, 40), (None, None), (60, -30), (35, -60), (None, None), (None, None),
+               (None, None), (-5, 5), (0, 0), (None, None))
+EDGE_VALUES = ((q88(20.0), q88(22.0)), (q88(19.0), q88(20.25)))     # (visible, hidden) for up and down
+
+
+# A peak just outside the masked range and one just inside it, on opposite sides, so that an edge
+# of the track or plateau band that is off by one bin changes the pair of the pixel.
+def edge_probes(case, channel, up, down, above):
+    guard = case.config(model.GUARD)
+    record = case.trial(channel, up, down)
+    chirps = [list(up), list(down)]
+    for chirp, bins in enumerate(chirps):
+        result = record.chirps[chirp]
+        masked = model.masked_bins(model.mask_bands(result.track, result.widest, guard))
+        visible, hidden = EDGE_VALUES[chirp]
+        side = above != (chirp == 1)
+        if not any(masked):
+            bins[700 + 600 * chirp] = visible
+            continue
+        low = masked.index(True)
+        high = BINS - 1 - masked[::-1].index(True)
+        if side and high == BINS - 1 or not side and low == 0:
+            side = not side
+        if side:
+            bins[high + 1] = visible
+            bins[low] = hidden
+        else:
+            bins[low - 1] = visible
+            bins[high] = hidden
+    record = case.trial(channel, *chirps)
+    assert len(record.pairs) == 1 and not record.fallback, (channel, record)
+    case.beats(pixel_beats(channel, *chirps))
 
 
 # RESETS
