@@ -166,7 +166,7 @@ class Case:
 
     # output
 
-    def build(self, peaks=4):
+    def build(self, peaks=6):
         lines = self.lines + [model.KIND_END << 264]
         result = model.run(lines, peaks)
         reads = iter(result.reads)
@@ -178,7 +178,7 @@ class Case:
             filled.append(line)
         return filled, result
 
-    def write_files(self, directory, peaks=4):
+    def write_files(self, directory, peaks=6):
         lines, result = self.build(peaks)
         os.makedirs(directory, exist_ok=True)
         with open(os.path.join(directory, "stimulus.hex"), "w") as handle:

@@ -343,7 +343,7 @@ def mark_last(words):
 
 class IfgModel:
 
-    def __init__(self, peaks=4):
+    def __init__(self, peaks=6):
         self.peaks = peaks
         self.floors = [[0] * (2 * SUB_BANDS_PER_CHIRP) for _ in range(CHANNELS)]
         self.registers = {address: reset for address, (reset, _) in READ_WRITE_REGISTERS.items()}
@@ -521,7 +521,7 @@ class IfgModel:
         return line.kind != KIND_END
 
 
-def run(stimulus, peaks=4):
+def run(stimulus, peaks=6):
     model = IfgModel(peaks)
     for item in stimulus:
         line = parse_line(item)

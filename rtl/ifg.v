@@ -1,6 +1,6 @@
 // Spectral interference gate for 64 lidar channels.
 module ifg #(
-    parameter PEAKS = 4
+    parameter PEAKS = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,

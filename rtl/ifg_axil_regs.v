@@ -1,6 +1,6 @@
 // AXI4-Lite register file with configuration, status counters, sticky status and interrupt.
 module ifg_axil_regs #(
-    parameter PEAKS = 4
+    parameter PEAKS = 6
 ) (
     input  wire        clk,
     input  wire        clk_axil,

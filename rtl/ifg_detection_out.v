@@ -1,6 +1,6 @@
 // Detection FIFO and the output skid buffer at the det_ pins.
 module ifg_detection_out #(
-    parameter PEAKS = 4
+    parameter PEAKS = 6
 ) (
     input  wire        clk,
     input  wire        core_reset,

@@ -1,6 +1,6 @@
 // Pairing of up and down peaks, history median for fallback pixels, and the detection words of a pixel.
 module ifg_pair_select #(
-    parameter PEAKS = 4
+    parameter PEAKS = 6
 ) (
     input  wire                clk,
     input  wire                core_reset,

@@ -1,6 +1,6 @@
 // Ranking of each beat's peaks and the running strongest list of each chirp.
 module ifg_rank_network #(
-    parameter PEAKS = 4
+    parameter PEAKS = 6
 ) (
     input  wire                clk,
     input  wire                core_reset,
