@@ -16,14 +16,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-OPENROAD = cd $(ROOT) && RESULTS=$(RESULTS) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+OPENROAD = cd $(ROOT) && QT_QPA_PLATFORM=offscreen RESULTS=$(RESULTS) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
 	openroad -exit -no_init -threads $(NUM_CORES)
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-ifneq ($(VARIANT),base)
-RTL := $(wildcard $(BUILD)/$(VARIANT)/*.v) rtl/ifg_clock_gate.v rtl/ifg_reset_sync.v $(wildcard rtl/ifg_sram_*.v)
-ORFS += VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL))"
-endif
 
 .PHONY: synth floorplan place check-placed early bench clean
 .DELETE_ON_ERROR:
@@ -47,11 +43,16 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	touch $@
 synth: $(RESULTS)/1_synth.odb
 
-# FLOORPLAN, POWER GRID AND SCAN
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/common.tcl flow/ifg.pins
+# FLOORPLAN AND POWER GRID
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/common.tcl flow/ifg.pins
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
-$(RESULTS)/3_scan.odb: $(STAMPS)/floorplan.hash
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-floorplan.log
+
+# SCAN SWAP
+SCAN_INPUTS = $(RESULTS)/2_floorplan.odb flow/scan.tcl flow/common.tcl
+$(eval $(call stamp,scan,$(SCAN_INPUTS)))
+$(RESULTS)/3_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-scan.log
 floorplan: $(RESULTS)/3_scan.odb
 

@@ -9,7 +9,6 @@ read_constraints flow/ifg_func.sdc
 set_parasitics
 set_flow_dont_use
 
-# SCAN CHAINS
 source flow/stitch.tcl
 
 # REPAIR
