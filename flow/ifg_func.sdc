@@ -63,7 +63,8 @@ set_output_delay {*}$axil -min 0 $axil_outputs
 # The port hold register forces the slave's ready, valid and irq low from clk. Its enable is the
 # divider's phase, so it changes only on clk edges that are also clk_axil edges, and no clk_axil
 # edge comes while the phase is held in a joint reset. Its paths to these ports therefore have a
-# whole clk_axil period, as if launched by clk_axil.
+# whole clk_axil period, as if launched by clk_axil. The testbench asserts at the ports, in every
+# run, that no axil_clk edge follows a change of these outputs by one clk cycle.
 set port_hold [get_cells u_clock_divider/axil_port_hold*]
 set_multicycle_path -setup -start 2 -from $port_hold -to $axil_outputs
 set_multicycle_path -hold -start 1 -from $port_hold -to $axil_outputs

@@ -655,9 +655,13 @@ module ifg_tb;
   end
 
   // axil_clk runs on every second clk edge, and stops during a joint reset
+  logic [5:0] slave_flags_before = 6'd0;
+  int         slave_flags_change = -10;
+
   always @(negedge clk) begin : divider_monitor
     logic axil_edge_now;
     logic joint_held;
+    logic [5:0] slave_flags_now;
     axil_edge_now = axil_edges != axil_edges_seen;
     if (axil_edges - axil_edges_seen > 1) fail("more than one axil_clk edge in one clk cycle");
     axil_edges_seen = axil_edges;
@@ -669,6 +673,17 @@ module ifg_tb;
       fail($sformatf("axil_clk does not rise on every second clk edge (previous rise at edge %0d, this edge %0d)",
                      last_axil_edge, cycle));
     if (axil_edge_now) last_axil_edge = cycle;
+
+    // No axil_clk edge follows a change of the slave's ready, valid or irq outputs by one clk cycle.
+    // The constraints give the path from the clk-domain port hold to these ports a whole axil_clk
+    // period, which holds only while this does.
+    slave_flags_now = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq};
+    if (axil_edge_now && slave_flags_change == cycle - 1)
+      fail($sformatf("slave ready, valid or irq changed on clk edge %0d, one clk cycle before an axil_clk edge",
+                     slave_flags_change));
+    if (cycle > 2 && slave_flags_now !== slave_flags_before) slave_flags_change = cycle;
+    slave_flags_before = slave_flags_now;
+
     if (core_low_history[0] && axil_low_history[0]) begin
       joint_restart_watch = 1'b1;
       joint_restart_axil_edges = 0;
