@@ -81,3 +81,47 @@ bench:
 clean:
 	rm -rf $(BUILD)/results/asap7/ifg/$(VARIANT) $(BUILD)/logs/asap7/ifg/$(VARIANT) \
 		$(BUILD)/reports/asap7/ifg/$(VARIANT) $(BUILD)/objects/asap7/ifg/$(VARIANT) $(STAMPS)
+
+# OWN CHECKS
+# Each takes its database from ODB (make check-slvt ODB=build/...), and a miss fails the target.
+# The clock check reads SPEF when it is given and estimates the wires otherwise.
+CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
+SPEF ?=
+.PHONY: model-test function four-state check-utilization check-slvt check-congestion check-clock check-scan ci
+
+model-test:
+	python3 model/test_model.py
+
+function:
+	signoff run signoff/ifg.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
+four-state:
+	tb/four_state.sh
+
+check-utilization: ODB ?= $(RESULTS)/2_floorplan.odb
+check-utilization: $(RESULTS)/3_scan.odb
+	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/utilization.tcl
+
+check-slvt: ODB ?= $(RESULTS)/6_final.odb
+check-slvt:
+	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/slvt_share.tcl
+
+check-congestion: ODB ?= $(RESULTS)/5_2_grt.odb
+check-congestion:
+	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/congestion.tcl
+
+check-clock: ODB ?= $(RESULTS)/6_final.odb
+check-clock:
+	status=0; for corner in slow fast; do \
+		ODB=$(ODB) CORNER=$$corner SPEF=$(SPEF) $(CHECK_OPENROAD) signoff/checks/clock_tree.tcl || status=1; \
+	done; exit $$status
+
+check-scan: ODB ?= $(RESULTS)/6_final.odb
+check-scan:
+	signoff/checks/scan_shift.sh $(ODB)
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow through placement, with the placed design held to its floorplan,
+# scan and constraint targets.
+ci: model-test function four-state place check-placed early check-utilization
+	$(MAKE) --no-print-directory check-slvt ODB=$(RESULTS)/4_place.odb
