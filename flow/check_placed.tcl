@@ -4,7 +4,7 @@ set failures {}
 proc miss {text} {
     global failures
     lappend failures $text
-    puts "MISS $text"
+    if {[llength $failures] <= 20} { puts "MISS $text" }
 }
 proc open_block {path} {
     set db [odb::dbDatabase_create]
@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     }
     if {[$inst getOrient] ne $wanted} { miss "macro $name is [$inst getOrient], wanted $wanted" }
     set box [$inst getBBox]
-    if {[$box yMax] + [um 42.0] < [$core yMax]} { miss "macro $name is not in the north band" }
+    if {[$box yMin] < [$core yMax] - [um 86.4]} { miss "macro $name is not in the north band" }
     if {![$inst isFixed]} { miss "macro $name is not fixed" }
     lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
@@ -113,6 +113,10 @@ foreach {edge name} [read_pin_order flow/ifg.pins] {
     set box [$term getBBox]
     set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
                     [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+    if {$edge eq "southwest"} {
+        set edge south
+        if {[$box xMax] > [$core xMin] + [um 2.0]} { miss "port $name is not at the southwest corner" }
+    }
     if {$side ne $edge} { miss "port $name is on the $side edge, wanted $edge"; continue }
     set position [expr {$edge in {west east} ? [$box yMin] : [$box xMin]}]
     if {[dict exists $last $edge] && $position <= [dict get $last $edge]} { miss "port $name is out of order on the $edge edge" }
@@ -125,12 +129,29 @@ foreach name {scan_en scan_in[0] scan_out[0] scan_in[7] scan_out[7]} {
 # SCAN
 # Every register is a scan flop on scan_en, and each chain runs from scan_in[i] to scan_out[i].
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# True when the net is scan_en itself or is driven from it through buffers only.
+proc on_scan_enable {net} {
+    global scan_enable
+    for {set depth 0} {$depth < 12} {incr depth} {
+        if {$net eq $scan_enable} { return 1 }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return 0
+}
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     if {![string match SDFH* [$master getName]]} { miss "register [$inst getName] is [$master getName]"; continue }
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} { miss "[$inst getName] SE is not on scan_en" }
+    if {![on_scan_enable [[$inst findITerm SE] getNet]]} { miss "[$inst getName] SE is not on scan_en" }
     dict set flops [$inst getName] 0
 }
 # True when the flop's D comes from the other flop's QN, directly or through an inverter or buffer.
@@ -241,6 +262,7 @@ foreach term [$block getBTerms] {
 }
 
 if {[llength $failures]} {
+    if {[llength $failures] > 20} { puts "... and [expr {[llength $failures] - 20}] more" }
     puts "CHECK-PLACED FAIL: [llength $failures] misses"
     exit 1
 }

@@ -75,3 +75,13 @@ proc read_pin_order {path} {
 proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc to_um {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc snap {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid}] }
+
+# Scan enable is held at 0 in the func SDC, and repair leaves a constant net alone. The flow frees
+# it, so that repair buffers its tree of some 9,000 SE pins and hold repair will see the shift
+# paths. Its timing belongs to shift, where it has 7.5 ns of a 10 ns period, so here its paths are
+# bounded by that instead of by the func clock.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 -clock clk [get_ports scan_en]
+    set_max_delay 7500 -from [get_ports scan_en]
+}

@@ -74,9 +74,8 @@ set channel 12.096
 set halo 2.16
 
 # West to east: floor SRAM, bank 0, the gap for the register file, bank 1, and the column of
-# track and history SRAMs. Channels and the gap take their planned widths, and what the core
-# has beyond them widens the logic between the floor SRAM and bank 0 and between bank 1 and
-# the column equally.
+# history and track SRAMs. Channels and the gap take their planned widths, and what the core has
+# beyond them is left open to the logic band between bank 1 and the column.
 proc snap_up {value} { return [expr {ceil($value / 0.432 - 1e-6) * 0.432}] }
 set floor_x [snap_up $core_left]
 set floor_right [expr {$floor_x + 33.25}]
@@ -89,11 +88,10 @@ foreach step [list [expr {16.72 + $channel}] [expr {16.72 + $bank_gap}] [expr {1
     lappend bank_x $x
     set x [snap_up [expr {$x + $step}]]
 }
-set spare [expr {$track_x - $channel - $x}]
+set column_x [expr {min($track_x, $history_x)}]
+set spare [expr {$column_x - $channel - $x}]
 if {$spare < 0} { error "the core is too narrow for the macro band" }
-set shift [snap [expr {$spare / 2}] 0.432]
-set bank_x [lmap x $bank_x { expr {$x + $shift} }]
-puts [format "FLOORPLAN %.3f um of logic width beside the floor SRAM and the column each" $shift]
+puts [format "FLOORPLAN %.3f um between bank 1 and the column open to the logic band" $spare]
 
 place_sram $floor $floor_x $band_bottom MY
 foreach bank [lsort [dict keys $bank_macros]] {low_x high_x} $bank_x {
@@ -107,11 +105,11 @@ set bank_edges [list [lindex $bank_x 0] [expr {[lindex $bank_x 1] + 16.72}] \
 set channels [list [list $floor_right [expr {$floor_right + $channel}]] \
     [list [expr {[lindex $bank_x 0] + 16.72}] [lindex $bank_x 1]] \
     [list [expr {[lindex $bank_x 2] + 16.72}] [lindex $bank_x 3]] \
-    [list [expr {$track_x - $channel}] $track_x]]
+    [list [expr {$column_x - $channel}] $history_x]]
 
-set track_y [snap [expr {$core_top - 21.6}] 2.16]
-place_sram $track $track_x $track_y R0
-place_sram $history $history_x [snap [expr {$track_y - $halo - 42.0}] 2.16] R0
+set history_y [snap [expr {$core_top - 42.0}] 2.16]
+place_sram $history $history_x $history_y R0
+place_sram $track $track_x [snap [expr {$history_y - $halo - 21.6}] 2.16] R0
 
 # KEEP-OUTS
 # Rows stop a halo short of every macro. The upper part of each channel, beside the write
@@ -129,8 +127,7 @@ foreach span $channels {
 
 # RANKING NETWORK REGION
 # The box under the spectrum banks whose routing congestion is judged.
-set region [list [lindex $bank_edges 0] [expr {$margin + 0.4 * ($band_bottom - $margin)}] \
-    [lindex $bank_edges 3] [expr {$band_bottom - $halo}]]
+set region [list [lindex $bank_edges 0] $margin [lindex $bank_edges 3] [expr {$band_bottom - $halo}]]
 set file [open $results/ranking_region.txt w]
 puts $file [format "%.3f %.3f %.3f %.3f" {*}$region]
 close $file
@@ -138,6 +135,7 @@ puts [format "REGION ranking network %.3f %.3f %.3f %.3f" {*}$region]
 
 # PINS
 # West and east pins use M4 tracks beside the logic band, north and south pins M5 tracks.
+# clk and rst_n stand at the southwest corner, where the SoC's clock spine ends.
 # The AXI4-Lite pins stand over the gap between the banks, where the register file sits.
 set order [read_pin_order flow/ifg.pins]
 set edge_pins {}
@@ -175,6 +173,7 @@ set gap_middle [expr {([lindex $bank_edges 1] + [lindex $bank_edges 2]) / 2}]
 set north_width [expr {0.192 * ([llength [dict get $edge_pins north]] - 1)}]
 place_edge north [dict get $edge_pins north] [expr {$gap_middle - $north_width / 2}] \
     [expr {$gap_middle + $north_width / 2}] M5
+place_edge south [dict get $edge_pins southwest] [expr {$margin + 0.5}] [expr {$margin + 0.7}] M5
 place_edge south [dict get $edge_pins south] [expr {$margin + 10}] [expr {$die_width - $margin - 10}] M5
 
 # TAPS

@@ -4,6 +4,7 @@ read_stage 3_scan.odb
 set block [ord::get_db_block]
 
 read_constraints flow/ifg_func.sdc
+free_scan_enable
 set_parasitics
 set_flow_dont_use
 

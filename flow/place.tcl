@@ -6,6 +6,7 @@ set reports $results/reports
 file mkdir $reports
 
 read_constraints flow/ifg_func.sdc
+free_scan_enable
 set_parasitics
 set_flow_dont_use
 
@@ -15,10 +16,12 @@ source flow/stitch.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -max_utilization 70
+repair_design
 
 # DETAILED PLACEMENT
 # The legalizer ignores soft blockages and pushes cells into the channels, so they are hard
-# while it runs and soft again afterwards.
+# while it runs and soft again afterwards. Cells that the SRAM pins pulled deep into a channel
+# need up to its depth, about 46 um, to leave it.
 proc set_channel_blockages {soft} {
     set block [ord::get_db_block]
     set boxes {}
@@ -33,7 +36,7 @@ proc set_channel_blockages {soft} {
     }
 }
 set_channel_blockages 0
-detailed_placement
+detailed_placement -max_displacement {30 50}
 set_channel_blockages 1
 optimize_mirroring
 check_placement -verbose
@@ -61,6 +64,8 @@ report_checks -corner slow -path_delay max -group_path_count 10 -format end
 foreach clock {clk clk_axil} {
     report_checks -corner slow -path_delay max -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -format end > $reports/place_hold_ends.rpt
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
