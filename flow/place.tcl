@@ -47,7 +47,6 @@ check_supplies
 estimate_parasitics -placement
 check_constrained
 report_design_area
-report_design_area > $reports/place_area.rpt
 set chip_cells 0
 set fast_cells 0
 foreach inst [$block getInsts] {
