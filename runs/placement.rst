@@ -72,7 +72,9 @@ period before the capture edge, which leaves nothing of the 941 ps budget. The r
 divider's phase, so it only changes on ``clk`` edges that are also ``clk_axil`` edges. We added a
 multicycle path (``-setup -start 2``, ``-hold -start 1``) from it to those ports, with that reason in the
 SDC. signoff's early run notes that this exception needs the project's proof or a testbench assertion.
-None is written yet.
+The testbench now asserts in every run that no ``axil_clk`` edge follows a change of these outputs by
+one ``clk`` cycle. With the hold register updated on every ``clk`` edge the assertion fails in the
+reset_axil run (cycle 2484), and on the design as it is every run passes.
 
 Scan enable
 -----------

@@ -1,0 +1,102 @@
+Runs
+====
+
+One row a run that decided something. Placement figures are at the slow corner in ``func`` with ideal
+clocks; every figure that crosses an SRAM rests on its typical-only view and is an estimate. Overflow and
+DRC counts need a routed database, which no run has made yet. The records are ``function.rst`` and
+``placement.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
+committed later, in their state of the time, and P4 ran on the committed flow of its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Result
+   * - F1 bench and coverage
+     - 84f1c63
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11 runs pass, interval 288, latency 293; coverage passes
+   * - F2 mutants, first draw
+     - 84f1c63
+     - RTL as Yosys reads it
+     -
+     -
+     -
+     -
+     -
+     -
+     - error: no run passes without a mutant
+   * - F3 mutants
+     - 59c1092
+     - RTL as Yosys reads it
+     -
+     -
+     -
+     -
+     -
+     -
+     - 22 of 30 and 17 of 20: fail
+   * - F4 mutants, new cases
+     - daabaa0
+     - RTL as Yosys reads it
+     -
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 and 19 of 20: pass
+   * - P1 first RTL, ``PEAKS`` 4
+     - 05e45b6
+     - detailed placement
+     - -171.5
+     - -1,065.7
+     - -12.7
+     -
+     -
+     - 15,753
+     - AXI4-Lite outputs miss by one ``clk`` period
+   * - P2 port hold multicycle
+     - b2f5696
+     - detailed placement
+     - +61.0
+     - 0
+     - -14.3
+     -
+     -
+     - 15,305
+     - 37,683 placed cells at ``PEAKS`` 4
+   * - P3 ``PEAKS`` 6
+     - daabaa0
+     - detailed placement
+     - +76.2
+     - 0
+     - -14.2
+     -
+     -
+     - 15,948
+     - 42,015 placed cells
+   * - P4 floorplan as specified, ``scan_en`` buffered
+     - c32287c
+     - detailed placement
+     - +87.0
+     - 0
+     - -9.6
+     -
+     -
+     - 15,996
+     - 42,467 placed cells, utilization 45.91% at floorplan, SLVT 15.47%

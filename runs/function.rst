@@ -1,0 +1,64 @@
+Function runs
+=============
+
+These runs are ``signoff run signoff/ifg.toml --only ...`` on the RTL, with the eleven bench runs of the
+verification plan. Bench figures come from the workload run.
+
+RTL as Yosys reads it (F2)
+--------------------------
+
+The first mutant run stopped before drawing a mutant, because the bench failed on the RTL as Yosys
+writes it out, while it passed on the RTL in Verilator::
+
+    error run: with no mutant on, run test=workload of ifg_tb does not pass on the RTL as Yosys reads it
+    ERROR cycle 815: detection word 1: expected 0000082800280dc0 got 0000086e0fd81220
+
+We swapped one unit at a time for its Yosys read-back in an otherwise plain RTL bench. Only
+``ifg_pair_select`` failed. Its pair store wrote ``pair_up[pair_count*3 +: 3]``, which Yosys writes out as
+a part-select at a partly negative offset, and a two-module test showed Verilator evaluating that
+differently from Icarus, which agreed with the RTL. Each entry of the store now has its own decoded write
+(59c1092), and all units pass read back. The synthesized netlist does not go through this path, so the
+equivalence checks of the first full pass remain the test of the netlist itself.
+
+Surviving mutants (F3, F4)
+--------------------------
+
+With the read-back fixed, 22 of 30 mutants over all modules were caught, against 26 needed, and 17 of 20
+in control logic::
+
+    fail all: 73.333 % (at least 85), 22 of 30 caught
+    note: survivor 6 (all): rtl/ifg_sram_floor.v:28: u_noise_floor.u_floor.read_data[36] inverted
+    note: survivor 17 (all): rtl/ifg_chirp_detector.v:109: u_chirp_detector.hot[10] stuck at 0
+    note: survivor 25 (all): ... u_noise_floor.g_stage[29].u_gate.enable stuck at 0
+
+The cases held too few decisions that turned on one floor bit, one lane's hot bit or one sub-band's
+staged mean. We added probes to the floor run that seed every sub-band with an exact floor and put every
+bin exactly at floor plus threshold, with one run of ``WINDOW`` bins one step above it and peaks just
+inside and outside the masked band, so that a floor wrong by 1/256 in any sub-band changes a word.
+Drifting tracks that reach both drift limits, stalls that fill the FIFO with either bank older, and a core
+reset in each of the 48 cycles before a pixel's last word catch the others. The design was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - F3, 59c1092
+     - 22 of 30
+     - 17 of 20
+   * - F4, daabaa0 (``PEAKS`` 6)
+     - 30 of 30
+     - 19 of 20
+
+The one survivor in control logic is the load enable of a spectrum bank's output register stuck at 1.
+The mask pass uses that register only two cycles after its own read of a bank that it owns, so the
+extra loads change no output. A copy of the RTL with both enables forced passes all eleven runs.
+
+``PEAKS``
+---------
+
+At ``PEAKS`` 4 the placed design held 37,683 cells (run P2). ``PEAKS`` 6, the largest accepted value,
+gives 42,467 (run P4), nearest the planned 50,000, so the design uses 6. With it the bench gives a pixel
+interval of 288 cycles and a latency of 296, and synthesis gives 43,413 cells with the SRAMs. We add no
+logic to reach the planned size.
