@@ -58,7 +58,9 @@ extra loads change no output. A copy of the RTL with both enables forced passes 
 ``PEAKS``
 ---------
 
-At ``PEAKS`` 4 the placed design held 37,683 cells (run P2). ``PEAKS`` 6, the largest accepted value,
+The first synthesis, at ``PEAKS`` 4, gave 44,160 standard cells and the seven SRAMs (8,340 flops, 113
+clock gates). After the noise floor and back end were restaged, the placed design held 37,683 cells at
+``PEAKS`` 4 (run P2). ``PEAKS`` 6, the largest accepted value,
 gives 42,467 (run P4), nearest the planned 50,000, so the design uses 6. With it the bench gives a pixel
 interval of 288 cycles and a latency of 296, and synthesis gives 43,413 cells with the SRAMs. We add no
 logic to reach the planned size.

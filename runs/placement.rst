@@ -55,6 +55,25 @@ or sign-off timing was run here.
 
 Overflow and DRC counts are not available before routing.
 
+Worst paths of run P4
+---------------------
+
+The worst ``clk`` endpoints are all in the noise floor's update, at about 790 ps of arrival, above the
+650 ps that the plan aims for after placement but with 87 ps of slack. The ``clk_axil`` group has 432 ps
+of slack and the reset bounds about 900 ps::
+
+    Endpoint                                                          Required  Actual   Slack
+    u_noise_floor/candidate_step[8]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)    877.74  790.76   86.98 (MET)
+    u_noise_floor/update_word[248]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)       868.95  781.01   87.94 (MET)
+
+    Startpoint: u_noise_floor/stage3_floor[1]$_DFFE_PP_
+    Endpoint: u_noise_floor/candidate_step[8]$_DFFE_PP_
+       93.5   93.5 v u_noise_floor/stage3_floor[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+       ...          (eight AO21 stages of the floor step's carry, then three MAJ stages)
+       12.0  790.7 ^ u_noise_floor/_10173_/Y (OAI21x1_ASAP7_75t_L)
+      -35.3  877.7   library setup time
+               87.0   slack (MET)
+
 AXI4-Lite outputs
 -----------------
 
