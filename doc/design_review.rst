@@ -93,8 +93,8 @@ interference gate*. The last column names the bench run, check or flow run that 
      - medium
      - Budget 730 ps and aim at 650 ps after placement. Loop and port flops are LVT or SLVT within the
        SLVT cap.
-     - planned: placed timing at the slow corner with scan flops, clock gates, derate and uncertainty,
-       then a routed WNS of at least 0
+     - placed timing at the slow corner with scan flops, clock gates, derates and uncertainty, run P4
+       (*Placement runs*): WNS +87 ps with ideal clocks. Planned: a routed WNS of at least 0
    * - R11
      - The drop target was taken at 0.7 V. At 0.63 V, 2% is 12.6 mV, so a grid sized for 13 mV would
        pass the plan and miss the requirement.
@@ -159,6 +159,20 @@ interference gate*. The last column names the bench run, check or flow run that 
 The SRAM pin pitches were corrected at the same time without a finding: 0.144 um on the 256x256 and
 128x64 macros, 0.288 um on the 256x128 and 0.528 um on the 256x32.
 
-At this version no run has been made, so every row still waits for its run. The bench runs are defined
-and are made once the testbench and the cases land. Rows R8, R9, R11 and R12 are shown only by the first
-full pass through routing, and R10 by the first placed run and then the routed one.
+The bench runs are made in every function run (*Function runs*). Rows R8, R9, R11 and R12 are shown only
+by the first full pass through routing, and R10 still waits for routed timing.
+
+Known weaknesses
+----------------
+
+Working cases through the reference model showed four weaknesses that are not fixed. They stay as
+limits of the specification.
+
+- The learning bit can stay set while a foreign chirp persists through a noise step. That chirp's
+  sub-bands are then not flagged, and the floor learns it.
+- Only the widest plateau of a chirp is masked. A second, narrower foreign chirp in the same chirp is
+  flagged but not masked.
+- A seeding pixel that holds a foreign chirp loads it into the floor, because no bin of a seeding pixel
+  is hot.
+- Plateaus measured while the learning bit is set still form tracks. These can mask targets for up to
+  three pixels after the floor has converged.

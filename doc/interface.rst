@@ -423,6 +423,13 @@ pixel once its words are formed. ``irq`` is ``|(STATUS[1:0] & IRQ_ENABLE[1:0])``
 sticky bit clears it. An event on the same ``clk`` edge as the clear sets the bit again, and an event on
 any later edge is kept.
 
+``STATUS[2]`` is 0 while the ``clk`` domain is in reset and 1 for exactly the 256 cycles of the clearing
+sweep.
+
+``DETECTION_COUNT`` rises within two cycles of a word's acceptance. ``FALLBACK_COUNT`` rises within the
+pixel's back end, before its first word leaves. A written register holds its new value by the ``clk``
+edge at which ``bvalid`` is first presented.
+
 The slave takes one write and one read at a time. When a read and a write of the same register are
 accepted on the same ``clk_axil`` edge, the read returns the value from before the write. A read of a
 counter or status bit returns its value on the ``clk`` edge at which the read address is accepted.

@@ -52,7 +52,7 @@ acceptance of beat 0 of pixel N, which is held in bank X.
      - back end of N
 
 Floor word 0 can only be read once beat 0 has given the channel, so the detector runs a few cycles
-behind the input and is flushed at the start of the track window. The track window is budgeted as
+behind the input and is flushed at the start of the track window. The track window was budgeted as
 follows. The up-chirp's plateau and flags are known from about cycle 140, so only the down-chirp's part
 of the first step is on the critical path.
 
@@ -71,6 +71,20 @@ of the first step is on the critical path.
      - mask bands widened by the guard and clamped, written into bank X's context
    * - 280 to 287
      - spare
+
+As built, the steps fall in a different order, and every write stays inside the 32-cycle window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Event
+   * - 270 and 271
+     - two track writes (the pixel is finished on the second)
+   * - from 271
+     - bank X's context valid
+   * - 272 to 278
+     - four floor writes
 
 The back end of N is budgeted from the last bank read request at cycle 543.
 
@@ -136,9 +150,9 @@ Each unit is one module in one file.
        flagged sub-bands
    * - ``ifg_chirp_detector``
      - floor plus threshold compare, 17-bin window count across lane and beat boundaries and stopped at
-       the chirp edges, plateau edges, widest plateau, learning bits, sub-band flags
+       the chirp edges, plateau edges, widest plateau, sub-band flags
    * - ``ifg_track_update``
-     - track SRAM, alpha-beta update with gains 1/2 and 1/4, mask bands
+     - track SRAM, learning bits, alpha-beta update with gains 1/2 and 1/4, mask bands
    * - ``ifg_spectrum_buffer``
      - two banks of two 256x128 SRAMs each, bank ownership and contexts
    * - ``ifg_peak_mask``
@@ -160,8 +174,9 @@ Each unit is one module in one file.
    * - ``ifg_sram_floor``, ``ifg_sram_spectrum``, ``ifg_sram_track``, ``ifg_sram_history``
      - SRAM wrappers, read data registered beside the macro and valid two cycles after the request
 
-``PEAKS`` (peaks kept per chirp) is planned at 4 and accepted from 3 to 6. It is set after the first
-synthesis so that the placed cell count comes nearest 50,000. Throughput does not depend on it.
+``PEAKS`` (peaks kept per chirp) is accepted from 3 to 6, and the design sets it to 6. At 4 the placed
+design held 37,683 cells, and 6, the largest accepted value, gives 42,467, nearest the planned 50,000.
+Throughput does not depend on it.
 
 Register groups that load a few times per pixel (sub-band means and floor words, bank contexts, track
 registers, history entries of the fallback, FIFO entries) are clock-gated through ``ifg_clock_gate``
@@ -419,7 +434,9 @@ Floorplan
 ---------
 
 The core is a 4:3 rectangle of about 216 by 162 um at 46% starting utilization of standard cells and
-macros, derived below. Its size is fixed at RTL freeze from the measured cell area.
+macros, derived below. Its size is fixed at RTL freeze from the measured cell area. As placed in run
+P4, the die is 216.648 by 162.540 um and the core 211.248 by 157.140 um, with 45.91% utilization at the
+floorplan. This outline is not yet frozen.
 
 The seven macros stand upright in one band along the north edge, 84 um tall. Positions are planned as
 below (west to east) and snapped to the placement grid by the floorplan script, which finds each macro
@@ -528,11 +545,13 @@ LEF's width table (0.16 um) or the default width at double spacing. The tree is 
 The targets are 350 ps insertion on ``clk``, 420 ps on ``clk_axil`` and 80 ps skew. We plan 300 ps and
 60 ps, as derived below.
 
-Signals use M1 to M7, and M8 and M9 carry power. The cell rails are horizontal (M1 and M2 followpins)
-and so is M8, so the grid drops via stacks from the vertical M9 straps to the M2 rails at every crossing,
-and M8 straps tie the M9 straps together. Over each SRAM, stacks from M9 land on the macro's horizontal
-M4 rails. The M9 straps are the block's supply pins. The grid is sized for the static drop target with
-margin.
+Signals may use M1 to M7, and M8 and M9 carry power. The flow sets the signal routing layers to M2 to
+M7, because M1 holds only the cells' pins and rails. The cell rails are horizontal (M1 and M2
+followpins) and so is M8, so the grid drops via stacks from the vertical M9 straps to the M2 rails at
+every crossing. M8 ties the M9 straps only in a ring in the die margin, because M8 straps over the rows
+kept the M9-to-M2 stacks off the other net's rails (PDN-0179). Over each SRAM, stacks from M9 land on the
+macro's horizontal M4 rails. The M9 straps are the block's supply pins. The grid is sized for the static
+drop target with margin.
 
 Timing budgets
 --------------
@@ -622,10 +641,10 @@ Outline
 
 FIFO depth
    A pixel sends at most ``PEAKS`` pair words or 4 fallback words, so the FIFO needs at least
-   ``max(PEAKS, 4)`` entries (4 to 6 over the accepted range of ``PEAKS``). We use 16, which holds two
-   pixels' words even at ``PEAKS`` of 6 (2 x 6 = 12), so the next pixel's mask pass can start while one
-   pixel's words still wait behind ``det_ready``. With ``det_ready`` high the FIFO empties long before
-   the next back end, so depth does not limit throughput.
+   ``max(PEAKS, 4)`` entries (4 to 6 over the accepted range of ``PEAKS``). The FIFO is 16 words,
+   which holds two pixels' words even at ``PEAKS`` of 6 (2 x 6 = 12), so the next pixel's mask pass can
+   start while one pixel's words still wait behind ``det_ready``. With ``det_ready`` high the FIFO
+   empties long before the next back end, so depth does not limit throughput.
 
 Clock insertion
    We allocate the ``clk`` latency as shown. The gate and its two buffer levels take 100 to 120 ps

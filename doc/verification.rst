@@ -3,8 +3,8 @@ Verification plan of the spectral interference gate
 
 We verify the block against *Interface of the spectral interference gate* with a reference model, a
 case generator and one self-checking testbench, and cover the physical targets with a few scripts of
-our own. Everything else is judged by the ``signoff`` command. Nothing listed here has been run yet, and
-results are kept with the runs, not in this note.
+our own. Everything else is judged by the ``signoff`` command. Results are kept with the runs, not in
+this note, and what has not been run yet is listed under "Checks of our own" and "Sign-off".
 
 Reference model and cases
 -------------------------
@@ -94,8 +94,9 @@ chosen by ``+test=NAME``, reads its case with ``$readmemh`` and ends with ``BENC
        activity for power
      -
    * - backpressure
-     - ``det_ready`` low for two pixel times and at random, ``tvalid`` gaps, adjacent pixels of
-       different channels with interferers
+     - ``det_ready`` low at random and in long stalls that each fill the detection FIFO, the next
+       counted from the end of the last, so that the older pending context lies in either bank,
+       ``tvalid`` gaps, adjacent pixels of different channels with interferers
      - words and order against the model, no word lost, ``s_axis_tready`` falls when both banks are
        held
      - R3
@@ -118,23 +119,27 @@ chosen by ``+test=NAME``, reads its case with ``$readmemh`` and ends with ``BENC
      - R5, C5
    * - edges
      - a target at up bins 2044 to 2047 with a foreign plateau at down bins 0 to 60, its mirror, peaks
-       at bins 0 and 2047
+       at bins 0 and 2047, peaks in every lane, ties, one-half candidates
      - no plateau across the chirp boundary, the target is paired
      - R7
    * - floor
      - reset, noise-only pixels, an interferer with targets, a +6.0 noise step, an uneven rise of 4.0 in
-       bins 0 to 895 and 3.0 above with threshold 2.0 and ``FLOOR_SHIFT`` 3
+       bins 0 to 895 and 3.0 above with threshold 2.0 and ``FLOOR_SHIFT`` 3, exact-floor probes in all
+       64 sub-bands (every bin at floor plus threshold, one run of ``WINDOW`` bins one step above,
+       peaks just inside and just outside the masked band)
      - floor equals the mean after the seeding pixel, detections from the second pixel, floors converge
        after both steps
      - R1, C3
    * - interferer
-     - an interferer that appears at a random pixel and drifts, a foreign chirp over 1,100 bins
+     - an interferer that appears at a random pixel and drifts, a foreign chirp over 1,100 bins,
+       tracks driven to both drift limits
      - no unflagged detection inside the band from its first pixel, the wide chirp gives the flagged
        fallback
      - R4, C2
    * - reset_core
      - ``rst_n`` alone in mid-traffic at its minimum length, the stream resuming at up-chirp beat 100, a
-       beat in the first cycle after the sweep
+       beat in the first cycle after the sweep, a core reset in each of the 48 cycles before a pixel's
+       last word, then a zero pixel that gives exactly one empty word
      - pixel in flight lost, one drop, register file untouched, seeding pixels after the reset
      - C4
    * - reset_axil
@@ -170,6 +175,8 @@ These hold in every run and end it with ``BENCH FAIL``.
   falls until the register file is out of reset, and ``s_axis_tready`` and ``det_valid`` are low from
   the second ``clk`` edge after ``rst_n`` falls until the sweep ends.
 - No port is unknown after the power-up reset.
+- No ``axil_clk`` edge follows a change of the slave's ready or valid outputs or of ``irq`` by one
+  ``clk`` cycle. This is the condition of the port-hold multicycle in ``flow/ifg_func.sdc``.
 
 Checks of our own
 -----------------
@@ -186,50 +193,52 @@ colon.
      - Tool
      - Fails when
      - Status
-   * - four-state check
+   * - four-state check (``tb/four_state.sh``)
      - Icarus
      - any of ``s_axis_tready``, ``det_valid``, the ``s_axil_`` ready and valid outputs, ``irq`` or
        ``axil_clk`` is unknown after a joint reset of minimum length from an unknown state
-     - planned, with the RTL
-   * - floorplan and scan targets (CI)
+     - in CI on the RTL
+   * - floorplan and scan targets (``flow/check_placed.tcl``)
      - OpenROAD
      - utilization, keep-outs, pin sides, macro orientation, routing layers or scan chains differ from
        the specification
-     - planned, with the floorplan
-   * - scan shift simulation
-     - Icarus
-     - a pattern shifted through any of the eight chains of the scan-inserted netlist does not arrive
-       after the chain length
-     - planned, first full pass
-   * - clock insertion and skew
+     - in CI on the placed database
+   * - utilization (``signoff/checks/utilization.tcl``)
      - OpenROAD
-     - insertion exceeds 350 ps on ``clk`` or 420 ps on ``clk_axil``, or skew exceeds 80 ps
-     - planned, first full pass
-   * - utilization
-     - OpenROAD
-     - starting utilization at the frozen outline is not 46%
-     - planned, first full pass
-   * - SLVT share
+     - starting utilization at the floorplan is not 46% within 0.25 points
+     - in CI on the floorplan database
+   * - SLVT share (``signoff/checks/slvt_share.tcl``)
      - OpenROAD
      - SLVT cells exceed 32% of cells
-     - planned, first full pass
-   * - global-route overflow
+     - in CI on the placed database
+   * - global-route overflow and ranking-region congestion (``signoff/checks/congestion.tcl``)
      - OpenROAD
-     - any overflow after global routing
-     - planned, first full pass
-   * - ranking-region congestion
+     - any overflow after global routing, or more than 2% of global-route cells in the ranking region
+       above 90% use
+     - not run on a routed database, which does not exist yet
+   * - clock insertion and skew (``signoff/checks/clock_tree.tcl``)
      - OpenROAD
-     - more than 2% of global-route cells in the ranking region are above 90% use
-     - planned, first full pass
+     - insertion exceeds 350 ps on ``clk`` or 420 ps on ``clk_axil``, or skew exceeds 80 ps
+     - not run, waits for a clock tree and a routed database
+   * - scan shift simulation (``signoff/checks/scan_shift.sh`` with ``scan_chains.tcl`` and
+       ``scan_shift_tb.v``)
+     - OpenROAD, Icarus
+     - a pattern shifted through any of the eight chains of the scan-inserted netlist does not arrive
+       after the chain length
+     - not run on the final netlist, which does not exist yet
+
+The congestion, clock-tree and scan-shift checks have not been run on the database they are meant for.
+On the placed database the scan shift check fails, because the stitch stage leaves the synthesized tie
+buffer driving each ``scan_out`` net beside the chain. That miss stands in ``signoff/pending``.
 
 Sign-off
 --------
 
 The ``signoff`` command judges the rest, configured for the single level ``ifg``.
 
-- CI runs ``signoff run signoff/ifg.toml --only lock,design,bench`` on every landing, with mutants from
-  the first landing whose bench passes and coverage from RTL freeze on. Surviving mutants get better
-  tests.
+- CI (``make ci``) runs ``signoff run signoff/ifg.toml --only lock,design,bench,coverage,mutants``.
+  Mutants and coverage passed in run F4 (*Function runs*, section "Surviving mutants (F3, F4)").
+  Surviving mutants get better tests.
 - CI also runs the flow through global placement, which fails on an unconstrained endpoint, a constraint
   that matches nothing, an illegal macro or an unconnected supply, and runs ``signoff run --early`` on
   the placed database.
