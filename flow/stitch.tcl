@@ -79,9 +79,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$out getNet]
     $out disconnect
     $out connect $previous
     lappend chain_lengths [llength $order]
+
+    # The buffer that drove the port's tied-low net from synthesis would otherwise stay on a net of the
+    # port's name and short the chain's output in the written netlist.
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set drivers {}
+        set loads 0
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+        }
+        if {$loads == 0} {
+            foreach inst $drivers { odb::dbInst_destroy $inst }
+            odb::dbNet_destroy $tied
+        }
+    }
 }
 
 # Tie cells left with nothing to drive go, with their nets.

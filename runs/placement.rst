@@ -129,3 +129,20 @@ Open items
 - Hold at the fast corner is short by up to 9.6 ps on SRAM write-data pins and on AXI4-Lite input
   registers. It is for hold repair after the clock tree.
 - The floor channel's mouth shows the highest estimated routing demand (``place_congestion.png``).
+
+Scan outputs (P5)
+-----------------
+
+The scan shift check failed on the placed netlist of run P4, with about half the bits wrong on all eight
+chains::
+
+    chain 7: 1126 flops, 256 bits compared, 133 mismatches from cycle 1126
+    SCAN FAIL: a pattern did not arrive intact
+
+The stitch stage connected each ``scan_out`` port to its chain but left the buffer that synthesis had put
+on the tied-low port driving a net of the port's name, so the written netlist drove each port twice. The
+stage now removes that buffer and net, and the tie cell goes with the other unused ties. Run P5 places
+42,458 cells (eight buffers and a tie fewer) with the same timing, and the check passes on all chains::
+
+    chain 7: 1126 flops, 256 bits compared, no mismatch
+    SCAN PASS

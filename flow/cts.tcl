@@ -1,0 +1,518 @@
+source flow/common.tcl
+source flow/checks.tcl
+read_stage 4_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $results/reports
+file mkdir $reports
+
+set func_sdc flow/ifg_func.sdc
+read_constraints $func_sdc
+free_scan_enable
+set_parasitics
+set_flow_dont_use
+
+# The platform estimates clock wires at 51 ohm/um, far above the M5 to M7 that the tree uses.
+set_wire_rc -clock -layer M5
+
+# CLOCK CELLS
+# The whole clock network is SLVT: about 600 cells buy some 40 ps of insertion delay.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set row [lindex [$block getRows] 0]
+set row_height [[$row getSite] getHeight]
+set site_width [[$row getSite] getWidth]
+
+# A buffer whose input joins net input and whose output drives a new clock net of its own name.
+proc add_buffer {name master x y input} {
+    global block row_height site_width
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [um $x]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $row_height, [um $y]))}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc input_pin {inst} {
+    return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+}
+
+# Buffers along the path east from (x0, y0) and then north to (x1, y1), evenly spaced and at
+# most span um apart.
+proc add_chain {prefix master input x0 y0 x1 y1 span} {
+    set east [expr {$x1 - $x0}]
+    set north [expr {$y1 - $y0}]
+    set length [expr {abs($east) + abs($north)}]
+    set count [expr {max(1, int(ceil($length / $span - 1e-6)))}]
+    set chain {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / $count}]
+        if {$along <= abs($east)} {
+            set x [expr {$x0 + ($east < 0 ? -$along : $along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set rest [expr {$along - abs($east)}]
+            set y [expr {$y0 + ($north < 0 ? -$rest : $rest)}]
+        }
+        set inst [add_buffer ${prefix}_$step $master $x $y $input]
+        set input [output_net $inst]
+        lappend chain $inst
+    }
+    return $chain
+}
+
+proc move_pins {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc is_gate {inst} { return [string match ICG* [[$inst getMaster] getName]] }
+
+proc swap_flavor {inst name} {
+    global db
+    $inst swapMaster [$db findMaster ${name}_ASAP7_75t_SL]
+}
+
+# CLOCK SINKS
+# The SRAM clock pins leave the net now and join the register tree after it is built, so that the
+# tree builder does not give them a tree of their own.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set axil_gate [$block findInst u_clock_divider/u_axil_gate/u_icg]
+set srams {}
+set register_pins {}
+set gates {}
+foreach iterm [loads_of $clock_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+        $iterm disconnect
+    } elseif {$inst eq $axil_gate} {
+    } elseif {[is_gate $inst]} {
+        lappend gates $inst
+    } else {
+        lappend register_pins $iterm
+    }
+}
+puts "CTS [llength $register_pins] registers and [llength $gates] clock gates on clk, [llength $srams] SRAMs held back"
+
+# GATED BRANCHES
+# A gate with few registers drives them itself, sized for its load. A larger one drives a leaf
+# buffer for each cluster of its registers, and gates with more than four leaves take the x8 cell.
+# A gated register thus sits one or two stages below its gate, and CTS builds no tree there.
+set direct_limit 20
+set leaf_limit 24
+set gate_cluster 4
+set gate_sizes {3 ICGx1 6 ICGx2 10 ICGx3 14 ICGx4 1000 ICGx5}
+proc size_gate {inst count} {
+    global gate_sizes
+    foreach {limit size} $gate_sizes {
+        if {$count <= $limit} break
+    }
+    swap_flavor $inst $size
+}
+
+# Splits the loads of a net into clusters of at most about limit by a few rounds of k-means from an
+# even split along the wider axis, and gives each cluster a buffer at its centre.
+proc add_leaves {net pins limit prefix} {
+    global leaf_master
+    set points {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set count [expr {int(ceil([llength $points] / double($limit)))}]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set clusters {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend clusters [lrange $sorted [expr {$index * [llength $sorted] / $count}] \
+            [expr {($index + 1) * [llength $sorted] / $count - 1}]]
+    }
+    for {set round 0} {$round < 6} {incr round} {
+        set centres [lmap cluster $clusters {
+            list [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 0 }]] / max(1, [llength $cluster])}] \
+                 [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / max(1, [llength $cluster])}]
+        }]
+        set clusters [lrepeat $count {}]
+        foreach point $points {
+            set best 0
+            set best_distance inf
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $centres $index] cx cy
+                set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset clusters $best [concat [lindex $clusters $best] [list $point]]
+        }
+    }
+    set leaves {}
+    foreach cluster $clusters centre $centres {
+        if {![llength $cluster]} continue
+        set leaf [add_buffer ${prefix}_[llength $leaves] $leaf_master [to_um [lindex $centre 0]] \
+            [to_um [lindex $centre 1]] $net]
+        move_pins [lmap point $cluster { lindex $point 2 }] [output_net $leaf]
+        lappend leaves $leaf
+    }
+    return $leaves
+}
+
+# The placer leaves a gate beside its enable logic, up to 160 um from its registers, so each gate
+# moves to the centre of its registers and the enable wire takes the distance instead.
+proc centre_gate {gate} {
+    set sum_x 0
+    set sum_y 0
+    set loads [loads_of [[$gate findITerm GCLK] getNet]]
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+}
+
+set direct_gates {}
+set tree_gates {}
+set leaves 0
+set gate_flops {}
+foreach gate $gates {
+    centre_gate $gate
+    set net [[$gate findITerm GCLK] getNet]
+    dict set gate_flops $gate [loads_of $net]
+    set count [llength [loads_of $net]]
+    if {$count <= $direct_limit} {
+        size_gate $gate $count
+        lappend direct_gates $gate
+    } else {
+        set count [llength [add_leaves $net [loads_of $net] $leaf_limit clock_leaf_[$gate getId]]]
+        swap_flavor $gate [expr {$count > 4 ? "ICGx8DC" : "ICGx5"}]
+        incr leaves $count
+        lappend tree_gates $gate
+    }
+}
+puts "CTS [llength $direct_gates] gates drive their registers, [llength $tree_gates] drive $leaves leaf buffers"
+
+# TRUNK
+# From the pin at the southwest corner the east leg runs along the south edge on M6 and the north
+# leg on M7 to the centre of the registers, where the tree roots stand.
+set pin_box [$clock_port getBBox]
+set pin_x [to_um [$pin_box xMax]]
+set pin_y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $register_pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set end_x [to_um [expr {$sum_x / [llength $register_pins]}]]
+set end_y [to_um [expr {$sum_y / [llength $register_pins]}]]
+puts [format "CTS trunk from %.2f %.2f to %.2f %.2f" $pin_x $pin_y $end_x $end_y]
+
+set span 95.0
+set root [add_buffer clock_trunk_0 $trunk_master [expr {$pin_x + 1}] $pin_y $clock_net]
+set trunk [concat [list $root] [add_chain clock_trunk $trunk_master [output_net $root] [expr {$pin_x + 1}] \
+    $pin_y $end_x $end_y $span]]
+set tap [[[lindex $trunk end] findITerm A] getNet]
+
+# TREE ROOTS
+# The registers' root is the last trunk buffer. The gates hang on roots beside it that are fed one
+# stage earlier, because each gate adds its own delay. Below each root a buffer drives every
+# cluster of four gates, and CTS builds the tree above those buffers. A balancing unit is a pin
+# that can be delayed or moved up its tree, with the sinks that it clocks and how far ahead of the
+# registers they should arrive.
+set register_root [lindex $trunk end]
+move_pins $register_pins [output_net $register_root]
+set roots [list $register_root]
+set root_units {}
+proc add_root {kind pins} {
+    global root_master end_x end_y tap roots gate_cluster
+    set inst [add_buffer clock_$kind $root_master $end_x $end_y $tap]
+    move_pins $pins [output_net $inst]
+    add_leaves [output_net $inst] $pins $gate_cluster clock_${kind}_leaf
+    lappend roots $inst
+    return $inst
+}
+set deep_gates {}
+set leaf_gates {}
+foreach gate $tree_gates {
+    if {[string match ICGx8DC* [[$gate getMaster] getName]]} {
+        lappend deep_gates $gate
+    } else {
+        lappend leaf_gates $gate
+    }
+}
+foreach {kind members} [list gates_direct $direct_gates gates_leaves $leaf_gates gates_deep $deep_gates] {
+    if {![llength $members]} continue
+    set root [add_root $kind [lmap gate $members { $gate findITerm CLK }]]
+    dict set root_units $root [lmap gate $members { list [$gate findITerm CLK] [dict get $gate_flops $gate] 0.0 }]
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer beside its clock pin on a root of the same kind. The pins lie at the far
+# end of the macros, up to 80 um from the registers at the channel mouths, and hung on a leaf of
+# the register tree they arrived 90 ps late. The SRAMs are clocked a little ahead of their
+# registers instead, because the fakeram inputs need 50 ps of hold and the read path is the
+# longer one.
+set sram_lead 20.0
+set sram_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set sram_pins {}
+set sram_units {}
+foreach sram $srams {
+    set clock_pin [$sram findITerm clk]
+    lassign [$clock_pin getAvgXY] found x y
+    set buffer [add_buffer clock_sram_[llength $sram_pins] $sram_master [to_um $x] [to_um $y] $tap]
+    $clock_pin connect [output_net $buffer]
+    lappend sram_pins [input_pin $buffer]
+    lappend sram_units [list [input_pin $buffer] [list $clock_pin] $sram_lead]
+}
+set sram_root [add_root srams $sram_pins]
+dict set root_units $sram_root $sram_units
+
+# AXI4-LITE BRANCH
+# The clk_axil gate is fed by a chain of its own from the trunk, which misses the register tree's
+# levels. The buffer behind the gate drives the register file's registers and gates itself.
+set axil_clock [[$axil_gate findITerm GCLK] getNet]
+lassign [[$axil_gate findITerm CLK] getAvgXY] found gate_x gate_y
+set branch [add_chain clock_axil $trunk_master $tap $end_x $end_y [to_um $gate_x] [to_um $gate_y] $span]
+move_pins [list [$axil_gate findITerm CLK]] [output_net [lindex $branch end]]
+swap_flavor $axil_gate ICGx2
+lappend roots [lindex $branch 0]
+set axil_gates {}
+foreach iterm [loads_of $axil_clock] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set axil_net [output_net $inst]
+    $inst swapMaster $root_master
+    set flops {}
+    foreach load [loads_of $axil_net] {
+        set gate [$load getInst]
+        if {[is_gate $gate]} {
+            set count [llength [loads_of [[$gate findITerm GCLK] getNet]]]
+            dict set gate_flops $gate [loads_of [[$gate findITerm GCLK] getNet]]
+            size_gate $gate $count
+            lappend axil_gates $gate
+        } else {
+            lappend flops $load
+        }
+    }
+    # The ungated registers get a leaf of their own, so that they sit two stages below the
+    # buffer like the gated ones.
+    add_leaves $axil_net $flops $leaf_limit clock_axil_leaf
+    set units [lmap gate $axil_gates { list [$gate findITerm CLK] [dict get $gate_flops $gate] 0.0 }]
+    dict set root_units [lindex $branch 0] [concat $units [list [list {} $flops 0.0]]]
+    puts "CTS [$inst getName] drives [llength $axil_gates] gates and [llength $flops] registers of clk_axil"
+}
+
+# NON-DEFAULT RULE
+# Default width at double spacing: M6 and M7 allow no width between 0.032 and 0.16 um.
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *1}
+foreach inst [concat $trunk $branch] {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+}
+
+detailed_placement
+foreach inst [concat $trunk $branch $roots] {
+    $inst setPlacementStatus FIRM
+}
+
+# TREE
+# Each listed net gets a tree of its own, and nothing else below the trunk does.
+set tree_names [list [[output_net $register_root] getName]]
+foreach root [lrange [dict keys $root_units] 0 end-1] {
+    lappend tree_names [[output_net $root] getName]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_names] -buf_list $clock_buffers -root_buf [$root_master getName] \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# BALANCE
+# Every root and unit is brought to the mean arrival of the ungated registers at the slow corner,
+# less its lead. A root that is early by a stage gets a delay buffer at its input. A unit that is
+# early by half a stage gets delay buffers in front of it, and one that is late moves one level up
+# its tree. The first round only moves roots.
+set_propagated_clock [all_clocks]
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# The late arrival of the rising clock at the slow corner, in ps.
+proc late_arrival {iterm} {
+    set vertex [lindex [[sta_pin $iterm] vertices] 0]
+    set latest {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ (\S+) \^ \(clock} [$path tag] -> clock]} continue
+        set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+proc mean_arrival {iterms} {
+    set times {}
+    foreach iterm $iterms {
+        set time [late_arrival $iterm]
+        if {$time eq ""} { error "no clock arrival at [[$iterm getInst] getName]" }
+        lappend times $time
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Puts a delay buffer between a pin and its net.
+set delay_count 0
+proc add_delay {iterm} {
+    global delay_master delay_count
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    set inst [add_buffer clock_delay_$delay_count $delay_master [to_um $x] [to_um $y] $net]
+    incr delay_count
+    move_pins [list $iterm] [output_net $inst]
+    return $inst
+}
+
+set step 24.0
+set pad_delay 18.0
+set feed_net [output_net $root]
+set east_end [to_um [lindex [[lindex $trunk 1] getLocation] 0]]
+set feeds 0
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [mean_arrival $register_pins]
+    set moved 0
+    dict for {root units} $root_units {
+        set sinks [concat {*}[lmap unit $units { lindex $unit 1 }]]
+        set lead [lindex $units 0 2]
+        set mean [mean_arrival $sinks]
+        puts [format "CTS round %d %-20s %7.1f ps against %7.1f" $round [$root getName] $mean [expr {$target - $lead}]]
+        if {$mean < $target - $lead - $step} {
+            add_delay [input_pin $root]
+            incr moved
+            continue
+        }
+        if {$round == 0} continue
+        foreach unit $units {
+            lassign $unit pin sinks lead
+            if {$pin eq ""} continue
+            set mean [mean_arrival $sinks]
+            set driver [[[$pin getNet] getFirstOutput] getInst]
+            set parent [[input_pin $driver] getNet]
+            if {$mean > $target - $lead + 0.5 * $step && [regexp {^(clkbuf_|clock_.*_leaf_)} [$driver getName]] &&
+                [[$parent getFirstOutput] getInst] ni $roots && [llength [loads_of $parent]] <= $gate_cluster + 1} {
+                move_pins [list $pin] $parent
+                if {![llength [loads_of [output_net $driver]]]} {
+                    set net [output_net $driver]
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $net
+                }
+                incr moved
+            } elseif {$mean > $target - $lead + $step && ![string match clock_feed_* [$driver getName]]} {
+                # A gate that stays late even at the top of its tree, such as the input gate at the
+                # west edge, takes its own early tap on the first trunk segment, and delay buffers
+                # then bring it back to the target.
+                lassign [$pin getAvgXY] found x y
+                set feed [add_buffer clock_feed_$feeds $root_master \
+                    [expr {min(max([to_um $x], $pin_x + 2), $east_end)}] $pin_y $feed_net]
+                incr feeds
+                move_pins [list $pin] [output_net $feed]
+                incr moved
+            } elseif {$mean < $target - $lead - 0.5 * $step} {
+                set count [expr {max(1, int(round(($target - $lead - $mean) / $pad_delay)))}]
+                for {set index 0} {$index < $count} {incr index} {
+                    add_delay $pin
+                }
+                incr moved
+            }
+        }
+    }
+    puts "CTS round $round moved $moved roots and pins"
+    if {!$moved && $round > 0} break
+}
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean clock arrival at the registers, which the SDC takes from
+# the tree once clock_tree_built is set.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+# PORT BUFFERS
+# Sign-off wants a buffer at every switching port, and hold repair leaves a port's own net alone,
+# so the registers at the pins get their buffers here.
+buffer_ports -inputs -outputs
+
+# TIMING REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_utilization 70
+# With both corners loaded, OpenSTA gives clk_axil the other corner's latency up to its gate, so
+# paths between the two clocks show hold misses of up to 70 ps that a one-corner session does not
+# see. Their repair takes buffers that sign-off will not need, hence the higher buffer limit.
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+check_constrained
+report_clock_latency -digits 1
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format end > $reports/cts_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format end > $reports/cts_hold_$corner.rpt
+    report_checks -corner $corner -path_delay max -format end
+    report_checks -corner $corner -path_delay min -format end
+}
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+    -format full_clock_expanded > $reports/cts_worst_paths.rpt
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# PICTURES
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} $reports/cts_clock.png
+
+write_stage 5_1_cts.odb
