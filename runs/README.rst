@@ -101,7 +101,7 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - 15,996
      - 42,467 placed cells, utilization 45.91% at floorplan, SLVT 15.47%
    * - P5 tie buffers off the scan outputs
-     - (commit of this row)
+     - e8630e8
      - detailed placement
      - +87.0
      - 0

@@ -21,7 +21,7 @@ layout, timing and drop checks are open. `signoff/pending` lists every open item
 | Pixel interval | at most 288 cycles | 288 | bench workload, `--only bench`, ea21162 |
 | Latency, last beat to last word | at most 320 cycles | 296 | bench workload, ea21162 |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; pass; 30 of 30 and 19 of 20 | `signoff run --only design,bench,coverage,mutants`, daabaa0 |
-| Placed cells (PEAKS 6) | about 50,000 | 42,458 (43,413 at synthesis) | run P5 |
+| Placed cells (PEAKS 6) | about 50,000 | 42,458 (43,413 at synthesis) | run P5, e8630e8 |
 | Setup at SS, placed, `func`, ideal clocks | WNS at least -47 ps | +87.0 ps, TNS 0 | runs P4 (c32287c) and P5 |
 | Utilization at floorplan | 46% | 45.91% | run P4, `make check-utilization` |
 | SLVT share, placed | at most 32% | 15.47% | run P4, `make check-slvt` |
