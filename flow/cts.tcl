@@ -511,8 +511,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-# PICTURES
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} $reports/cts_clock.png
-
 write_stage 5_1_cts.odb
