@@ -110,3 +110,13 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      -
      - 15,996
      - 42,458 placed cells; scan shift check passes on the placed netlist
+   * - C1 clock tree, on the P4 database
+     - 6703fef
+     - clock tree and repair
+     - +61.1
+     - 0
+     - -1.9
+     - 0 (global route of C1, 5_2_grt)
+     -
+     -
+     - clk 289 to 343 ps at SS (skew 54), clk_axil 258 to 295 ps (skew 37), placement parasitics; detailed routing not finished

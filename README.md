@@ -12,9 +12,9 @@ edge, the logic band below in data-flow order, spectrum pins on the west edge an
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are in place. The design is
-**not signed off**: clock tree, routing and the whole `signoff` run have not been made yet, so the
-layout, timing and drop checks are open. `signoff/pending` lists every open item.
+The RTL, the reference model, the testbench and the flow through placement and the clock tree are in
+place. The design is **not signed off**: detailed routing, the GDS and the whole `signoff` run have not
+been made yet, so the layout, timing and drop checks are open. `signoff/pending` lists every open item.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -26,8 +26,8 @@ layout, timing and drop checks are open. `signoff/pending` lists every open item
 | Utilization at floorplan | 46% | 45.91% | run P4, `make check-utilization` |
 | SLVT share, placed | at most 32% | 15.47% | run P4, `make check-slvt` |
 | Outline | 4:3, fixed at RTL freeze | die 216.648 x 162.540 um, core 211.248 x 157.140 um | run P4, not yet frozen |
-| Clock insertion, skew | 350 ps, 420 ps, 80 ps | not measured | open |
-| Global-route overflow, ranking region above 90% | 0, at most 2% | not measured | open |
+| Clock insertion, skew | 350 ps, 420 ps, 80 ps | clk 343 ps, clk_axil 295 ps, skew 54 ps at SS, placement parasitics only | run C1, 6703fef; routed figures open |
+| Global-route overflow, ranking region above 90% | 0, at most 2% | overflow 0; region share not yet measured | run C1; open |
 | Static IR drop | at most 2% per rail | not measured | open |
 
 ## Layout of the repository
