@@ -26,7 +26,9 @@ set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
 set site_width [[$row getSite] getWidth]
 
-# A buffer whose input joins net input and whose output drives a new clock net of its own name.
+# A buffer whose input joins net input and whose output drives a new clock net. The net's name
+# differs from the buffer's, because a SPEF reader takes a node NAME:N of a net named like an
+# instance for a pin of that instance.
 proc add_buffer {name master x y input} {
     global block row_height site_width
     set core [$block getCoreArea]
@@ -38,7 +40,7 @@ proc add_buffer {name master x y input} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block clknet_$name]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $inst
@@ -126,11 +128,14 @@ foreach iterm [loads_of $clock_net] {
 puts "CTS [llength $register_pins] registers and [llength $gates] clock gates on clk, [llength $srams] SRAMs held back"
 
 # GATED BRANCHES
-# A gate with few registers drives them itself, sized for its load. A larger one drives a leaf
-# buffer for each cluster of its registers, and gates with more than four leaves take the x8 cell.
-# A gated register thus sits one or two stages below its gate, and CTS builds no tree there.
+# A gate with few registers close together drives them itself, sized for its load. Any other
+# drives a leaf buffer for each cluster of its registers, of at most 24 registers and 25 um across,
+# because leaf nets route on M2 and M3 and a wider one broke the clock slew limit (118 ps at TT
+# after global routing). Gates with more than four leaves take the x8 cell. A gated register thus
+# sits one or two stages below its gate, and CTS builds no tree there.
 set direct_limit 20
 set leaf_limit 24
+set leaf_span 25.0
 set gate_cluster 4
 set gate_sizes {3 ICGx1 6 ICGx2 10 ICGx3 14 ICGx4 1000 ICGx5}
 proc size_gate {inst count} {
@@ -141,16 +146,29 @@ proc size_gate {inst count} {
     swap_flavor $inst $size
 }
 
-# Splits the loads of a net into clusters of at most about limit by a few rounds of k-means from an
-# even split along the wider axis, and gives each cluster a buffer at its centre.
-proc add_leaves {net pins limit prefix} {
+# The width plus the height of the box around some pins, in um.
+proc spread_of {pins} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Splits the loads of a net into clusters of at most about limit loads and span um by a few rounds
+# of k-means from an even split along the wider axis, and gives each cluster a buffer at its centre.
+proc add_leaves {net pins limit prefix {span inf}} {
     global leaf_master
     set points {}
     foreach iterm $pins {
         lassign [$iterm getAvgXY] found x y
         lappend points [list $x $y $iterm]
     }
-    set count [expr {int(ceil([llength $points] / double($limit)))}]
+    set count [expr {int(ceil(max([llength $points] / double($limit), [spread_of $pins] / $span)))}]
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -215,11 +233,11 @@ foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     dict set gate_flops $gate [loads_of $net]
     set count [llength [loads_of $net]]
-    if {$count <= $direct_limit} {
+    if {$count <= $direct_limit && [spread_of [loads_of $net]] <= $leaf_span} {
         size_gate $gate $count
         lappend direct_gates $gate
     } else {
-        set count [llength [add_leaves $net [loads_of $net] $leaf_limit clock_leaf_[$gate getId]]]
+        set count [llength [add_leaves $net [loads_of $net] $leaf_limit clock_leaf_[$gate getId] $leaf_span]]
         swap_flavor $gate [expr {$count > 4 ? "ICGx8DC" : "ICGx5"}]
         incr leaves $count
         lappend tree_gates $gate
