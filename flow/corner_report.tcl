@@ -26,8 +26,11 @@ read_sdc flow/ifg_func.sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 if {[grt::have_detailed_route [ord::get_db_block]]} {
+    # The timer sees extracted parasitics only through a SPEF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/${stage}_$corner.spef
+    read_spef $results/${stage}_$corner.spef
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
@@ -83,6 +86,11 @@ foreach channel [list stdout $file] {
         puts $channel [format "SRAM  %-8s %-7s %6.1f ps  %s" [lindex $sram 1] $corner [lindex $sram 2] [lindex $sram 0]]
     }
     set worst [lindex [lsort -real -decreasing -index 0 $slews] 0]
-    puts $channel [format "SLEW  %-7s worst clock pin slew %5.1f ps at %s" $corner {*}$worst]
+    set over [expr {[llength $slews] - [llength [lmap slew $slews { if {[lindex $slew 0] > 60.0} continue; set slew }]]}]
+    puts $channel [format "SLEW  %-7s worst clock pin slew %5.1f ps at %s, %d of %d pins above 60 ps" $corner {*}$worst \
+        $over [llength $slews]]
+    puts $channel [format "SLACK %-7s setup %6.1f ps  tns %8.1f ps  hold %6.1f ps" $corner \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 close $file
