@@ -499,6 +499,26 @@ set_propagated_clock [all_clocks]
 # so the registers at the pins get their buffers here.
 buffer_ports -inputs -outputs
 
+# FORWARDED CLOCK
+# The axil_clk edge should stay close to the register file's edges. Straight from the gate it left
+# 50 ps ahead of them after routing, and in shift, where the port is timed as data against the
+# mean arrival of clk, it missed hold by 57 ps at SS. Its port buffer therefore hangs on the leaf
+# of the register file's ungated registers, and delay buffers bring it 30 ps after the registers'
+# mean at SS, which covers the 8 ps of uncertainty and the derates.
+set port_buffer [[[[$block findBTerm axil_clk] getNet] getFirstOutput] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} { error "axil_clk has no port buffer" }
+move_pins [list [input_pin $port_buffer]] [output_net [$block findInst clock_axil_leaf_0]]
+detailed_placement
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [mean_arrival $register_pins]
+    set arrival [late_arrival [$port_buffer findITerm Y]]
+    puts [format "CTS axil_clk port at %.1f ps against %.1f" $arrival [expr {$target + 30}]]
+    if {$arrival >= $target + 30} break
+    add_delay [input_pin $port_buffer]
+}
+
 # TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
