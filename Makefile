@@ -125,3 +125,43 @@ check-scan:
 # scan and constraint targets.
 ci: model-test function four-state place check-placed early check-utilization
 	$(MAKE) --no-print-directory check-slvt ODB=$(RESULTS)/4_place.odb
+
+# CLOCK TREE
+CTS_INPUTS = $(RESULTS)/4_place.odb flow/cts.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(RESULTS)/5_1_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-cts.log
+cts: $(RESULTS)/5_1_cts.odb
+
+# Clock latency, skew, pin slew and worst slacks, one corner a session (STAGE=6_final once routed).
+STAGE ?= 5_1_cts
+corner-report: $(RESULTS)/$(STAGE).odb
+	for corner in slow fast typical; do \
+		export STAGE=$(STAGE) CORNER=$$corner; $(OPENROAD) flow/corner_report.tcl | grep -E '^(CLOCK|SRAM|SLEW|SLACK)'; \
+	done
+
+# ROUTING
+ROUTE_INPUTS = $(RESULTS)/5_1_cts.odb flow/route.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(RESULTS)/6_final.odb: $(STAMPS)/route.hash
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-route.log
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
+route: $(RESULTS)/6_final.odb
+
+# GDS
+# The .lyt names its LEFs relative to the DEF's folder, so it is written there, and the cells
+# stay instances of the platform's GDS. The fakeram macros have no layout.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(RESULTS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(realpath $(RESULTS))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ifg -rd in_def=$(realpath $(RESULTS))/6_final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(VARIANT)-gds.log
+gds: $(RESULTS)/6_final.gds
+
+.PHONY: cts corner-report route gds

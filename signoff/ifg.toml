@@ -24,7 +24,7 @@ name = "fakeram7_256x32"
 
 [files]
 synth = "build/flow/results/asap7/ifg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ifg/base/4_place.odb"
+odb = "build/flow/results/asap7/ifg/base/6_final.odb"
 gds = "build/flow/results/asap7/ifg/base/6_final.gds"
 
 # The scan ports are used only in shift. In func the chains still toggle, so the ports keep the
