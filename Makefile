@@ -133,13 +133,6 @@ $(RESULTS)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-cts.log
 cts: $(RESULTS)/5_1_cts.odb
 
-# Clock latency, skew, pin slew and worst slacks, one corner a session (STAGE=6_final once routed).
-STAGE ?= 5_1_cts
-corner-report: $(RESULTS)/$(STAGE).odb
-	for corner in slow fast typical; do \
-		export STAGE=$(STAGE) CORNER=$$corner; $(OPENROAD) flow/corner_report.tcl | grep -E '^(CLOCK|SRAM|SLEW|SLACK)'; \
-	done
-
 # ROUTING
 ROUTE_INPUTS = $(RESULTS)/5_1_cts.odb flow/route.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
@@ -164,4 +157,4 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(VARIANT)-gds.log
 gds: $(RESULTS)/6_final.gds
 
-.PHONY: cts corner-report route gds
+.PHONY: cts route gds
