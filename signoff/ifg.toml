@@ -1,6 +1,10 @@
 include = "signoff/ifg.limits.toml"
 design = "design.json"
 
+# The flow variant whose layout is judged: signoff run signoff/ifg.toml -D variant=NAME.
+[vars]
+variant = "base"
+
 [[mode]]
 name = "func"
 sdc = ["flow/ifg_func.sdc"]
@@ -24,8 +28,8 @@ name = "fakeram7_256x32"
 
 [files]
 synth = "build/flow/results/asap7/ifg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ifg/base/6_final.odb"
-gds = "build/flow/results/asap7/ifg/base/6_final.gds"
+odb = "build/flow/results/asap7/ifg/$variant/6_final.odb"
+gds = "build/flow/results/asap7/ifg/$variant/6_final.gds"
 
 # The scan ports are used only in shift. In func the chains still toggle, so the ports keep the
 # shift budget's share of the period, a quarter of 941 ps.
