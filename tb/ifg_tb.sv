@@ -368,6 +368,9 @@ module ifg_tb;
   // RESET HISTORY
   logic [7:0] core_low_history = 8'h00;   // bit i: rst_n low at clk edge k-1-i
   logic [7:0] axil_low_history = 8'h00;
+  // Until the first core reset has acted (the third clk edge with rst_n low), the clk domain's
+  // outputs carry the flip-flops' power-up values, and the monitor judges none of them.
+  logic       core_reset_acted = 1'b0;
   int     core_high_edges = 0;
   int     core_release_edge = -100000;
   logic   sweep_pending = 1'b0;
@@ -570,6 +573,7 @@ module ifg_tb;
     // clk edge after rst_n falls and from the fourth after s_axil_aresetn falls
     core_hold = core_low_history[2] || (core_high_edges >= 1 && core_high_edges <= 256);
     axil_hold = axil_low_history[3];
+    if (core_hold) core_reset_acted = 1'b1;
     if (core_hold && seen_tready) fail("s_axis_tready high while the clk domain is in reset or sweeping");
     if (core_hold && seen_det_valid) fail("det_valid high while the clk domain is in reset or sweeping");
     if (axil_hold && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid))
@@ -600,7 +604,7 @@ module ifg_tb;
       fail("s_axis_tready low while discarding the beats of a dropped pixel");
 
     // det_ stable while stalled
-    if (previous_det_stall && core_low_history[2:0] == 0) begin
+    if (previous_det_stall && core_low_history[2:0] == 0 && core_reset_acted) begin
       if (!seen_det_valid) fail("det_valid dropped before det_ready");
       else if (seen_det_data != previous_det_data)
         fail($sformatf("det_data changed while stalled: %016x then %016x", previous_det_data, seen_det_data));
@@ -611,8 +615,8 @@ module ifg_tb;
     if (!seen_det_ready) last_ready_low_edge = edge_now;
 
     // handshakes
-    if (seen_det_valid && seen_det_ready) take_word(seen_det_data, edge_now);
-    if (seen_tvalid && seen_tready) take_beat(seen_tdata, seen_tuser, seen_tlast, edge_now);
+    if (core_reset_acted && seen_det_valid && seen_det_ready) take_word(seen_det_data, edge_now);
+    if (core_reset_acted && seen_tvalid && seen_tready) take_beat(seen_tdata, seen_tuser, seen_tlast, edge_now);
 
     // core reset clears the bench's framing once no port can move any more
     if (core_low_now && core_low_history[1:0] == 2'b11 && !core_low_history[2]) clear_core_state(edge_now);
