@@ -84,9 +84,10 @@ clean:
 
 # OWN CHECKS
 # Each takes its database from ODB (make check-slvt ODB=build/...), and a miss fails the target.
-# The clock check reads SPEF when it is given and estimates the wires otherwise.
+# The clock check reads SPEF_DIR/SS.spef and FF.spef when SPEF_DIR is given, and estimates the
+# wires otherwise.
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
-SPEF ?=
+SPEF_DIR ?=
 .PHONY: model-test function four-state check-utilization check-slvt check-congestion check-clock check-scan ci
 
 model-test:
@@ -102,7 +103,7 @@ check-utilization: ODB ?= $(RESULTS)/2_floorplan.odb
 check-utilization: $(RESULTS)/3_scan.odb
 	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/utilization.tcl
 
-check-slvt: ODB ?= $(RESULTS)/6_final.odb
+check-slvt: ODB ?= $(RESULTS)/7_eco.odb
 check-slvt:
 	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/slvt_share.tcl
 
@@ -110,13 +111,14 @@ check-congestion: ODB ?= $(RESULTS)/5_2_grt.odb
 check-congestion:
 	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/congestion.tcl
 
-check-clock: ODB ?= $(RESULTS)/6_final.odb
+check-clock: ODB ?= $(RESULTS)/7_eco.odb
 check-clock:
-	status=0; for corner in slow fast; do \
-		ODB=$(ODB) CORNER=$$corner SPEF=$(SPEF) $(CHECK_OPENROAD) signoff/checks/clock_tree.tcl || status=1; \
+	status=0; for corner in slow:SS fast:FF; do \
+		spef=$${SPEF_DIR:+$(SPEF_DIR)/$${corner#*:}.spef}; \
+		ODB=$(ODB) CORNER=$${corner%:*} SPEF=$$spef $(CHECK_OPENROAD) signoff/checks/clock_tree.tcl || status=1; \
 	done; exit $$status
 
-check-scan: ODB ?= $(RESULTS)/6_final.odb
+check-scan: ODB ?= $(RESULTS)/7_eco.odb
 check-scan:
 	signoff/checks/scan_shift.sh $(ODB)
 
@@ -149,12 +151,42 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+$(RESULTS)/%.gds: $(RESULTS)/%.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(RESULTS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(realpath $(RESULTS))
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ifg -rd in_def=$(realpath $(RESULTS))/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ifg -rd in_def=$(realpath $(RESULTS))/$*.def \
 		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(VARIANT)-gds.log
-gds: $(RESULTS)/6_final.gds
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(VARIANT)-$*-gds.log
+# ECO
+# The sign-off extraction of the routed database drives the ECO stage, which mends the last clock
+# slew, signal slew and hold misses and routes the changed nets again (flow/eco.tcl).
+ROUTE_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-route-parasitics/parasitics/$(corner).spef)
+$(ROUTE_SPEF) &: $(RESULTS)/6_final.odb
+	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=6_final --only parasitics \
+		--out $(BUILD)/$(VARIANT)-route-parasitics
+ECO_INPUTS = $(RESULTS)/6_final.odb $(ROUTE_SPEF) flow/eco.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
+$(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
+	export SPEF_DIR=$(BUILD)/$(VARIANT)-route-parasitics/parasitics; $(OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(BUILD)/$(VARIANT)-eco.log
+$(RESULTS)/7_eco.def: $(RESULTS)/7_eco.odb
+eco: $(RESULTS)/7_eco.odb
 
-.PHONY: cts route gds
+gds: $(RESULTS)/7_eco.gds
+
+.PHONY: cts route eco gds
+
+# SIGN-OFF
+# Every stage to the GDS, the whole sign-off with its figures recorded in runs/signoff.csv, and the
+# project's own checks of what sign-off does not measure. Every step runs; the target fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff-whole
+.PHONY: signoff
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory gds || failed="$$failed gds"; \
+	signoff run signoff/ifg.toml -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) \
+		2>&1 | tee $(BUILD)/$(VARIANT)-signoff.log || failed="$$failed signoff"; \
+	for check in check-utilization check-slvt check-congestion check-clock check-scan four-state; do \
+		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"

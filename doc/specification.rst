@@ -434,9 +434,16 @@ Floorplan
 ---------
 
 The core is a 4:3 rectangle of about 216 by 162 um at 46% starting utilization of standard cells and
-macros, derived below. Its size is fixed at RTL freeze from the measured cell area. As placed in run
-P4, the die is 216.648 by 162.540 um and the core 211.248 by 157.140 um, with 45.91% utilization at the
-floorplan. This outline is not yet frozen.
+macros, derived below. Its size was fixed at RTL freeze from the measured cell area: the die is
+216.648 by 162.540 um (35,213.97 um2) and the core 211.248 by 157.140 um, with 45.91% utilization at
+the floorplan (run P4).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit daabaa0, the last change to ``rtl/`` and ``design.json``, and the outline
+above with it. The first whole sign-off run (run S1 in the runs' records) called for no RTL change. A
+later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 The seven macros stand upright in one band along the north edge, 84 um tall. Positions are planned as
 below (west to east) and snapped to the placement grid by the floorplan script, which finds each macro

@@ -3,8 +3,8 @@ Runs
 
 One row a run that decided something. Placement figures are at the slow corner in ``func`` with ideal
 clocks; every figure that crosses an SRAM rests on its typical-only view and is an estimate. Overflow and
-DRC counts need a routed database, which no run has made yet. The records are ``function.rst`` and
-``placement.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
+DRC counts are from routed databases. The records are ``function.rst``, ``placement.rst``,
+``clock_tree.rst`` and ``signoff.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
 committed later, in their state of the time, and P4 ran on the committed flow of its commit.
 
 .. list-table::
@@ -120,3 +120,33 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      -
      -
      - clk 289 to 343 ps at SS (skew 54), clk_axil 258 to 295 ps (skew 37), placement parasitics; detailed routing not finished
+   * - R2 tree and routing, ``cts_dev3``
+     - 2243ef7
+     - detailed route, GDS
+     - +23.0 (SS)
+     - 0
+     - -0.6 (FF)
+     - 0
+     - 0
+     - 7,441
+     - sign-off extraction; 4 clock pins over 60 ps at TT, one net over its slew limit at SS
+   * - S1 whole sign-off of R2
+     - 529d2e6
+     - sign-off
+     - +23.0 (SS)
+     - 0
+     - -0.6 (FF)
+     - 0
+     - 0
+     - 7,441
+     - FAIL: gate-level bench runs, structure, crossings, slack, clocks, electrical (``signoff.rst``)
+   * - E1 ECO stage on R2, ``eco_dev``
+     - the commit that adds ``flow/eco.tcl``
+     - ECO, detailed route, GDS
+     - +26.5 (SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 7,444
+     - 43 cells added; slack, clocks, electrical, routing, DRC and LVS pass in ``signoff run --only``

@@ -1,9 +1,11 @@
 include = "signoff/ifg.limits.toml"
 design = "design.json"
 
-# The flow variant whose layout is judged: signoff run signoff/ifg.toml -D variant=NAME.
+# The flow variant and the stage whose layout is judged: signoff run signoff/ifg.toml -D variant=NAME.
+# The ECO stage gives the final layout; -D stage=6_final judges the routed database before it.
 [vars]
 variant = "base"
+stage = "7_eco"
 
 [[mode]]
 name = "func"
@@ -28,8 +30,8 @@ name = "fakeram7_256x32"
 
 [files]
 synth = "build/flow/results/asap7/ifg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ifg/$variant/6_final.odb"
-gds = "build/flow/results/asap7/ifg/$variant/6_final.gds"
+odb = "build/flow/results/asap7/ifg/$variant/$stage.odb"
+gds = "build/flow/results/asap7/ifg/$variant/$stage.gds"
 
 # The scan ports are used only in shift. In func the chains still toggle, so the ports keep the
 # shift budget's share of the period, a quarter of 941 ps.
@@ -51,8 +53,18 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by its own two-flop synchronizer on clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan cells whose inputs come from the chains, and the reset pins are held inactive by the tester"
+# Ports that the interface fixes or leaves unused (Interface, Data formats and Register map).
+[[allow]]
+what = "constant_output"
+names = ["det_data[63]", "det_data[62]", "det_data[61]", "det_data[60]", "det_data[59]", "det_data[58]",
+         "det_data[57]", "det_data[56]", "det_data[55]", "det_data[54]", "det_data[53]", "det_data[52]",
+         "det_data[51]", "det_data[50]", "det_data[49]", "s_axil_bresp", "s_axil_rresp"]
+reason = "bits 63 to 49 of a detection word are 0, and every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wdata[28]", "s_axil_wdata[27]",
+         "s_axil_wdata[26]", "s_axil_wdata[25]", "s_axil_wdata[24]", "s_axil_wdata[23]", "s_axil_wdata[22]",
+         "s_axil_wdata[21]", "s_axil_wdata[20]", "s_axil_wdata[19]", "s_axil_wdata[18]", "s_axil_wdata[17]",
+         "s_axil_wdata[16]", "s_axil_wstrb[3]", "s_axil_wstrb[2]"]
+reason = "no register has a writable bit above bit 15, so the upper half of the write data and its byte strobes are ignored"

@@ -1,0 +1,90 @@
+Whole sign-off runs
+===================
+
+Each run is ``signoff run signoff/ifg.toml`` with every check, in ``func`` and ``shift`` at SS, TT and
+FF. The block is flat: there is one level, and no hierarchical timing (``levels`` is N/A). Figures that
+cross an SRAM rest on its typical-only view and are estimates.
+
+S1: the routed database before the ECO stage
+--------------------------------------------
+
+``signoff run signoff/ifg.toml -D variant=cts_dev3 -D stage=6_final -j 4`` at commit 529d2e6, on the
+layout of run R2 in ``clock_tree.rst``. That layout came from the committed clock tree and routing stages
+on the placed database of run P5; the clean rebuild of ``base`` from 529d2e6 gave the same tree and global
+route (6,154 hold buffers, 476,457 um of global wiring). The stage was then still ``6_final`` in the
+configuration. Verdict ``SIGNOFF FAIL``, in 26 minutes. Passed: lock, design, bench (interval 288,
+latency 296 cycles), coverage, mutants, sdc, constrained, exceptions, placement, macros, grid, routing,
+parasitics, corners, power, ir, drc, lvs, equiv, rtl, size and goals. The checks below failed; every
+other check listed as failed failed only on a pending row under which nothing failed any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Figure
+     - The tool's line
+   * - Timing, ``func`` and ``shift``, FF
+     - slack
+     - hold -0.571 ps, one of 19,021 endpoints
+     - ``hold/func/FF: -0.000571 ns (at least 0), u_noise_floor/update_word[196]$_DFF_P_/QN to u_noise_floor/u_floor/read_data[222]$_DFFE_PP_/SI``
+   * - Timing, SS and TT
+     - slack
+     - setup +22.96 ps at SS, +218.3 at TT, +272.7 at FF; hold +25.2 at SS, +10.1 at TT
+     - (passed)
+   * - Electrical, SS
+     - electrical
+     - one pin at 324.6 ps against 320
+     - ``slew/func/SS: 1 pins over; worst u_noise_floor/_07775_/Y 0.3246 ns (at most 0.32)``
+   * - Clocks, TT
+     - clocks
+     - four register clock pins over 60 ps, worst 68.1 ps; latency 229.7 ps at SS, skew 67.4 ps
+     - ``slew/func/TT: 68.149 ps (at most 60), u_noise_floor/update_word[154]$_DFF_P_/CLK; 4 of 9007 pins over``
+   * - Layout and decks
+     - drc, lvs, antenna
+     - 0 violations on 75 of 374 windows; LVS traced with no short or open; no antenna rules in the kit
+     - (passed)
+   * - Logic
+     - structure
+     - 19 constant outputs, 18 unread inputs
+     - ``constant_output: 19 constant outputs not listed under [[allow]] ...: det_data[49], ...``
+   * - Logic
+     - crossings
+     - the ``shift`` entry for the reset pins matched nothing, since ``shift`` is not searched
+     - ``other/rst_n: rst_n, s_axil_aresetn: matches no crossing that an earlier entry has not taken``
+   * - Function
+     - gatesim
+     - ten of eleven runs fail on the final netlist from the third random start; all pass on the synthesized netlist
+     - ``final/test=registers: fails from seed3: BENCH FAIL``
+   * - Goals
+     - goals
+     - interval 288 (at most 288), latency 296 (at most 320)
+     - (passed)
+   * - Records
+     - record
+     - no ``runs/signoff.csv`` yet
+     - ``runs/signoff.csv has no row for ifg: run once with --record``
+
+Power at TT on the workload run was 49.96 mW (32.7 mW of it the SRAMs' Liberty figures, 1.08 mW
+leakage), with 0.92% drop on VDD and 0.84% on VSS over ideal supplies at the M9 pins.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+- Gate-level runs from the third start: the bench took a detection word on the first ``clk`` edge,
+  before the core reset had reached the logic, since ``det_valid`` came up high from the flip-flops'
+  random power-up values. Every later word then compared with the one before it::
+
+      ERROR cycle 1: detection word 0: expected 00000c26c0140e00 got 00013406bb7ea4d6
+      ERROR cycle 1731: detection word 1: expected 00000c3ca01e0c00 got 00000c26c0140e00
+
+  The bench now judges the clk domain's outputs only from the third edge with ``rst_n`` low, as the
+  interface defines no output before reset. The RTL is unchanged.
+- Constant outputs and unread inputs: ``det_data[63:49]`` and both response codes are constant, and
+  ``s_axil_wdata[31:16]`` and ``s_axil_wstrb[3:2]`` are unread, as the interface's data formats and
+  register map say. They are listed under ``[[allow]]`` with that reason.
+- Crossings: the ``shift`` entry for the reset pins is removed, since sign-off searches ``func`` only.
+- Hold, signal slew and clock pin slew: the ECO stage (``flow/eco.tcl``) reads this run's extraction,
+  gives the four far registers of leaf ``clock_leaf_15623_8`` a copy of their leaf buffer, lets
+  ``repair_design`` buffer the slow net and repairs hold with 5 ps of margin, and routes the changed
+  nets again.

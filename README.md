@@ -52,8 +52,10 @@ its ASAP7 platform, Yosys, Verilator, Icarus Verilog and Python 3.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, synthesis through placement, the placed-design check, `signoff run --early` on the placed database, utilization and SLVT share |
 | `make bench` | `signoff run signoff/ifg.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each is redone when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow stages; each is redone when its inputs' content changes |
 | `make check-placed`, `make early` | the floorplan and scan targets, and the constraints, on the placed database |
+| `make signoff` | every stage to the GDS, the whole `signoff` run with `--record`, and the checks of our own; outside CI, about two hours on four threads |
+| `make check-utilization`, `check-slvt`, `check-congestion`, `check-clock`, `check-scan`, `four-state` | the checks of our own, each on its stage's database (`ODB=` and `SPEF_DIR=` choose others) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `build/` is the output folder. The CI script `.ci/run` runs the steps of `make ci` one by one.
