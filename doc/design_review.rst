@@ -77,16 +77,17 @@ interference gate*. The last column names the bench run, check or flow run that 
      - high
      - Via stacks from the vertical M9 straps to the M2 rails at every crossing, M8 ties between the M9
        straps, and stacks from M9 to each SRAM's M4 rails.
-     - planned: the CI flow's unconnected-supply check, and the sign-off grid and drop checks of the
-       first full pass
+     - the CI flow's unconnected-supply check, and sign-off's grid and drop checks in run S1 (*Whole
+       sign-off runs*): grid passes, static drop 0.92% on VDD and 0.84% on VSS
    * - R9
      - The trunk cannot run on M7 alone, because M7 is vertical and the east leg is horizontal, and
        0.064 um is not a legal width on M6 or M7.
      - medium
      - East leg on M6 and north leg on M7, with a legal width from the width table (0.16 um) or the
        default width at double spacing.
-     - planned: the clock net routed alone with clean DRC and its latency reported, in the first full
-       pass
+     - run G1 (*Clock tree and routing runs*): the east leg on M6 (91.8 um) and the north leg on M7
+       (92.3 um); sign-off's DRC on the routed layout of run S1 finds no violation; ``make check-clock``
+       on run R2 gives ``clk`` 267.7 ps at SS. The trunk was routed with the design, not alone
    * - R10
      - The stage budget overstated the logic time. With scan flops a stage leaves about 730 ps of logic,
        not 770, and a 700 ps placement target leaves 30 ps for routing.
@@ -94,14 +95,15 @@ interference gate*. The last column names the bench run, check or flow run that 
      - Budget 730 ps and aim at 650 ps after placement. Loop and port flops are LVT or SLVT within the
        SLVT cap.
      - placed timing at the slow corner with scan flops, clock gates, derates and uncertainty, run P4
-       (*Placement runs*): WNS +87 ps with ideal clocks. Planned: a routed WNS of at least 0
+       (*Placement runs*): WNS +87 ps with ideal clocks. Routed and extracted: +23.0 ps at SS in run S1,
+       +26.5 ps after the ECO stage (run E1)
    * - R11
      - The drop target was taken at 0.7 V. At 0.63 V, 2% is 12.6 mV, so a grid sized for 13 mV would
        pass the plan and miss the requirement.
      - medium
      - The grid is sized for 12.6 mV with margin.
-     - planned: static drop with the stated SRAM powers and the workload's activity, in the first full
-       pass
+     - sign-off's static drop with the workload's activity, run S1: 6.44 mV (0.92%) on VDD. The SRAMs'
+       power is what their Liberty states, so the figure is an estimate
    * - R12
      - ``clk_axil`` had no insertion budget. Balanced as an ordinary ``clk`` sink at 300 ps, the gate
        and two buffer levels land at 400 to 420 ps against 420 ps, or 455 to 470 ps with ``clk`` at
@@ -109,8 +111,9 @@ interference gate*. The last column names the bench run, check or flow run that 
      - medium
      - The gate is fed from an early tap of the trunk, and its subtree is balanced to land near the
        ``clk`` latency.
-     - planned: the latency of each clock after the tree, and fast-corner hold between the clocks, in
-       the first full pass
+     - ``make check-clock`` on run R2 with sign-off's extraction: ``clk_axil`` 184.8 to 232.4 ps and
+       ``clk`` up to 267.7 ps at SS. Hold at FF over all paths, those between the clocks included: -0.6 ps
+       in run S1, +5.1 ps after the ECO stage (run E1)
    * - C1
      - A joint reset with ``awvalid`` and ``awready`` high just before the accepting edge stops
        ``clk_axil`` while the slave still drives ``awready``. After release the fabric counts the write
@@ -159,8 +162,8 @@ interference gate*. The last column names the bench run, check or flow run that 
 The SRAM pin pitches were corrected at the same time without a finding: 0.144 um on the 256x256 and
 128x64 macros, 0.288 um on the 256x128 and 0.528 um on the 256x32.
 
-The bench runs are made in every function run (*Function runs*). Rows R8, R9, R11 and R12 are shown only
-by the first full pass through routing, and R10 still waits for routed timing.
+The bench runs are made in every function run (*Function runs*) and in every whole sign-off run, on
+the RTL and on both netlists. The figures of rows R8 to R12 come from the runs named in them.
 
 Known weaknesses
 ----------------
@@ -176,3 +179,14 @@ limits of the specification.
   is hot.
 - Plateaus measured while the learning bit is set still form tracks. These can mask targets for up to
   three pixels after the floor has converged.
+
+The first full pass through routing showed these weaknesses of the layout, which no sign-off check
+fails:
+
+- The clock pins of some clock gates see up to 86 ps of slew at TT (``u_stream_in/u_data_gate``, 85.9
+  ps; the chirp detector's delay-line gates, 78 to 80 ps), measured with sign-off's extraction of run R2.
+  Sign-off holds register clock pins to 60 ps and does not count a gate's clock pin.
+- Hold at FF has 5.1 ps of margin after the ECO stage (run E1). Timing of the block inside a larger
+  design, with its views or flat, can read a few picoseconds worse.
+- Paths through the SRAMs use their typical-only views at every corner, so their slack is an estimate.
+- Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 in run S1), not on the whole die.

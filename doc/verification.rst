@@ -206,28 +206,31 @@ colon.
    * - utilization (``signoff/checks/utilization.tcl``)
      - OpenROAD
      - starting utilization at the floorplan is not 46% within 0.25 points
-     - in CI on the floorplan database
+     - in CI and in ``make signoff`` on the floorplan database: 45.91%
    * - SLVT share (``signoff/checks/slvt_share.tcl``)
      - OpenROAD
      - SLVT cells exceed 32% of cells
-     - in CI on the placed database
+     - in CI on the placed database (15.47%); in ``make signoff`` on the final database: 14.08% in run
+       E1
    * - global-route overflow and ranking-region congestion (``signoff/checks/congestion.tcl``)
      - OpenROAD
      - any overflow after global routing, or more than 2% of global-route cells in the ranking region
        above 90% use
-     - not run on a routed database, which does not exist yet
+     - in ``make signoff`` on the global-route database: no overflow, 148 of 24,304 cells in the
+       region (0.61%) in run R2
    * - clock insertion and skew (``signoff/checks/clock_tree.tcl``)
      - OpenROAD
      - insertion exceeds 350 ps on ``clk`` or 420 ps on ``clk_axil``, or skew exceeds 80 ps
-     - not run, waits for a clock tree and a routed database
+     - in ``make signoff`` on the final database with sign-off's extraction: ``clk`` 267.7 ps, skew
+       70.4 ps; ``clk_axil`` 232.4 ps, skew 47.6 ps at SS in run R2
    * - scan shift simulation (``signoff/checks/scan_shift.sh`` with ``scan_chains.tcl`` and
        ``scan_shift_tb.v``)
      - OpenROAD, Icarus
      - a pattern shifted through any of the eight chains of the scan-inserted netlist does not arrive
        after the chain length
-     - not run on the final netlist, which does not exist yet
+     - in ``make signoff`` on the final database: all eight chains pass in run E1
 
-The congestion, clock-tree and scan-shift checks have not been run on the database they are meant for.
+The figures above are those of the runs named; ``make signoff`` gives the current ones (README).
 On the placed database the scan shift check fails, because the stitch stage leaves the synthesized tie
 buffer driving each ``scan_out`` net beside the chain. That miss stands in ``signoff/pending``.
 
