@@ -84,7 +84,7 @@ clean:
 
 # OWN CHECKS
 # Each takes its database from ODB (make check-slvt ODB=build/...), and a miss fails the target.
-# The clock check reads SPEF_DIR/SS.spef and FF.spef when SPEF_DIR is given, and estimates the
+# The clock check runs at SS, TT and FF, and reads SPEF_DIR/SS.spef, TT.spef and FF.spef when SPEF_DIR is given, and estimates the
 # wires otherwise.
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 SPEF_DIR ?=
@@ -113,7 +113,7 @@ check-congestion:
 
 check-clock: ODB ?= $(RESULTS)/7_eco.odb
 check-clock:
-	status=0; for corner in slow:SS fast:FF; do \
+	status=0; for corner in slow:SS typical:TT fast:FF; do \
 		spef=$${SPEF_DIR:+$(SPEF_DIR)/$${corner#*:}.spef}; \
 		ODB=$(ODB) CORNER=$${corner%:*} SPEF=$$spef $(CHECK_OPENROAD) signoff/checks/clock_tree.tcl || status=1; \
 	done; exit $$status
@@ -174,7 +174,13 @@ eco: $(RESULTS)/7_eco.odb
 
 gds: $(RESULTS)/7_eco.gds
 
-.PHONY: cts route eco gds
+# PICTURES
+# doc/images/ifg_routed.png and ifg_clock.png are made by this target from the final database.
+PICTURE_DIR ?= doc/images
+picture: $(RESULTS)/7_eco.odb
+	export PICTURE_DIR=$(PICTURE_DIR); $(OPENROAD) flow/picture.tcl
+
+.PHONY: cts route eco gds picture
 
 # SIGN-OFF
 # Every stage to the GDS, the whole sign-off with its figures recorded in runs/signoff.csv, and the
