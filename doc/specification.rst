@@ -578,8 +578,10 @@ SRAM paths are registered on both sides beside the macro. The read path then hol
 output (240 ps after the derate, an estimate) and a short wire, and the request path a flop, the channel
 wire and the macro's setup (55 ps after the derate, an estimate). Both fit a stage with margin.
 
-No timing exception is planned. One that is added gets a written reason, and a multicycle or false path
-inside one clock also gets a proof or a testbench assertion. Hold is checked at the fast corner with
+Each timing exception has a written reason in its SDC, and a multicycle or false path inside one clock
+also has a proof or a testbench assertion. ``flow/ifg_func.sdc`` has the port-hold multicycle to the
+AXI4-Lite outputs (asserted by the bench) and a maximum delay, with no hold check, from the asynchronous
+reset pins into their synchronizers; ``flow/ifg_shift.sdc`` has the same reset bound. Hold is checked at the fast corner with
 8 ps uncertainty, in both modes, and matters most for the scan paths in ``shift``.
 
 Derived sizes and margins

@@ -150,3 +150,13 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - 0
      - 7,444
      - 43 cells added; slack, clocks, electrical, routing, DRC and LVS pass in ``signoff run --only``
+   * - S2 ``make signoff``, clean checkout
+     - a47e7f4 (stages to routing from 529d2e6)
+     - sign-off
+     - +26.5 (SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 7,444
+     - SIGNOFF PASS; every check of our own passes (``signoff.rst``)

@@ -88,3 +88,65 @@ Causes and fixes
   gives the four far registers of leaf ``clock_leaf_15623_8`` a copy of their leaf buffer, lets
   ``repair_design`` buffer the slow net and repairs hold with 5 ps of margin, and routes the changed
   nets again.
+
+S2: ``make signoff`` from a clean checkout
+------------------------------------------
+
+A fresh clone with an empty ``build/`` built every stage to the routed database with ``make gds`` at
+commit 529d2e6 (80 minutes on four threads), and then ran ``make signoff`` at commit a47e7f4 (53
+minutes). The inputs of every stage through routing are the same at both commits, so make reused those
+stages by their content; the routed database equals that of run R2 (same tree, 476,457 um of global
+wiring, 0 routing violations), and the ECO stage did the same edits as run E1 and gave the same DEF.
+The sign-off step was ``signoff run signoff/ifg.toml -D variant=base --record``::
+
+    SIGNOFF PASS ifg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The checks of our own in the same target::
+
+    UTILIZATION PASS: 45.91% against 46% +/- 0.25
+    SLVT PASS: 7194 of 51094 cells, 14.08% against at most 32%
+    OVERFLOW PASS: 0 tracks over capacity in 0 GCells against none
+    RANKING REGION PASS: 85 of 24304 GCells above 90% use, 0.35% against at most 2%, busiest 100.0%
+    CLOCK clk PASS at slow: insertion 264.3 ps against at most 350, skew 66.3 ps against at most 80, 8890 sinks (7 SRAMs)
+    CLOCK clk_axil PASS at slow: insertion 233.9 ps against at most 420, skew 47.9 ps against at most 80, 124 sinks (0 SRAMs)
+    CLOCK clk PASS at typical: insertion 216.9 ps against at most 350, skew 56.1 ps against at most 80, 8890 sinks (7 SRAMs)
+    CLOCK clk_axil PASS at typical: insertion 189.0 ps against at most 420, skew 35.5 ps against at most 80, 124 sinks (0 SRAMs)
+    CLOCK clk PASS at fast: insertion 195.0 ps against at most 350, skew 53.2 ps against at most 80, 8890 sinks (7 SRAMs)
+    CLOCK clk_axil PASS at fast: insertion 166.2 ps against at most 420, skew 28.7 ps against at most 80, 124 sinks (0 SRAMs)
+    SCAN PASS
+    FOUR-STATE PASS
+    make signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Figures of run S2
+   * - Timing, ``func``
+     - setup +26.5 ps at SS, +218.4 at TT, +272.9 at FF; hold +25.1 ps at SS, +12.9 at TT, +5.1 at FF;
+       38,241 endpoints timed
+   * - Timing, ``shift``
+     - setup +2,187.5 ps at SS; hold as in ``func``
+   * - Clocks
+     - mean ``clk`` arrival 230.6 ps at SS, skew 62.3 ps, port skew 37.4 ps, worst register clock pin
+       slew 50.6 ps at TT
+   * - Electrical
+     - no slew, capacitance or fanout miss at any corner
+   * - Layout
+     - 51,094 placed cells, 7,444.2 um2 of cells and 9,123.2 um2 of SRAMs in a die of 35,213.97 um2;
+       395,979 um of wire on M2 to M7, 565,290 vias, no router violation
+   * - Decks
+     - DRC 0 violations on the sampled windows (43,001 markers in rules that stock blocks break too, not
+       judged); LVS traced with no short or open; no antenna rules in the kit
+   * - Logic
+     - equivalence of the final and synthesized netlists proved for 109 outputs and 9,008 registers;
+       structure passes with the ``[[allow]]`` entries; 2 crossings, both reset synchronizers
+   * - Function
+     - bench 11 runs pass; gate-level runs pass on both netlists from three random starts and all ones;
+       coverage 99.81% of lines and 97.5% of branches; mutants 30 of 30 and 19 of 20
+   * - Power and drop
+     - 49.96 mW at TT on the workload run (32.69 mW of it the SRAMs' Liberty figures, 1.08 mW leakage);
+       static drop 0.92% on VDD and 0.84% on VSS over ideal supplies at the M9 pins
+   * - Goals
+     - pixel interval 288 cycles (at most 288), latency 296 (at most 320)
