@@ -162,8 +162,11 @@ interference gate*. The last column names the bench run, check or flow run that 
 The SRAM pin pitches were corrected at the same time without a finding: 0.144 um on the 256x256 and
 128x64 macros, 0.288 um on the 256x128 and 0.528 um on the 256x32.
 
-The bench runs are made in every function run (*Function runs*) and in every whole sign-off run, on
-the RTL and on both netlists. The figures of rows R8 to R12 come from the runs named in them.
+The bench runs are made in every function run (*Function runs*) and in every whole sign-off run. In
+run S2 (*Whole sign-off runs*) all eleven pass on the RTL, and on the synthesized and the final netlist
+from three random starts and from all ones, and the four-state check passes. The figures of rows R8 to
+R12 come from the runs named in them; run S2 gives the same ones on the final layout, whose DEF equals
+that of run E1.
 
 Known weaknesses
 ----------------

@@ -150,3 +150,15 @@ The checks of our own in the same target::
        static drop 0.92% on VDD and 0.84% on VSS over ideal supplies at the M9 pins
    * - Goals
      - pixel interval 288 cycles (at most 288), latency 296 (at most 320)
+
+S3: the committed record compared
+---------------------------------
+
+``signoff run signoff/ifg.toml -D variant=eco_dev -j 8`` at commit 456a0b4, on the database of run E1,
+whose DEF equals that of S2, with ``runs/signoff.csv`` as S2 wrote it::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The CI script passed from a fresh clone of the same commit with an empty ``HOME`` (8 passed, 0 failed,
+15.5 minutes).
