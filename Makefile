@@ -174,13 +174,36 @@ eco: $(RESULTS)/7_eco.odb
 
 gds: $(RESULTS)/7_eco.gds
 
+# VIEWS
+# The hand-off views of the final layout: Liberty at SS, TT and FF, each written in a session of its
+# own, the abstract LEF, the netlist, the SPEF of each corner, the SDC of each mode, the GDS and the
+# order of the scan chains.
+VIEWS = $(BUILD)/views/$(VARIANT)
+FINAL_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-final-parasitics/parasitics/$(corner).spef)
+$(FINAL_SPEF) &: $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds
+	signoff run signoff/ifg.toml -D variant=$(VARIANT) --only parasitics --out $(BUILD)/$(VARIANT)-final-parasitics
+views: $(FINAL_SPEF) $(RESULTS)/7_eco.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for corner in slow typical fast; do \
+		export CORNER=$$corner SPEF_DIR=$(BUILD)/$(VARIANT)-final-parasitics/parasitics VIEWS=$(VIEWS); \
+		$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-views-$$corner.log; \
+	done
+	cp $(RESULTS)/7_eco.gds $(VIEWS)/ifg.gds
+	cp flow/ifg_func.sdc $(VIEWS)/ifg_func.sdc
+	cp flow/ifg_shift.sdc $(VIEWS)/ifg_shift.sdc
+	mkdir -p $(BUILD)/$(VARIANT)-views-chains
+	ODB=$(RESULTS)/7_eco.odb SCAN_OUT=$(BUILD)/$(VARIANT)-views-chains $(CHECK_OPENROAD) signoff/checks/scan_chains.tcl \
+		> $(BUILD)/$(VARIANT)-views-chains.log
+	cp $(BUILD)/$(VARIANT)-views-chains/chains.txt $(VIEWS)/ifg_scan_chains.txt
+	ls -l $(VIEWS)
+
 # PICTURES
 # doc/images/ifg_routed.png and ifg_clock.png are made by this target from the final database.
 PICTURE_DIR ?= doc/images
 picture: $(RESULTS)/7_eco.odb
 	export PICTURE_DIR=$(PICTURE_DIR); $(OPENROAD) flow/picture.tcl
 
-.PHONY: cts route eco gds picture
+.PHONY: cts route eco gds picture views
 
 # SIGN-OFF
 # Every stage to the GDS, the whole sign-off with its figures recorded in runs/signoff.csv, and the

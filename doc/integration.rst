@@ -11,26 +11,32 @@ interference gate*, and the design in *Specification of the spectral interferenc
 Hand-off views
 --------------
 
-The views are built by ``make`` from the block's checkout.
+``make views`` writes the views of the final layout to ``build/flow/views/base/``. Each Liberty view
+is written in an OpenROAD session that has only its own corner loaded, from the ``func`` constraints
+without their driving cells, so that the parent's drivers are not counted twice.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block
-   * - LEF
-     - abstract with the outline, signal pins on their edges, M9 supply pins, obstructions over the routing layers
-   * - Liberty
-     - port timing at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - netlist
-     - the scan-inserted netlist, with the order of the eight chains
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
-   * - pin-order file
+   * - ``ifg.gds``
+     - the routed block; the SRAMs are black boxes to be merged from their own layout
+   * - ``ifg.lef``
+     - abstract with the outline, signal pins on their edges, the M9 supply straps as pins, and
+       obstructions over the occupied layers
+   * - ``ifg_SS.lib``, ``ifg_TT.lib``, ``ifg_FF.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with extracted parasitics
+   * - ``ifg.v``
+     - the final netlist, scan inserted, without fill and tap cells
+   * - ``ifg_SS.spef``, ``ifg_TT.spef``, ``ifg_FF.spef``
+     - parasitics extracted from the final layout by the sign-off extraction (one set of RC rules)
+   * - ``ifg_func.sdc``, ``ifg_shift.sdc``
+     - the constraints of each mode
+   * - ``ifg_scan_chains.txt``
+     - for each of the eight chains, its length in flops and whether it inverts (1) from ``scan_in`` to
+       ``scan_out``
+   * - ``flow/ifg.pins``
      - each pin's edge and its order along the edge, for the blocks that abut
 
 The SRAM macros have typical-only Liberty views, which sign-off derates by 10%. Internal paths through
