@@ -67,6 +67,7 @@ its ASAP7 platform, Yosys, Verilator, Icarus Verilog and Python 3.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow stages; each is redone when its inputs' content changes |
 | `make check-placed`, `make early` | the floorplan and scan targets, and the constraints, on the placed database |
 | `make signoff` | every stage to the GDS, the whole `signoff` run with `--record`, and the checks of our own; outside CI, about two hours on four threads |
+| `make views`, `make picture` | the hand-off views of the final layout in `build/flow/views/base/` (see the integration notes), and the pictures in `doc/images/` |
 | `make check-utilization`, `check-slvt`, `check-congestion`, `check-clock`, `check-scan`, `four-state` | the checks of our own, each on its stage's database (`ODB=` and `SPEF_DIR=` choose others) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
