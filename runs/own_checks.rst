@@ -1,0 +1,84 @@
+Self-test of the checks of our own
+==================================
+
+``signoff/checks/selftest.sh`` makes one bad input for each of the six checks of our own and runs the
+check on it through its make target, with ``ODB=`` and the check's own variables pointing at the copy.
+A check counts only when it exits non-zero and prints its own miss line, so that a crash or a missing
+file is never taken for a catch. The damage scripts in ``signoff/checks/damage/`` read a good database
+and write the damaged copy under ``build/checks/selftest/``, where the broken RTL copy goes as well.
+
+Run
+---
+
+We ran ``selftest.sh`` on the databases of run E1 and S2's base variant. The floorplan and placed
+databases are those of ``base``, and the final database is ``7_eco`` of ``eco_dev`` with sign-off's
+SPEF of E1. Every check failed on its damage, and the run ended with
+``6 of 6 checks fail on their damaged input`` after 4 min 11 s on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Check
+     - Damage
+     - Miss line printed
+   * - utilization
+     - the largest SRAM (``u_noise_floor/u_floor/u_ram``, fakeram7_256x256) removed from the floorplan
+       database
+     - ``UTILIZATION FAIL: 37.50% against 46% +/- 0.25``
+   * - SLVT share
+     - 10,000 LVT cells of the placed database swapped to their SLVT twins
+     - ``SLVT FAIL: 16570 of 42458 cells, 39.03% against at most 32%``
+   * - congestion
+     - the placed database routed globally with 85% of the tracks on M2 to M7 withheld and five
+       congestion iterations
+     - ``OVERFLOW FAIL: 234993 tracks over capacity in 60558 GCells against none``
+   * - clock tree
+     - the leaf buffer with the most sinks (``clock_leaf_6120_8``, 41 sinks) swapped from
+       BUFx12f_ASAP7_75t_SL to BUFx2_ASAP7_75t_SL
+     - ``CLOCK clk FAIL at slow: insertion 293.6 ps against at most 350, skew 95.6 ps against at most
+       80, 8890 sinks (7 SRAMs)``
+   * - scan shift
+     - SE of ``u_axil_regs/cfg_floor_shift[0]`` tied low by an added TIELO cell
+     - ``SCAN FAIL: a pattern did not arrive intact``
+   * - four-state
+     - ``ifg_axil_regs.v`` without the reset of ``read_data_valid``, given through
+       ``FOUR_STATE_SUBSTITUTE``
+     - ``FOUR-STATE FAIL: 402 unknown events on control outputs``
+
+Notes on the damages
+--------------------
+
+The weak leaf buffer is caught at SS only. The same tree stays inside the limits at the other corners::
+
+    CLOCK clk FAIL at slow: insertion 293.6 ps against at most 350, skew 95.6 ps against at most 80
+    CLOCK clk PASS at typical: insertion 232.9 ps against at most 350, skew 72.1 ps against at most 80
+    CLOCK clk PASS at fast: insertion 202.3 ps against at most 350, skew 60.5 ps against at most 80
+
+The self-test therefore asks for the SS line. The swap keeps every net, so the SPEF of the good layout
+still annotates the copy. A damage that adds clock nets would stop the check on its unannotated drivers
+instead, without a miss line.
+
+Withheld tracks count as used in the congestion check, so the ranking region fails as well
+(``24304 of 24304 GCells above 90% use``, busiest 127.8%). The self-test reports the overflow line.
+
+The scan victim is the first scan flop whose D is driven by logic, because a flop whose D is only a
+buffered copy of its scan input would still shift with SE low. The chain trace still finds all eight
+chains, so the miss comes from the simulation (``chain 3: 1127 flops, 256 bits compared, 256
+mismatches from cycle 1127``). The scan and four-state runs write to ``build/checks/selftest/`` through
+``SCAN_OUT`` and ``FOUR_STATE_OUT``, to avoid overwriting the outputs of the good runs. In the
+four-state run ``s_axil_arready`` and ``s_axil_rvalid`` are unknown at the end.
+
+``make check-utilization`` names ``3_scan.odb`` as a prerequisite, so the self-test calls it with
+``make -o`` on that file. Otherwise a changed flow input would rebuild the layout before the check.
+
+Not checked
+-----------
+
+- Each check is made to fail on one damage only. The clock check's structural miss lines (register
+  clock pins reached by no clock, a sink count that differs from the registers), the errors of the
+  scan chain trace, a ranking region given through ``REGION`` and the congestion check's own global
+  route of a database without usage were not exercised.
+- The self-test does not show that the checks pass on the good databases. Run S2 did that.
+- The clock check accepts any SPEF that annotates every clock driver and never compares it with the
+  database, so a stale SPEF with the same net names is not noticed.

@@ -1,0 +1,10 @@
+read_db $::env(ODB)
+
+# GLOBAL ROUTE
+# The adjustment withholds 85% of the tracks, so the router must leave overflow.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.85
+global_route -allow_congestion -congestion_iterations 5
+puts "damage: global route with 85% of the tracks on M2 to M7 withheld"
+
+write_db $::env(DAMAGED)
