@@ -88,7 +88,7 @@ clean:
 # wires otherwise.
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 SPEF_DIR ?=
-.PHONY: model-test function four-state check-utilization check-slvt check-congestion check-clock check-scan ci
+.PHONY: model-test function four-state check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
 
 model-test:
 	python3 model/test_model.py
@@ -121,6 +121,11 @@ check-clock:
 check-scan: ODB ?= $(RESULTS)/7_eco.odb
 check-scan:
 	signoff/checks/scan_shift.sh $(ODB)
+
+# Each check above on a damaged copy of its input, which it must fail (runs/own_checks.rst).
+check-selftest:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/4_place.odb FINAL_ODB=$(RESULTS)/7_eco.odb \
+		FINAL_SPEF_DIR=$(SPEF_DIR) signoff/checks/selftest.sh
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow through placement, with the placed design held to its floorplan,
@@ -215,7 +220,7 @@ signoff:
 	$(MAKE) --no-print-directory gds || failed="$$failed gds"; \
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) \
 		2>&1 | tee $(BUILD)/$(VARIANT)-signoff.log || failed="$$failed signoff"; \
-	for check in check-utilization check-slvt check-congestion check-clock check-scan four-state; do \
+	for check in check-utilization check-slvt check-congestion check-clock check-scan four-state check-selftest; do \
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"

@@ -216,8 +216,8 @@ colon.
      - OpenROAD
      - any overflow after global routing, or more than 2% of global-route cells in the ranking region
        above 90% use
-     - in ``make signoff`` on the global-route database: no overflow, 148 of 24,304 cells in the
-       region (0.61%) in run R2
+     - in ``make signoff`` on the global-route database: no overflow, 85 of 24,304 cells in the
+       region (0.35%) in run S2
    * - clock insertion and skew (``signoff/checks/clock_tree.tcl``)
      - OpenROAD
      - insertion exceeds 350 ps on ``clk`` or 420 ps on ``clk_axil``, or skew exceeds 80 ps
@@ -231,6 +231,18 @@ colon.
      - in ``make signoff`` on the final database: all eight chains pass in run E1
 
 The figures above are those of the runs named; ``make signoff`` gives the current ones (README).
+``make check-selftest`` (``signoff/checks/selftest.sh``) runs each check on a damaged copy of its input
+and requires its own miss line; in its run all six failed as they should (*Self-test of the checks of
+our own*). That run also showed these weaknesses of the checks:
+
+- The clock check reads any SPEF that annotates every clock driver and does not compare it with the
+  database, so a stale SPEF with the same net names would pass unnoticed.
+- A weak leaf buffer was caught at SS only (skew 95.6 ps), while TT (72.1 ps) and FF (60.5 ps) stayed
+  under the same 80 ps limit.
+- Given a database without global-route data, the congestion check routes it afresh with the router's
+  defaults instead of failing, and it counts withheld tracks as used.
+- The self-test does not exercise the clock check's structural misses (unclocked pins, sink count), the
+  scan trace's errors or the congestion check's region override.
 On the placed database the scan shift check fails, because the stitch stage leaves the synthesized tie
 buffer driving each ``scan_out`` net beside the chain. That miss stands in ``signoff/pending``.
 

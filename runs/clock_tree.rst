@@ -139,8 +139,9 @@ Routed with every fix (R2, cts_dev3)
 
 On the placed database of 23:25 the whole chain ran from ``make gds``: tree 16 minutes, global route
 31 s with no overflow, 1,506 hold buffers at a 10 ps margin, detailed route 0 violations in 53 minutes
-(396 mm, 565,024 vias, 23.7 GB peak). ``make check-congestion`` on its global route passed with 148 of
-24,304 GCells in the ranking region above 90% use (0.61%). Sign-off (placement, macros, grid, routing,
+(396 mm, 565,024 vias, 23.7 GB peak). ``make check-congestion`` on its global route passes with 85 of
+24,304 GCells in the ranking region above 90% use (0.35%), measured again on this database for run S2;
+a figure of 148 (0.61%) written here earlier did not come from it. Sign-off (placement, macros, grid, routing,
 antenna, parasitics, clocks, slack, electrical)::
 
     PASS  placement, grid, macros, parasitics, routing; antenna N/A

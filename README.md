@@ -77,5 +77,6 @@ its ASAP7 platform, Yosys, Verilator, Icarus Verilog and Python 3.
 
 `signoff` judges the design. The targets that it does not measure have short scripts of our own, each
 failing on a miss: utilization at the floorplan, SLVT share, global-route overflow and congestion in the
-ranking region, clock insertion and skew, the scan shift simulation, and the four-state check. Each was
-seen to fail once on a damaged input.
+ranking region, clock insertion and skew, the scan shift simulation, and the four-state check.
+`make check-selftest` runs each of them on a damaged copy of its input, and each fails there with its
+own miss line (`runs/own_checks.rst`).
