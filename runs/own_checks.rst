@@ -82,3 +82,10 @@ Not checked
 - The self-test does not show that the checks pass on the good databases. Run S2 did that.
 - The clock check accepts any SPEF that annotates every clock driver and never compares it with the
   database, so a stale SPEF with the same net names is not noticed.
+
+Through make
+------------
+
+``make check-selftest SPEF_DIR=build/flow/signoff-whole/parasitics`` on the clean checkout of run S2,
+at commit 62deee3, took the floorplan, placed and final databases of its ``base`` variant and sign-off's
+SPEF of S2, and printed the same six lines and ``6 of 6 checks fail on their damaged input``.
