@@ -16,7 +16,8 @@ and `doc/images/ifg_placed.png` the placed database of run P4.
 
 **Signed off**: `make signoff` from a clean checkout (run S2, commit a47e7f4) ends in `SIGNOFF PASS`,
 and every check of our own passes. The block is flat, so there is one level and no hierarchical timing.
-`signoff/pending` is empty.
+`signoff/pending` is empty. Weaknesses that no check fails, among them a hold margin of 5.1 ps at FF,
+are listed under "Known weaknesses" in the design review.
 
 **RTL freeze**: the RTL is frozen at commit daabaa0 (the last change to `rtl/` and `design.json`), and
 the outline with it: die 216.648 x 162.540 um (35,213.97 um2), core 211.248 x 157.140 um. A later RTL
