@@ -80,3 +80,9 @@ max = 288
 [[goal]]
 figure = "bench_latency_cycles"
 max = 320
+
+# Outline fixed at RTL freeze: die 216.648 x 162.540 um (4:3, 46% utilization at the floorplan)
+[[goal]]
+figure = "die_area_um2"
+min = 35213.0
+max = 35215.0
