@@ -118,4 +118,59 @@ foreach {clock limit} {clk 350.0 clk_axil 420.0} {
     puts [format "CLOCK %s %s at %s: insertion %.1f ps against at most %.0f, skew %.1f ps against at most 80, %d sinks (%d SRAMs)" \
         $clock $verdict $corner $insertion $limit $skew [llength $sinks] $memories]
 }
+# CLOCK PIN SLEW
+# Every clock pin of the tree, clock gates and SRAMs included, is held at the typical corner to the
+# limit that sign-off sets for register clock pins. The other corners only report.
+set slew_limit 60.0
+set clock_pins {registers {} gates {} srams {}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set class srams
+        set names {clk}
+    } elseif {[string match ICG* [$master getName]]} {
+        set class gates
+        set names {CLK}
+    } elseif {[$master isSequential]} {
+        set class registers
+        set names {CLK}
+    } else {
+        continue
+    }
+    foreach name $names {
+        set pin [get_pins -quiet "[$inst getName]/$name"]
+        if {![llength $pin]} {
+            puts "CLOCK FAIL: [$inst getName] has no clock pin $name"
+            set failed 1
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || ![string is double $slew]} {
+            puts "CLOCK FAIL: no slew at [get_full_name $pin]"
+            set failed 1
+            continue
+        }
+        dict lappend clock_pins $class [list $slew [get_full_name $pin]]
+    }
+}
+dict for {class pins} $clock_pins {
+    if {![llength $pins]} {
+        puts "CLOCK FAIL: no $class clock pins found"
+        set failed 1
+        continue
+    }
+    set sorted [lsort -real -decreasing -index 0 $pins]
+    set over 0
+    foreach pin $pins {
+        if {[lindex $pin 0] > $slew_limit} { incr over }
+    }
+    set verdict [expr {$corner ne "typical" ? "REPORT" : ($over ? "FAIL" : "PASS")}]
+    if {$verdict eq "FAIL"} { set failed 1 }
+    puts [format "CLOCK slew %s %s at %s: worst %.1f ps at %s against at most %.0f at TT, %d of %d pins above" \
+        $class $verdict $corner {*}[lindex $sorted 0] $slew_limit $over [llength $pins]]
+    foreach pin [lrange $sorted 1 2] {
+        puts [format "CLOCK slew %s next %.1f ps at %s" $class {*}$pin]
+    }
+}
+
 if {$failed} { exit 1 }
