@@ -134,14 +134,21 @@ ci: model-test function four-state place check-placed early check-utilization
 	$(MAKE) --no-print-directory check-slvt ODB=$(RESULTS)/4_place.odb
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/4_place.odb flow/cts.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+# The tree, the scan chains ordered by its leaves, and setup and hold repair within each clock at
+# both corners; then hold between clk and clk_axil at the fast corner alone, and setup again at the
+# slow corner alone (flow/hold.tcl).
+CTS_INPUTS = $(RESULTS)/4_place.odb flow/cts.tcl flow/hold.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(RESULTS)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-cts.log
+	export CORNER=fast STAGE_IN=5_0_tree.odb STAGE_OUT=5_0_hold_fast.odb; \
+		$(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-hold-fast.log
+	export CORNER=slow STAGE_IN=5_0_hold_fast.odb STAGE_OUT=5_1_cts.odb; \
+		$(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-hold-slow.log
 cts: $(RESULTS)/5_1_cts.odb
 
 # ROUTING
-ROUTE_INPUTS = $(RESULTS)/5_1_cts.odb flow/route.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+ROUTE_INPUTS = $(RESULTS)/5_1_cts.odb flow/route.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(RESULTS)/6_final.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-route.log
@@ -163,13 +170,13 @@ $(RESULTS)/%.gds: $(RESULTS)/%.def
 		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(VARIANT)-$*-gds.log
 # ECO
-# The sign-off extraction of the routed database drives the ECO stage, which mends the last clock
-# slew, signal slew and hold misses and routes the changed nets again (flow/eco.tcl).
+# The sign-off extraction of the routed database drives the ECO stage, which mends the last signal
+# slew and hold misses and routes the changed nets again (flow/eco.tcl).
 ROUTE_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-route-parasitics/parasitics/$(corner).spef)
 $(ROUTE_SPEF) &: $(RESULTS)/6_final.odb
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=6_final --only parasitics \
 		--out $(BUILD)/$(VARIANT)-route-parasitics
-ECO_INPUTS = $(RESULTS)/6_final.odb $(ROUTE_SPEF) flow/eco.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+ECO_INPUTS = $(RESULTS)/6_final.odb $(ROUTE_SPEF) flow/eco.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
 	export SPEF_DIR=$(BUILD)/$(VARIANT)-route-parasitics/parasitics; $(OPENROAD) flow/eco.tcl 2>&1 \

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/checks.tcl
+source flow/clock_pairs.tcl
 read_stage 4_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -132,10 +133,15 @@ puts "CTS [llength $register_pins] registers and [llength $gates] clock gates on
 # drives a leaf buffer for each cluster of its registers, of at most 24 registers and 25 um across,
 # because leaf nets route on M2 and M3 and a wider one broke the clock slew limit (118 ps at TT
 # after global routing). Gates with more than four leaves take the x8 cell. A gated register thus
-# sits one or two stages below its gate, and CTS builds no tree there.
+# sits one to three stages below its gate, and CTS builds no tree there.
 set direct_limit 20
 set leaf_limit 24
 set leaf_span 25.0
+set leaf_bound {32 40.0}
+set split_leaves 0
+set branch_limit 12
+set branch_size 6
+set branches 0
 set gate_cluster 4
 set gate_sizes {3 ICGx1 6 ICGx2 10 ICGx3 14 ICGx4 1000 ICGx5}
 proc size_gate {inst count} {
@@ -159,16 +165,30 @@ proc spread_of {pins} {
                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-# Splits the loads of a net into clusters of at most about limit loads and span um by a few rounds
-# of k-means from an even split along the wider axis, and gives each cluster a buffer at its centre.
-proc add_leaves {net pins limit prefix {span inf}} {
-    global leaf_master
-    set points {}
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found x y
-        lappend points [list $x $y $iterm]
+# Cuts a cluster into equal slices across its wider axis, and each slice again, until every slice
+# has at most limit loads and spans at most span um (width plus height).
+proc split_cluster {points limit span} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set spread [to_um [expr {$width + $height}]]
+    if {[llength $points] <= $limit && $spread <= $span} {
+        return [list $points]
     }
-    set count [expr {int(ceil(max([llength $points] / double($limit), [spread_of $pins] / $span)))}]
+    set count [expr {max(2, int(ceil([llength $points] / double($limit))), int(ceil($spread / $span)))}]
+    set count [expr {min($count, [llength $points])}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set clusters {}
+    for {set index 0} {$index < $count} {incr index} {
+        set slice [lrange $sorted [expr {$index * [llength $sorted] / $count}] \
+            [expr {($index + 1) * [llength $sorted] / $count - 1}]]
+        lappend clusters {*}[split_cluster $slice $limit $span]
+    }
+    return $clusters
+}
+
+proc kmeans {points count} {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -199,13 +219,43 @@ proc add_leaves {net pins limit prefix {span inf}} {
             lset clusters $best [concat [lindex $clusters $best] [list $point]]
         }
     }
+    return [list $clusters $centres]
+}
+
+# Splits the loads of a net into clusters of at most about limit loads and span um by a few rounds
+# of k-means from an even split along the wider axis, and gives each cluster a buffer at its centre.
+# K-means alone let clusters grow to 41 loads and 57 um across in run S2, and the far registers of
+# one such leaf saw 68 ps of slew at TT. Where a bound is given (a count of loads and a spread in
+# um), split_cluster cuts each cluster above it, and each piece gets a buffer at its own centre.
+proc add_leaves {net pins limit prefix {span inf} {bound {}}} {
+    global leaf_master split_leaves
+    set points {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set count [expr {int(ceil(max([llength $points] / double($limit), [spread_of $pins] / $span)))}]
+    lassign [kmeans $points $count] clusters centres
     set leaves {}
     foreach cluster $clusters centre $centres {
         if {![llength $cluster]} continue
-        set leaf [add_buffer ${prefix}_[llength $leaves] $leaf_master [to_um [lindex $centre 0]] \
-            [to_um [lindex $centre 1]] $net]
-        move_pins [lmap point $cluster { lindex $point 2 }] [output_net $leaf]
-        lappend leaves $leaf
+        set pieces [list $cluster]
+        if {[llength $bound]} {
+            set pieces [split_cluster $cluster {*}$bound]
+        }
+        if {[llength $pieces] > 1} {
+            incr split_leaves [expr {[llength $pieces] - 1}]
+        }
+        foreach piece $pieces {
+            if {[llength $pieces] > 1} {
+                set centre [list [expr {[tcl::mathop::+ {*}[lmap point $piece { lindex $point 0 }]] / [llength $piece]}] \
+                    [expr {[tcl::mathop::+ {*}[lmap point $piece { lindex $point 1 }]] / [llength $piece]}]]
+            }
+            set leaf [add_buffer ${prefix}_[llength $leaves] $leaf_master [to_um [lindex $centre 0]] \
+                [to_um [lindex $centre 1]] $net]
+            move_pins [lmap point $piece { lindex $point 2 }] [output_net $leaf]
+            lappend leaves $leaf
+        }
     }
     return $leaves
 }
@@ -237,13 +287,21 @@ foreach gate $gates {
         size_gate $gate $count
         lappend direct_gates $gate
     } else {
-        set count [llength [add_leaves $net [loads_of $net] $leaf_limit clock_leaf_[$gate getId] $leaf_span]]
+        set count [llength [add_leaves $net [loads_of $net] $leaf_limit clock_leaf_[$gate getId] $leaf_span \
+            $leaf_bound]]
+        # A gate with many leaves drives them through a level of branch buffers. With 19 leaves on
+        # its own output, u_noise_floor/u_merge_gate saw 118 ps of slew there at SS and its far
+        # leaves 113 ps of delay, 47 ps behind the other gates.
+        if {$count > $branch_limit} {
+            incr branches [llength [add_leaves $net [loads_of $net] $branch_size clock_branch_[$gate getId]]]
+        }
         swap_flavor $gate [expr {$count > 4 ? "ICGx8DC" : "ICGx5"}]
         incr leaves $count
         lappend tree_gates $gate
     }
 }
-puts "CTS [llength $direct_gates] gates drive their registers, [llength $tree_gates] drive $leaves leaf buffers"
+puts "CTS [llength $direct_gates] gates drive their registers, [llength $tree_gates] drive $leaves leaf buffers,\
+    $split_leaves of them from clusters above $leaf_bound, and $branches branch buffers"
 
 # TRUNK
 # From the pin at the southwest corner the east leg runs along the south edge on M6 and the north
@@ -414,6 +472,12 @@ proc mean_arrival {iterms} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+proc distance {first second} {
+    lassign [$first getAvgXY] found x0 y0
+    lassign [$second getAvgXY] found x1 y1
+    return [to_um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
 # Puts a delay buffer between a pin and its net.
 set delay_count 0
 proc add_delay {iterm} {
@@ -431,6 +495,7 @@ set pad_delay 18.0
 set feed_net [output_net $root]
 set east_end [to_um [lindex [[lindex $trunk 1] getLocation] 0]]
 set feeds 0
+set nears 0
 for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -453,8 +518,22 @@ for {set round 0} {$round < 8} {incr round} {
             set mean [mean_arrival $sinks]
             set driver [[[$pin getNet] getFirstOutput] getInst]
             set parent [[input_pin $driver] getNet]
-            if {$mean > $target - $lead + 0.5 * $step && [regexp {^(clkbuf_|clock_.*_leaf_)} [$driver getName]] &&
-                [[$parent getFirstOutput] getInst] ni $roots && [llength [loads_of $parent]] <= $gate_cluster + 1} {
+            # A late pin moves up only to a parent whose driver stands within a leaf's span, since in
+            # run S2 five deep gates moved up to a buffer 60 um away saw 72 to 85 ps of slew at TT.
+            # Farther away, the pin gets a strong buffer of its own beside it on the parent net,
+            # which keeps its stages and spares it the shared leaf's load.
+            set movable [expr {[regexp {^(clkbuf_|clock_.*_leaf_)} [$driver getName]] &&
+                [[$parent getFirstOutput] getInst] ni $roots && [llength [loads_of $parent]] <= $gate_cluster + 1}]
+            set near [expr {[distance [$parent getFirstOutput] $pin] <= $leaf_span}]
+            if {$movable && !$near && $mean > $target - $lead + 0.5 * $step} {
+                lassign [$pin getAvgXY] found x y
+                set own [add_buffer clock_near_$nears $trunk_master [to_um $x] [to_um $y] $parent]
+                incr nears
+                move_pins [list $pin] [output_net $own]
+                puts [format "CTS %s is %.1f ps late and %.1f um from its parent: own buffer [$own getName]" \
+                    [[$pin getInst] getName] [expr {$mean - $target + $lead}] [distance [$parent getFirstOutput] $pin]]
+                incr moved
+            } elseif {$mean > $target - $lead + 0.5 * $step && $movable && $near} {
                 move_pins [list $pin] $parent
                 if {![llength [loads_of [output_net $driver]]]} {
                     set net [output_net $driver]
@@ -462,7 +541,7 @@ for {set round 0} {$round < 8} {incr round} {
                     odb::dbNet_destroy $net
                 }
                 incr moved
-            } elseif {$mean > $target - $lead + $step && ![string match clock_feed_* [$driver getName]]} {
+            } elseif {$mean > $target - $lead + $step && ![regexp {^clock_(feed|near)_} [$driver getName]]} {
                 # A gate that stays late even at the top of its tree, such as the input gate at the
                 # west edge, takes its own early tap on the first trunk segment, and delay buffers
                 # then bring it back to the target.
@@ -484,6 +563,104 @@ for {set round 0} {$round < 8} {incr round} {
     puts "CTS round $round moved $moved roots and pins"
     if {!$moved && $round > 0} break
 }
+detailed_placement
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so most hops joined registers of
+# two leaves, and in run S2 those hops took 4,948 of the 6,748 hold buffers. Each chain keeps its
+# registers and its ends, and its registers are ordered again so that those of one leaf follow
+# each other, the leaves in the order that the chain first reached them. A synchronizer's second
+# stage still follows its first stage.
+proc leaf_of {inst} { return [[[$inst findITerm CLK] getNet] getName] }
+proc scan_next {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set result [scan_next [output_net $inst]]
+            if {[lindex $result 0] ne "none"} { return $result }
+        }
+    }
+    return [list none {}]
+}
+
+set chain_count 8
+set hops_before 0
+set hops_after 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    set order {}
+    set net $head
+    while {1} {
+        lassign [scan_next $net] kind inst
+        if {$kind eq "none"} break
+        lappend order $inst
+        set net [[$inst findITerm QN] getNet]
+        if {[llength $order] > 5000} { error "CTS chain $chain does not end" }
+    }
+    if {[$tail getNet] ne $net} {
+        # The tail may sit behind a buffer from placement repair.
+        set reached 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set reached 1 }
+        }
+        if {!$reached} { error "CTS chain $chain does not reach scan_out\[$chain\]" }
+    }
+    set groups {}
+    set previous ""
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set inst [lindex $order $index]
+        set item [list $inst]
+        if {[regexp {reset_sync/first_stage} [$inst getName]]} {
+            incr index
+            lappend item [lindex $order $index]
+        }
+        set leaf [leaf_of $inst]
+        if {$previous ne "" && $leaf ne $previous} { incr hops_before }
+        set previous [leaf_of [lindex $item end]]
+        dict lappend groups $leaf {*}$item
+    }
+    set ordered [concat {*}[dict values $groups]]
+    if {[llength $ordered] != [llength $order]} { error "CTS chain $chain lost registers" }
+    set previous $head
+    set previous_leaf ""
+    foreach inst $ordered {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous_leaf ne "" && [leaf_of $inst] ne $previous_leaf} { incr hops_after }
+        set previous_leaf [leaf_of $inst]
+    }
+    $tail disconnect
+    $tail connect $previous
+}
+
+# Buffers from placement repair that now drive nothing go, with their nets.
+set removed 1
+set unloaded 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set net [output_net $inst]
+        if {$net ne "NULL" && ([llength [loads_of $net]] || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        incr unloaded
+    }
+}
+puts "CTS scan hops between leaves: $hops_before before, $hops_after after; $unloaded buffers removed"
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
@@ -523,9 +700,9 @@ for {set round 0} {$round < 12} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_utilization 70
-# With both corners loaded, OpenSTA gives clk_axil the other corner's latency up to its gate, so
-# paths between the two clocks show hold misses of up to 70 ps that a one-corner session does not
-# see. Their repair takes buffers that sign-off will not need, hence the higher buffer limit.
+# Hold within each clock is repaired here, where the slow corner keeps the setup slack in view; hold
+# between clk and clk_axil follows at the fast corner alone (flow/hold.tcl).
+hold_within_clocks
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
@@ -549,4 +726,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-write_stage 5_1_cts.odb
+write_stage 5_0_tree.odb

@@ -1,20 +1,19 @@
 source flow/common.tcl
 source flow/checks.tcl
+source flow/clock_pairs.tcl
 set reports $results/reports
 file mkdir $reports
 set_thread_count $::env(NUM_CORES)
 
 # ECO ON THE ROUTED DATABASE
-# The route stage leaves a few misses that only extracted parasitics show: a clock leaf whose far
-# registers see more than 60 ps of slew at the typical corner, a long signal net over its slew
-# limit at the slow corner, and hold misses of under a picosecond at the fast corner. This stage
+# The route stage leaves a few misses that only extracted parasitics show: a long signal net over
+# its slew limit at the slow corner, and hold misses of a few picoseconds at the fast corner. This stage
 # reads the sign-off extraction of the routed database (SPEF_DIR, one file a corner), mends them
 # with as few changed cells as it can, and routes the changed nets again.
 
 # LIBRARIES
-# The typical corner is loaded as well, since the clock pin slew limit is judged there.
 source $platform/liberty_suppressions.tcl
-set eco_corners {slow SS typical TT fast FF}
+set eco_corners {slow SS fast FF}
 define_corners {*}[dict keys $eco_corners]
 dict for {corner suffix} $eco_corners {
     foreach flavor $threshold_flavors {
@@ -67,70 +66,12 @@ set_macro_extension 2
 remove_fillers
 global_route -start_incremental
 
-# CLOCK PIN SLEW
-# Signoff holds each register's clock pin to 60 ps at the typical corner. Where a leaf net has
-# pins above 56 ps, the far registers (those above 50 ps) get a buffer of their own, a copy of the
-# leaf buffer on the same input net, placed at their centre. The registers keep the same number
-# of stages from the root, so their latency falls by a few picoseconds at most.
-set slew_limit 56.0
-set slew_group 50.0
-proc typical_slew {pin} {
-    sta::redirect_string_begin
-    report_slews -corner typical $pin
-    set text [sta::redirect_string_end]
-    set worst 0.0
-    foreach {- value} [regexp -all -inline {:([0-9.]+)} $text] { set worst [expr {max($worst, $value)}] }
-    return $worst
-}
-set far_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-    # The slowest corner's slew bounds the typical one, so most pins need no report.
-    if {[get_property $pin slew_max] < $slew_group} continue
-    set inst [$pin instance]
-    if {[string match ICG* [get_property [get_cells [get_full_name $inst]] ref_name]]} continue
-    set slew [typical_slew $pin]
-    if {$slew < $slew_group} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend far_pins $net [list $pin $slew]
-}
-set clones 0
-dict for {net pins} $far_pins {
-    set worst [tcl::mathfunc::max {*}[lmap entry $pins { lindex $entry 1 }]]
-    if {$worst < $slew_limit} continue
-    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
-    set leaf [get_cells -of_objects $driver]
-    set master [get_property $leaf ref_name]
-    set leaf_inst [sta::sta_to_db_inst $leaf]
-    set input_net [[$leaf_inst findITerm A] getNet]
-    set name "[get_full_name $leaf]_far"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set clone_net [odb::dbNet_create $block "clknet_$name"]
-    $clone_net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $clone_net
-    set xs {}
-    set ys {}
-    foreach entry $pins {
-        set iterm [sta::sta_to_db_pin [lindex $entry 0]]
-        set register [$iterm getInst]
-        $iterm disconnect
-        $iterm connect $clone_net
-        set box [$register getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $inst setPlacementStatus PLACED
-    incr clones
-    puts "ECO $name ($master) takes [llength $pins] registers of $net, worst [format %.1f $worst] ps at TT"
-}
-puts "ECO $clones clock leaves split"
-
 # SLEW, CAPACITANCE AND HOLD
-# repair_design mends the signal nets over their limits; hold is repaired with 5 ps of margin at
-# both corners. Both take the extracted parasitics of every net they leave alone.
+# repair_design mends the signal nets over their limits; hold within each clock is repaired with
+# 5 ps of margin at both corners (hold between the two clocks was repaired at the fast corner alone
+# after the tree, flow/hold.tcl). Both take the extracted parasitics of every net they leave alone.
 repair_design -slew_margin 5 -cap_margin 5
+hold_within_clocks
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0
 

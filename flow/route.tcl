@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/checks.tcl
+source flow/clock_pairs.tcl
 read_stage 5_1_cts.odb
 set block [ord::get_db_block]
 set reports $results/reports
@@ -29,6 +30,9 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $reports/congestion.rpt
 
 # REPAIR
+# Hold is repaired within each clock only; hold between clk and clk_axil was repaired at the fast
+# corner alone after the tree, with a margin for this step and routing (flow/clock_pairs.tcl).
+hold_within_clocks
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

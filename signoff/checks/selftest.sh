@@ -86,6 +86,12 @@ if damage clock clock_leaf.tcl "$FINAL_ODB" "$OUT/clock/$(basename "$FINAL_ODB")
         "${MAKE[@]}" check-clock ODB="$OUT/clock/$(basename "$FINAL_ODB")" SPEF_DIR="$FINAL_SPEF_DIR"
 fi
 
+# CLOCK PIN SLEW OF THE GATES
+if damage clock-gates gate_clock.tcl "$FINAL_ODB" "$OUT/clock-gates/$(basename "$FINAL_ODB")"; then
+    expect clock-gates '^CLOCK slew gates FAIL at typical' \
+        "${MAKE[@]}" check-clock ODB="$OUT/clock-gates/$(basename "$FINAL_ODB")" SPEF_DIR="$FINAL_SPEF_DIR"
+fi
+
 # SCAN SHIFT
 if damage scan scan_enable.tcl "$FINAL_ODB" "$OUT/scan/$(basename "$FINAL_ODB")"; then
     expect scan '^SCAN FAIL: a pattern did not arrive intact' \
@@ -105,5 +111,5 @@ else
     echo "SELFTEST four-state: MISSED, no broken copy of rtl/ifg_axil_regs.v"
 fi
 
-echo "$caught of 6 checks fail on their damaged input"
-[ "$caught" = 6 ]
+echo "$caught of 7 checks fail on their damaged input"
+[ "$caught" = 7 ]
