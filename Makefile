@@ -103,7 +103,7 @@ check-utilization: ODB ?= $(RESULTS)/2_floorplan.odb
 check-utilization: $(RESULTS)/3_scan.odb
 	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/utilization.tcl
 
-check-slvt: ODB ?= $(RESULTS)/7_eco.odb
+check-slvt: ODB ?= $(RESULTS)/8_hold.odb
 check-slvt:
 	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/slvt_share.tcl
 
@@ -111,20 +111,20 @@ check-congestion: ODB ?= $(RESULTS)/5_2_grt.odb
 check-congestion:
 	ODB=$(ODB) $(CHECK_OPENROAD) signoff/checks/congestion.tcl
 
-check-clock: ODB ?= $(RESULTS)/7_eco.odb
+check-clock: ODB ?= $(RESULTS)/8_hold.odb
 check-clock:
 	status=0; for corner in slow:SS typical:TT fast:FF; do \
 		spef=$${SPEF_DIR:+$(SPEF_DIR)/$${corner#*:}.spef}; \
 		ODB=$(ODB) CORNER=$${corner%:*} SPEF=$$spef $(CHECK_OPENROAD) signoff/checks/clock_tree.tcl || status=1; \
 	done; exit $$status
 
-check-scan: ODB ?= $(RESULTS)/7_eco.odb
+check-scan: ODB ?= $(RESULTS)/8_hold.odb
 check-scan:
 	signoff/checks/scan_shift.sh $(ODB)
 
 # Each check above on a damaged copy of its input, which it must fail (runs/own_checks.rst).
 check-selftest:
-	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/4_place.odb FINAL_ODB=$(RESULTS)/7_eco.odb \
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/4_place.odb FINAL_ODB=$(RESULTS)/8_hold.odb \
 		FINAL_SPEF_DIR=$(SPEF_DIR) signoff/checks/selftest.sh
 
 # CONTINUOUS INTEGRATION
@@ -182,9 +182,23 @@ $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
 	export SPEF_DIR=$(BUILD)/$(VARIANT)-route-parasitics/parasitics; $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(BUILD)/$(VARIANT)-eco.log
 $(RESULTS)/7_eco.def: $(RESULTS)/7_eco.odb
-eco: $(RESULTS)/7_eco.odb
 
-gds: $(RESULTS)/7_eco.gds
+# HOLD AT FF ALONE
+# The last hold repair, timed as sign-off times it: the fast corner alone, with the extraction of the
+# ECO database read before the SDC (flow/eco_hold.tcl). Its database is the final layout.
+ECO_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-eco-parasitics/parasitics/$(corner).spef)
+$(ECO_SPEF) &: $(RESULTS)/7_eco.odb
+	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=7_eco --only parasitics \
+		--out $(BUILD)/$(VARIANT)-eco-parasitics
+HOLD_INPUTS = $(RESULTS)/7_eco.odb $(ECO_SPEF) flow/eco_hold.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+$(eval $(call stamp,hold,$(HOLD_INPUTS)))
+$(RESULTS)/8_hold.odb: $(STAMPS)/hold.hash
+	export SPEF_DIR=$(BUILD)/$(VARIANT)-eco-parasitics/parasitics; $(OPENROAD) flow/eco_hold.tcl 2>&1 \
+		| tee $(BUILD)/$(VARIANT)-eco-hold.log
+$(RESULTS)/8_hold.def: $(RESULTS)/8_hold.odb
+eco: $(RESULTS)/8_hold.odb
+
+gds: $(RESULTS)/8_hold.gds
 
 # VIEWS
 # The hand-off views of the final layout: Liberty at SS, TT and FF, each written in a session of its
@@ -192,19 +206,19 @@ gds: $(RESULTS)/7_eco.gds
 # order of the scan chains.
 VIEWS = $(BUILD)/views/$(VARIANT)
 FINAL_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-final-parasitics/parasitics/$(corner).spef)
-$(FINAL_SPEF) &: $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.gds
+$(FINAL_SPEF) &: $(RESULTS)/8_hold.odb $(RESULTS)/8_hold.gds
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) --only parasitics --out $(BUILD)/$(VARIANT)-final-parasitics
-views: $(FINAL_SPEF) $(RESULTS)/7_eco.gds
+views: $(FINAL_SPEF) $(RESULTS)/8_hold.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
 		export CORNER=$$corner SPEF_DIR=$(BUILD)/$(VARIANT)-final-parasitics/parasitics VIEWS=$(VIEWS); \
 		$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-views-$$corner.log; \
 	done
-	cp $(RESULTS)/7_eco.gds $(VIEWS)/ifg.gds
+	cp $(RESULTS)/8_hold.gds $(VIEWS)/ifg.gds
 	cp flow/ifg_func.sdc $(VIEWS)/ifg_func.sdc
 	cp flow/ifg_shift.sdc $(VIEWS)/ifg_shift.sdc
 	mkdir -p $(BUILD)/$(VARIANT)-views-chains
-	ODB=$(RESULTS)/7_eco.odb SCAN_OUT=$(BUILD)/$(VARIANT)-views-chains $(CHECK_OPENROAD) signoff/checks/scan_chains.tcl \
+	ODB=$(RESULTS)/8_hold.odb SCAN_OUT=$(BUILD)/$(VARIANT)-views-chains $(CHECK_OPENROAD) signoff/checks/scan_chains.tcl \
 		> $(BUILD)/$(VARIANT)-views-chains.log
 	cp $(BUILD)/$(VARIANT)-views-chains/chains.txt $(VIEWS)/ifg_scan_chains.txt
 	ls -l $(VIEWS)
@@ -212,7 +226,7 @@ views: $(FINAL_SPEF) $(RESULTS)/7_eco.gds
 # PICTURES
 # doc/images/ifg_routed.png and ifg_clock.png are made by this target from the final database.
 PICTURE_DIR ?= doc/images
-picture: $(RESULTS)/7_eco.odb
+picture: $(RESULTS)/8_hold.odb
 	export PICTURE_DIR=$(PICTURE_DIR); $(OPENROAD) flow/picture.tcl
 
 .PHONY: cts route eco gds picture views

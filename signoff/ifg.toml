@@ -2,10 +2,10 @@ include = "signoff/ifg.limits.toml"
 design = "design.json"
 
 # The flow variant and the stage whose layout is judged: signoff run signoff/ifg.toml -D variant=NAME.
-# The ECO stage gives the final layout; -D stage=6_final judges the routed database before it.
+# The hold stage after the ECO gives the final layout; -D stage=7_eco or 6_final judges an earlier database.
 [vars]
 variant = "base"
-stage = "7_eco"
+stage = "8_hold"
 
 [[mode]]
 name = "func"

@@ -3,19 +3,24 @@ set block [ord::get_db_block]
 set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 if {$weak eq "NULL"} { error "no BUFx2_ASAP7_75t_SL in the library" }
 
-# DRIVER OF THE FIRST CLOCK GATE
-# The first gate in name order whose clock pin is driven by a buffer; its driver becomes a
-# weak buffer, and the nets keep their names, so the database still matches the good SPEF.
+# DRIVER OF THE MOST LOADED GATE NET
+# Of the buffers that drive a clock gate's clock pin, the one with the most loads (the first in name
+# order among equals) becomes a weak buffer. The nets keep their names, so the database still matches
+# the good SPEF.
 set victim ""
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+set most 0
+foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set candidate [$driver getInst]
-    if {[string match BUF* [[$candidate getMaster] getName]]} {
+    if {![string match BUF* [[$candidate getMaster] getName]]} continue
+    set loads [llength [$net getITerms]]
+    if {$loads > $most || ($loads == $most && [string compare [$candidate getName] [$victim getName]] < 0)} {
         set victim $candidate
         set gate $inst
-        break
+        set most $loads
     }
 }
 if {$victim eq ""} { error "no clock gate driven by a buffer in $::env(ODB)" }
