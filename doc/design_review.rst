@@ -168,6 +168,66 @@ from three random starts and from all ones, and the four-state check passes. The
 R12 come from the runs named in them; run S2 gives the same ones on the final layout, whose DEF equals
 that of run E1.
 
+Closure at the frozen outline
+-----------------------------
+
+The sign-off of run S2 was read once more as a hand-off, and each finding was fixed in the flow. The
+record is *Closure at the frozen outline* in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The outline was frozen in the README only. A flow change could move the die and still sign off.
+     - medium
+     - The limits hold the die area as a goal (35,213 to 35,215 um2).
+     - goal ``die_area_um2`` in run S4
+   * - L2
+     - Scan chains stitched before the tree joined two leaves in most hops, and 4,922 of run S2's 6,718
+       hold buffers served them, half of them for hops with no miss at FF alone.
+     - medium
+     - After the tree, each chain is ordered so that the registers of one leaf follow each other.
+     - hold classes and scan shift check in run S4
+   * - L3
+     - Sessions with both corners give ``clk_axil`` the slow corner's latency up to its gate at FF, so
+       hold between the clocks was repaired against figures that sign-off does not see (80 of 100
+       endpoints had 5 ps before repair).
+     - low
+     - Sessions with both corners repair hold within each clock; hold between the clocks is repaired at
+       FF alone, and the final stage repairs hold at FF alone as sign-off times it.
+     - hold at FF in run S4
+   * - L4
+     - Five ``ICGx8DC`` gates were moved up to one CTS buffer 47 to 72 um away, and their clock pins saw
+       up to 85.2 ps of slew at TT against the registers' 60 ps.
+     - medium
+     - A gate moves up only to a parent within 25 um, else gets a buffer beside it, and a gate of more
+       than 12 leaves drives them through branch buffers.
+     - ``make check-clock`` (gates apart) in run S4
+   * - L5
+     - K-means leaf clusters had no bound. Three reached 52 to 56 um, one gave 68 ps of clock slew at TT,
+       and the ECO stage mended it by splitting the leaf.
+     - medium
+     - Clusters above 32 registers or 40 um are cut again. The ECO stage no longer touches the tree.
+     - ``make check-clock`` (registers) in run S4
+   * - L6
+     - ``make check-clock`` judged register clock pins only, and the ECO stage had to keep its own
+       clock repair.
+     - low
+     - The check reports registers, gates and SRAMs apart and fails above 60 ps at TT. Its self-test
+       damages the driver of a gate.
+     - ``make check-selftest`` in run S4
+   * - L7
+     - The table of runs gave area with the SRAMs for P1 to P5 and without them later.
+     - low
+     - One measure, the cell area without SRAMs.
+     - ``runs/README.rst``
+
 Known weaknesses
 ----------------
 
@@ -183,13 +243,12 @@ limits of the specification.
 - Plateaus measured while the learning bit is set still form tracks. These can mask targets for up to
   three pixels after the floor has converged.
 
-The first full pass through routing showed these weaknesses of the layout, which no sign-off check
-fails:
+These weaknesses of the layout remain, and no sign-off check fails them:
 
-- The clock pins of some clock gates see up to 86 ps of slew at TT (``u_stream_in/u_data_gate``, 85.9
-  ps; the chirp detector's delay-line gates, 78 to 80 ps), measured with sign-off's extraction of run R2.
-  Sign-off holds register clock pins to 60 ps and does not count a gate's clock pin.
-- Hold at FF has 5.1 ps of margin after the ECO stage (run E1). Timing of the block inside a larger
-  design, with its views or flat, can read a few picoseconds worse.
+- Hold at FF keeps 6.1 ps of margin in both modes (run S4). Timing of the block inside a larger design, with
+  its views or flat, can read a few picoseconds worse.
+- The pins stand closer than the specification's plan, since ``flow/floorplan.tcl`` rounds each edge's
+  pitch down to the 0.048 um track: 0.240 um on the west edge (planned 0.29), 0.144 um on the north
+  edge (0.20) and 1.056 um on the east edge (1.2). The pins route without violation.
 - Paths through the SRAMs use their typical-only views at every corner, so their slack is an estimate.
 - Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 in run S1), not on the whole die.

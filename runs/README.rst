@@ -3,9 +3,16 @@ Runs
 
 One row a run that decided something. Placement figures are at the slow corner in ``func`` with ideal
 clocks; every figure that crosses an SRAM rests on its typical-only view and is an estimate. Overflow and
-DRC counts are from routed databases. The records are ``function.rst``, ``placement.rst``,
+DRC counts are from routed databases. The records are ``function.rst``, ``placement.rst``, ``closure.rst``,
 ``clock_tree.rst`` and ``signoff.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
 committed later, in their state of the time, and P4 ran on the committed flow of its commit.
+
+Area is the standard-cell area without the SRAMs. The seven SRAMs (one ``fakeram7_256x256``, four
+``fakeram_256x128``, one ``fakeram7_128x64`` and one ``fakeram7_256x32``) take 2,793.000 + 4 x 1,404.480 +
+361.152 + 351.120 = 9,123.192 um2 by the sizes in their LEFs. Runs P1 to P5 recorded the design area of
+``report_design_area``, which counts the SRAMs and the well taps, so their figures here are that area
+less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold the taps, 4,974 cells of
+145.0 um2 in the floorplan of the current flow. From R2 on the figure is sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +25,7 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - Hold (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area without SRAMs (um2)
      - Result
    * - F1 bench and coverage
      - 84f1c63
@@ -68,7 +75,7 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - -12.7
      -
      -
-     - 15,753
+     - 6,630
      - AXI4-Lite outputs miss by one ``clk`` period
    * - P2 port hold multicycle
      - b2f5696
@@ -78,7 +85,7 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - -14.3
      -
      -
-     - 15,305
+     - 6,182
      - 37,683 placed cells at ``PEAKS`` 4
    * - P3 ``PEAKS`` 6
      - daabaa0
@@ -88,7 +95,7 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - -14.2
      -
      -
-     - 15,948
+     - 6,825
      - 42,015 placed cells
    * - P4 floorplan as specified, ``scan_en`` buffered
      - c32287c
@@ -98,7 +105,7 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - -9.6
      -
      -
-     - 15,996
+     - 6,873
      - 42,467 placed cells, utilization 45.91% at floorplan, SLVT 15.47%
    * - P5 tie buffers off the scan outputs
      - e8630e8
@@ -108,7 +115,7 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - -9.6
      -
      -
-     - 15,996
+     - 6,873
      - 42,458 placed cells; scan shift check passes on the placed netlist
    * - C1 clock tree, on the P4 database
      - 6703fef
@@ -160,3 +167,33 @@ committed later, in their state of the time, and P4 ran on the committed flow of
      - 0
      - 7,444
      - SIGNOFF PASS; every check of our own passes (``signoff.rst``)
+   * - A1 to A4 tree and hold repair at the frozen outline
+     - 8abb660 (A4)
+     - clock tree and global route
+     - +22.1 (SS, A4)
+     - 0
+     - +10.0 (A4, both corners)
+     - 0 (A4)
+     -
+     -
+     - A4 kept: 2,187 hold buffers after the tree, gate clock pins 52.8 ps at TT estimated (``closure.rst``)
+   * - S4a ``make signoff``, clean checkout
+     - 8abb660 (stages to placement from 384c686)
+     - sign-off
+     - +32.1 (SS)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 7,058
+     - SIGNOFF PASS; hold below the 5 ps kept for the parent; clock-gate self-test case missed
+   * - S4 ``make signoff``, clean checkout
+     - 77edbdc (stages to the ECO from S4a)
+     - sign-off
+     - +32.2 (SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 7,059
+     - SIGNOFF PASS; every check of our own passes, 7 of 7 self-test cases (``closure.rst``)
