@@ -215,13 +215,37 @@ views: $(FINAL_SPEF) $(RESULTS)/8_hold.gds
 		$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-views-$$corner.log; \
 	done
 	cp $(RESULTS)/8_hold.gds $(VIEWS)/ifg.gds
-	cp flow/ifg_func.sdc $(VIEWS)/ifg_func.sdc
-	cp flow/ifg_shift.sdc $(VIEWS)/ifg_shift.sdc
+	for mode in func shift; do \
+		MODE=$$mode ODB=$(RESULTS)/8_hold.odb VIEWS=$(VIEWS) SPEF_DIR=$(BUILD)/$(VARIANT)-final-parasitics/parasitics \
+			HANDOFF_WORK=$(BUILD)/$(VARIANT)-handoff-sdc $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
+			| tee $(BUILD)/$(VARIANT)-handoff-$$mode.log; \
+	done
 	mkdir -p $(BUILD)/$(VARIANT)-views-chains
 	ODB=$(RESULTS)/8_hold.odb SCAN_OUT=$(BUILD)/$(VARIANT)-views-chains $(CHECK_OPENROAD) signoff/checks/scan_chains.tcl \
 		> $(BUILD)/$(VARIANT)-views-chains.log
 	cp $(BUILD)/$(VARIANT)-views-chains/chains.txt $(VIEWS)/ifg_scan_chains.txt
 	ls -l $(VIEWS)
+
+# VIEW CHECKS
+# The hand-off views against the final layout: Liberty at SS and FF against flat timing of the final
+# netlist with its SPEF, the abstract against the DEF and the pin order, the netlist against the
+# layout and the chain file, and the hand-off SDC against sign-off's worst slacks (runs/views.rst).
+# The self-tests damage each view once.
+FINAL_SPEF_DIR = $(BUILD)/$(VARIANT)-final-parasitics/parasitics
+.PHONY: check-views check-views-selftest check-handoff
+check-views:
+	status=0; for corner in slow fast; do \
+		CORNER=$$corner VIEWS=$(VIEWS) NETLIST=$(RESULTS)/8_hold.v SPEF_DIR=$(FINAL_SPEF_DIR) \
+			sta -no_init -no_splash -threads $(NUM_CORES) -exit signoff/checks/views_liberty.tcl || status=1; \
+	done; \
+	$${PYTHON_EXE:-python3} signoff/checks/views_lef.py $(VIEWS)/ifg.lef $(RESULTS)/8_hold.def flow/ifg.pins || status=1; \
+	ODB=$(RESULTS)/8_hold.odb NETLIST=$(VIEWS)/ifg.v CHAINS=$(VIEWS)/ifg_scan_chains.txt \
+		$(CHECK_OPENROAD) signoff/checks/views_netlist.tcl || status=1; \
+	exit $$status
+check-views-selftest:
+	VIEWS=$(VIEWS) FINAL=$(RESULTS)/8_hold SPEF_DIR=$(FINAL_SPEF_DIR) signoff/checks/views_selftest.sh
+check-handoff:
+	signoff/checks/handoff_sdc.sh $(VIEWS) $(SIGNOFF_OUT)
 
 # PICTURES
 # doc/images/ifg_routed.png and ifg_clock.png are made by this target from the final database.

@@ -8,70 +8,285 @@ fallback median never reaches across instances, so channel 0 and channel 63 of a
 neighbour each. Behaviour at the ports and registers is specified in *Interface of the spectral
 interference gate*, and the design in *Specification of the spectral interference gate*.
 
+The outline is 216.648 by 162.540 um. The final layout holds 45,766 placed
+standard cells (7,058.7 um2) and seven SRAM macros (9,123.192 um2). Every
+figure of the final layout in these notes comes from run S4 (``make signoff`` from a clean checkout of commit 77edbdc).
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout to ``build/flow/views/base/``. Each Liberty view
-is written in an OpenROAD session that has only its own corner loaded, from the ``func`` constraints
-without their driving cells, so that the parent's drivers are not counted twice.
+``make views`` writes the views of the final layout (``8_hold``) to ``build/flow/views/base/``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - Corner
+     - Contents and how it is made
    * - ``ifg.gds``
-     - the routed block; the SRAMs are black boxes to be merged from their own layout
+     -
+     - the routed block, streamed from its DEF by KLayout with the kit's cell layouts. The SRAMs are
+       empty cells of the macros' names, to be merged from their own layout, which the kit does not
+       provide.
    * - ``ifg.lef``
-     - abstract with the outline, signal pins on their edges, the M9 supply straps as pins, and
-       obstructions over the occupied layers
-   * - ``ifg_SS.lib``, ``ifg_TT.lib``, ``ifg_FF.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with extracted parasitics
+     -
+     - abstract written by ``write_abstract_lef -bloat_occupied_layers``: ``CLASS BLOCK``, the outline,
+       signal pins on the edges, the M9 supply straps as ``VDD`` and ``VSS`` pins, and obstructions
+       over the whole outline on M1 to M9. It has no ``SYMMETRY`` statement.
+   * - ``ifg_SS.lib``
+     - SS, 0.63 V, 100 C
+     - timing model from ``write_timing_model``, in an OpenROAD session with only its own corner loaded,
+       the corner's SPEF, propagated clocks and the ``func`` constraints without their driving cells,
+       so that the parent's drivers are not counted twice. The ``clk`` pin carries the insertion delay
+       as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. There is no model of ``shift``.
+   * - ``ifg_TT.lib``
+     - TT, 0.70 V, 25 C
+     - as ``ifg_SS.lib``
+   * - ``ifg_FF.lib``
+     - FF, 0.77 V, 0 C
+     - as ``ifg_SS.lib``
    * - ``ifg.v``
-     - the final netlist, scan inserted, without fill and tap cells
+     -
+     - the final netlist, scan inserted, written without filler, decap and tap cells
    * - ``ifg_SS.spef``, ``ifg_TT.spef``, ``ifg_FF.spef``
-     - parasitics extracted from the final layout by the sign-off extraction (one set of RC rules)
+     - SS, TT, FF
+     - parasitics of the final layout from sign-off's extraction (``signoff run --only parasitics``).
+       The kit provides one set of extraction rules.
    * - ``ifg_func.sdc``, ``ifg_shift.sdc``
-     - the constraints of each mode
+     - SS, TT and FF together
+     - the constraints of each mode, written by ``flow/handoff_sdc.tcl`` from the final database and
+       its SPEFs, one OpenROAD session a corner. The flow's own SDCs find their reference registers
+       through a procedure of the sign-off installation, so the hand-off files give every port budget
+       as a plain figure against a named reference pin. The header states the clock arrivals at SS,
+       TT and FF that those figures assume, and the file adds ``set_units`` (ps, fF) and on-chip
+       variation. In ``shift`` the file holds the constant of ``scan_en`` on the pins beyond its
+       buffers, since the kit's clock-gate Liberty passes no rising edge with its test enable high. Recovery, removal and clock gating checks are
+       settings of the timer and are not in the file.
    * - ``ifg_scan_chains.txt``
-     - for each of the eight chains, its length in flops and whether it inverts (1) from ``scan_in`` to
-       ``scan_out``
+     -
+     - one line per chain, written by ``signoff/checks/scan_chains.tcl`` from the final database: the
+       chain number, its length in flops, and 1 if it inverts from ``scan_in`` to ``scan_out``
    * - ``flow/ifg.pins``
-     - each pin's edge and its order along the edge, for the blocks that abut
+     -
+     - kept in the repository: each pin's edge and its order along the edge, from which
+       ``flow/floorplan.tcl`` places the pins
 
-The SRAM macros have typical-only Liberty views, which sign-off derates by 10%. Internal paths through
-them are therefore estimates, but no port path passes through a macro, because every port is registered
-at the pins.
+Placing two instances
+---------------------
 
-Clocks
-------
+Both instances are placed in ``R0``, the orientation that sign-off judged. Each instance then has its
+FFT block abutting on the west edge, its detection receiver on the east, its AXI4-Lite fabric on the
+north, and the SoC clock spine ending at its southwest corner, so the two can stand side by side or one
+above the other. The rows end 2.7 um inside the outline, behind the supply ring.
+
+- The abstract has no ``SYMMETRY`` statement, so a placer that reads it allows ``R0`` alone.
+- ``MY`` (mirrored about the vertical axis) keeps every layer's direction and keeps the pins on the
+  kit's M4 and M5 tracks from an origin on the 0.048 um grid. It would put the spectrum pins on the east
+  and ``clk`` at the southeast corner, and the SoC grid would have to land on the mirrored straps. It
+  needs ``SYMMETRY Y`` in the LEF and has not been through sign-off.
+- ``MX`` and ``R180`` swap the north and south edges, and their M4 pins fall 0.012 um off the tracks
+  unless the origin's y is 0.012 um past the 0.048 um grid. They are not used.
+- Rotations by 90 degrees are not possible, because the pins and straps would run against the layers'
+  directions.
+
+Pins
+----
+
+Pins are 0.024 by 0.24 um on the outline. The M4 and M5 tracks have a pitch of 0.048 um and an offset of
+0.012 um, and every pin lies on one of them. Positions are from the block's origin at its southwest
+corner. West and east pins run from south to north, north and south pins from west to east, in the order
+of ``flow/ifg.pins``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Direction
-     - Period
-     - Notes
-   * - ``clk``
-     - in
-     - 941 ps (1.0625 GHz)
-     - at the southwest corner, where the SoC spine ends, timed with a ``BUFx8_ASAP7_75t_L`` driver
-   * - ``axil_clk``
-     - out
-     - 1882 ps
-     - the block's AXI4-Lite clock, every second rising edge of ``clk``, high for half a ``clk`` period
+   * - Edge
+     - Pins, in order
+     - Count
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - west
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser[0:6]``,
+       ``s_axis_tdata[0:255]``
+     - 266
+     - M4
+     - y 3.228 to 66.828, beside the logic band
+     - 0.240
+   * - east
+     - ``det_ready``, ``det_valid``, ``det_data[0:63]``
+     - 66
+     - M4
+     - y 3.228 to 71.868, beside the logic band
+     - 1.056
+   * - north
+     - ``s_axil_aresetn``, ``axil_clk``, ``irq``, then the write address, write data, write response,
+       read address and read data channels
+     - 101
+     - M5
+     - x 94.668 to 109.068, over the gap between the spectrum banks
+     - 0.144
+   * - south, southwest corner
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+     - x 3.228 and 3.420
+     -
+   * - south
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i from 0 to 7
+     - 17
+     - M5
+     - x 12.732 to 203.964
+     - 11.952
 
-The fabric must clock its AXI4-Lite master from ``axil_clk`` and sample and drive the ``s_axil_``
-signals on its rising edges. Inside the block the ``s_axil_`` budgets are timed against ``clk_axil``,
-whose edges leave on ``axil_clk`` from a buffer beside the register file, close to the north pins.
-``axil_clk`` is synchronous to ``clk`` and stops during a joint reset. In ``shift`` mode it follows
-``clk``.
+Signals inside the block use M2 to M7, and M1 carries only the cells' pins and rails. M8 and M9 carry the
+block's own grid. The SoC routes nothing over the block.
+
+Clocks
+------
+
+``clk`` (941 ps, 1.0625 GHz) enters at the southwest corner. Both modes' constraints drive it with a
+``BUFx8_ASAP7_75t_L``, and the figures below assume that driver at the pin. A weaker driver, or spine wire
+between the last SoC buffer and the pin, slows the edge and adds to the insertion delay.
+
+The block makes ``clk_axil`` with a clock gate that passes every second rising edge of ``clk``, so it has
+a period of 1882 ps and is high for 470.5 ps. A buffer on the register file's clock leaf copies it to the
+output ``axil_clk``. The clock tree stage delays that buffer until its edge leaves about 30 ps after the
+mean arrival at the ungated ``clk`` registers, as estimated at SS after placement. Both clocks come from
+the one ``clk`` pin and are synchronous. The block has no asynchronous clock domain.
+
+- The fabric must clock its AXI4-Lite master from ``axil_clk`` and use only its rising edges, because
+  the clock is high for a quarter of its period.
+- Which ``clk`` edges carry an ``axil_clk`` edge is set when the divider restarts after a joint reset,
+  and is not defined at the pins. The two instances' ``axil_clk`` outputs may therefore be one ``clk``
+  period apart, and each instance's fabric must be clocked from its own ``axil_clk``.
+- ``axil_clk`` stops during a joint reset. In ``shift`` it follows ``clk`` through the open gate and is
+  timed as a data output.
+
+Insertion is the latest arrival at a register or SRAM clock pin, and skew is the latest less the
+earliest, as ``make check-clock`` measures them with sign-off's extraction. The reference register is
+the one nearest the mean register arrival, and the port budgets count from its clock arrival (taken
+midway between early and late). The ``axil_clk`` row is the delay from the ``clk`` pin to the
+``axil_clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion
+     - 276.5
+     - 228.2
+     - 204.4
+   * - ``clk`` skew
+     - 77.5
+     - 66.7
+     - 62.0
+   * - ``clk`` mean arrival at the registers
+     - 229.3
+     - 185.7
+     - 163.9
+   * - ``clk_axil`` insertion
+     - 231.5
+     - 186.8
+     - 163.9
+   * - ``clk_axil`` skew
+     - 48.6
+     - 36.1
+     - 29.3
+   * - ``clk_axil`` mean arrival at the registers
+     - 213.0
+     - 173.2
+     - 152.8
+   * - ``axil_clk`` pin
+     - not measured
+     - not measured
+     - not measured
+
+The reference registers are ``u_chirp_detector/center_number[1]$_DFFE_PP_`` (``delay3_number[7]`` for the reset inputs) for ``clk`` and
+``u_axil_regs/peak_threshold_high[1]$_SDFF_PP0_`` for ``clk_axil``. The limits are 350 ps of insertion on ``clk``,
+420 ps on ``clk_axil`` and 80 ps of skew at every corner.
+
+For balancing the SoC tree, ``clk`` is a sink with the insertion delay of the table, which the Liberty
+views carry on the ``clk`` pin. SoC registers that exchange data with the block should see their clock
+edge when the block's reference register does, because the budgets below count from that arrival.
+
+Port budgets
+------------
+
+Every interface is registered at the block's pins on both sides of its handshake, and no port path passes
+through an SRAM. The external delay is what the SoC may use outside the block, each way. Its minimum is
+0 ps on every port, so a signal may change no earlier than the clock edge at the reference register, and
+a register of the SoC that captures an output must need no hold beyond that edge. Inputs are timed with a
+``BUFx4_ASAP7_75t_L`` driver and outputs with a 5 fF load, and a heavier load at the SoC must be buffered
+outside the block. The slack is the block's own margin on top of the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``s_axis_`` inputs (from the FFT block, which abuts)
+     - west
+     - ``clk``
+     - 376 ps
+     - 141.1
+     - 7.8
+   * - ``s_axis_tready``
+     - west
+     - ``clk``
+     - 376 ps
+     - 314.9
+     - 68.6
+   * - ``det_ready``
+     - east
+     - ``clk``
+     - 423 ps
+     - 251.0
+     - 14.6
+   * - ``det_data``, ``det_valid``
+     - east
+     - ``clk``
+     - 423 ps
+     - 335.9
+     - 35.3
+   * - ``s_axil_`` inputs
+     - north
+     - ``clk_axil``
+     - 941 ps
+     - 506.9
+     - 14.6
+   * - ``s_axil_`` outputs, ``irq``
+     - north
+     - ``clk_axil``
+     - 941 ps
+     - 572.7
+     - 37.4
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
+     - south
+     - ``clk``
+     - 2.5 ns
+     - 2,187.6 (worst of the mode)
+     - 6.1 (worst of the mode)
+
+The AXI4-Lite budgets count from ``clk_axil`` at its reference register, while the fabric is clocked from
+``axil_clk``. The delay from the ``axil_clk`` pin to the fabric's registers is therefore part of the
+941 ps each way. In ``func`` the scan ports keep 235 ps, a quarter of the period, and ``scan_en`` is held
+at 0 by case analysis.
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins, and each is synchronized inside the block.
+Both resets are active low and asynchronous at the pins. Each enters a two-flop synchronizer on ``clk``,
+and every register behind it is reset synchronously, so ``clk`` must run while a reset is asserted. The
+constraints bound each pin's path to its first stage (941 ps in ``func``, 2.5 ns in ``shift``) and check
+no hold on it, so the SoC needs no timing relation between either pin and ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -89,75 +304,32 @@ Both resets are active low and asynchronous at the pins, and each is synchronize
 - At power-up both resets must be asserted together.
 - Fabric logic on ``axil_clk`` must take ``s_axil_aresetn`` asynchronously, because ``axil_clk`` stops
   during a joint reset and a synchronous reset would never be applied.
-- ``s_axis_tready`` and ``det_valid`` fall from the second ``clk`` edge after ``rst_n`` falls and stay
-  low through the sweep. A word shown on ``det_data`` is then withdrawn without a handshake, so the
-  receiver of the detections must be reset with ``rst_n`` or accept the loss. A stream cut in mid-pixel
-  realigns by itself through the framing rule.
-- The ``s_axil_`` ready and valid outputs are low from the second ``clk`` edge after ``s_axil_aresetn``
-  falls until the register file is out of reset, even while ``axil_clk`` is stopped.
+- ``s_axis_tready`` and ``det_valid`` are low no later than the third ``clk`` edge after ``rst_n``
+  falls, and stay low through the sweep. A word shown on ``det_data`` is then withdrawn without a
+  handshake, so the receiver of the detections must be reset with ``rst_n`` or accept the loss. A stream
+  cut in mid-pixel realigns by itself through the framing rule.
+- The ``s_axil_`` ready and valid outputs are low no later than the fourth ``clk`` edge after
+  ``s_axil_aresetn`` falls, until the register file is out of reset, even while ``axil_clk`` is stopped.
 
 What each reset does alone and together is given in *Interface of the spectral interference gate*,
 section "Resets".
 
-Port budgets
-------------
+Power
+-----
 
-Every interface is registered at the block's pins on both sides of its handshake. The budgets are the
-external delays that the SoC may use, each way.
+The supply pins are the block's vertical M9 straps, 0.64 um wide and running from y 0.3 to 162.24 um.
+Each net has 39 straps at a pitch of 5.4 um, with ``VSS`` centred at x = 3.78 + 5.4k um and ``VDD`` at
+x = 6.48 + 5.4k um (k from 0 to 38). The vertical sides of the block's supply ring are pins as well
+(``VDD`` at x 0.3 to 0.9 and 215.748 to 216.348 um, ``VSS`` at x 1.2 to 1.8 and 214.848 to 215.448 um).
+M8 ties the straps in the ring. The SoC connects its grid to these straps, and the abstract obstructs M1
+to M9 everywhere else over the outline.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Clock
-     - External delay
-   * - ``s_axis_`` (from the FFT block, which abuts)
-     - west
-     - ``clk``
-     - 376 ps
-   * - ``det_``
-     - east
-     - ``clk``
-     - 423 ps
-   * - ``s_axil_``, ``irq``
-     - north
-     - ``axil_clk``
-     - 941 ps
-   * - ``scan_``
-     - south
-     - ``clk`` in ``shift``
-     - 2.5 ns
-
-Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 5 fF load. A heavier load at the
-SoC must be buffered outside the block.
-
-Pins and power
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - west
-     - ``s_axis_`` (266), beside the logic band, below the macros
-   * - east
-     - ``det_`` (66), beside the logic band
-   * - north
-     - ``s_axil_`` with ``s_axil_aresetn``, ``irq`` and ``axil_clk`` (101), over the gap between the
-       spectrum banks near the middle of the edge
-   * - south
-     - ``clk`` and ``rst_n`` at the southwest corner, then ``scan_en``, ``scan_in[7:0]`` and
-       ``scan_out[7:0]``
-
-Signals use M1 to M7. The supply pins (``VDD`` and ``VSS``) are the block's vertical M9 straps, and M8
-and M9 carry its own grid, so the SoC connects its grid to the M9 straps and routes no signal over the
-block.
-
-The block's static drop limit is 2% of 0.63 V (12.6 mV) per rail, taken with the M9 pins as ideal
-supplies. The SoC grid's own drop to those pins adds to it and must be budgeted at the SoC level. The
-drop is computed with these SRAM powers and the cell power of the workload run.
+Of the SoC's static drop budget the block takes at most 2% per rail, 12.6 mV of the slow corner's
+0.63 V, with ideal supplies at its M9 pins. The final layout drops 0.93% on
+``VDD`` and 0.84% on ``VSS``. The drop of the SoC grid from its supply to those
+pins adds to the block's and must fit in the rest of the SoC budget, with the current of both instances.
+One instance draws 49.54 mW at TT on the workload run. The drop is
+computed with the cell power of the workload run and these SRAM powers.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +353,66 @@ drop is computed with these SRAM powers and the cell power of the workload run.
 Scan
 ----
 
-The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced in length and
-stitched by location. ``scan_en`` must be 0 in functional operation. While it is 1, every clock gate
-passes ``clk`` and every register shifts on ``clk``, at up to 100 MHz. The chains and their order are
-given in the scan-inserted netlist.
+The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location and
+balanced in length. The SRAMs have no test logic and are on no chain.
+
+- Shift is ``scan_en`` at 1 with ``clk`` at up to 100 MHz. Every clock gate then passes ``clk``, and
+  every register, those of the register file included, shifts on ``clk``. The reset pins act on no
+  register while ``scan_en`` is 1, since every reset is synchronous.
+- Capture is ``scan_en`` at 0, under the ``func`` constraints. No capture mode has its own constraints,
+  and no test patterns were generated.
+- ``scan_en`` must be 0 in functional operation.
+- Every scan flop (SDFH) has only a QN output, so the data inverts at each flop. Whether a chain inverts
+  from end to end is given in ``ifg_scan_chains.txt``, with the chain lengths, 1,125 to 1,127 flops (chains 2, 5 and 7 do not invert, the others do)
+  flops in the final layout.
+- The order of the flops is that of the ``SI`` connections in ``ifg.v``. Each chain runs north through
+  the west half of its strip of the core and back south through the east half, and the clock tree stage
+  then orders the flops within the chain so that those of one clock leaf follow each other. The second
+  stage of a reset synchronizer always follows its first.
+
+The scan shift check (``make check-scan``) shifts a pattern through every chain of the final netlist and
+compares it at ``scan_out``: it passes on all eight chains of the final layout (``make check-scan`` in run S4).
+
+What rests on the SRAM views
+----------------------------
+
+The SRAMs have typical-only Liberty views (218 ps from clock to output, 50 ps setup and hold), which are
+used at every corner with a 10% derate. These figures rest on them and are estimates:
+
+- setup and hold slack on every path into or out of an SRAM,
+- the insertion and skew of ``clk``, which include the seven SRAM clock pins with the capacitance of
+  their typical views (these pins are timed to arrive ahead of their registers),
+- the total power, of which the SRAMs' part is their Liberty figure,
+- the static drop, which rests on the SRAM powers assumed in the table above.
+
+The data arcs of the block's Liberty views and the port budgets do not rest on the SRAM views, because
+every port is registered at the pins and no port path passes through a macro.
+
+Known weaknesses
+----------------
+
+The design review keeps these as limits of the specification (*Design review of the spectral
+interference gate*, section "Known weaknesses"):
+
+- The learning bit can stay set while a foreign chirp persists through a noise step, and the floor then
+  learns that chirp.
+- Only the widest plateau of a chirp is masked. A second, narrower foreign chirp in the same chirp is
+  flagged but not masked.
+- A seeding pixel that holds a foreign chirp loads it into the floor.
+- Plateaus measured while the learning bit is set still form tracks, which can mask targets for up to
+  three pixels after the floor has converged.
+
+The layout has these weaknesses, which no sign-off check fails:
+
+- Hold at FF has 6.1 ps of margin. Timing of the block inside a larger design, with
+  its views or flat, can read a few picoseconds worse.
+- ``clk`` skew is 77.5 ps at SS against the 80 ps target in our own clock check. Sign-off reports a
+  skew figure of 81.3 ps that it does not judge.
+- Sign-off holds register clock pins to 60 ps of slew and does not count a clock gate's clock pin. Our
+  own clock check holds gates and SRAMs to the same 60 ps (42.6 ps and 25.3 ps at TT).
+- Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 windows), not on
+  the whole die.
+- With several corners loaded in one OpenSTA session, ``clk_axil`` takes the other corner's latency up to
+  its gate, so paths between ``clk`` and ``clk_axil`` can show hold misses that a session of one corner
+  does not show (*Clock tree and routing runs*, section "SRAM clocks and hold (T6, T7)"). The block is
+  therefore best timed one corner a session.

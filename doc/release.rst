@@ -1,0 +1,31 @@
+Release 1.0 of the spectral interference gate
+=============================================
+
+Release 1.0 is the layout of run S4, built by ``make signoff`` from a clean checkout of commit 77edbdc
+(*Closure at the frozen outline* in ``runs/``). Sign-off gave ``SIGNOFF PASS ifg: 28 passed``, with
+setup +32.2 ps at SS and hold +6.1 ps at FF in both modes, and every check of our own passed, seven of
+seven self-test cases included. ``signoff/pending`` is empty.
+
+The views are those of the integration notes, written from the final database ``8_hold`` by ``make
+views`` in the same checkout. The hand-off SDCs of that folder were written by ``flow/handoff_sdc.tcl``
+at the commit that adds this note, with the arguments that ``make views`` now passes (*Hand-off views*
+in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View check
+     - Result
+   * - hand-off SDC against sign-off's worst slacks, SS and FF, each mode
+     - pass, 8 of 8 within 1 ps
+   * - abstract LEF against the DEF and the pin order
+     - pass
+   * - netlist against the layout and the chain file
+     - pass
+   * - Liberty at SS and FF against flat timing
+     - fail: no ``clk_axil`` arcs, setup and hold without the SDC's derates, clock-to-output 6 to 14 ps
+       above flat timing
+
+Known weaknesses are listed in the design review. The main ones for an integrator are the Liberty views
+above, 6.1 ps of hold at FF, 77.5 ps of ``clk`` skew at SS against the 80 ps target, paths through the
+SRAMs that rest on typical-only views, and a DRC deck run on 75 of the die's 374 windows.

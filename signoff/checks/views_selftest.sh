@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+VIEWS="${VIEWS:-build/flow/views/base}"
+FINAL="${FINAL:-build/flow/results/asap7/ifg/base/8_hold}"
+SPEF_DIR="${SPEF_DIR:-build/flow/base-final-parasitics/parasitics}"
+OUT="${SELFTEST_OUT:-build/checks/views_selftest}"
+PYTHON="${PYTHON_EXE:-python3}"
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+
+rm -rf "$OUT"
+mkdir -p "$OUT"
+caught=0
+cases=0
+
+# VERDICT
+# A case counts only when the check exits non-zero and prints its own miss line, because a crash
+# or a missing file also exits non-zero.
+expect() {
+    local name=$1 damage=$2 pattern=$3
+    shift 3
+    local status=0 line
+    cases=$((cases + 1))
+    "$@" > "$OUT/$name.log" 2>&1 || status=$?
+    line=$(grep -E -m1 "$pattern" "$OUT/$name.log" || true)
+    if [ "$status" != 0 ] && [ -n "$line" ]; then
+        echo "SELFTEST $name: fails on $damage as expected: $line"
+        caught=$((caught + 1))
+    elif [ "$status" = 0 ]; then
+        echo "SELFTEST $name: MISSED, the check passed on $damage, log in $OUT/$name.log"
+    else
+        echo "SELFTEST $name: MISSED, exit status $status without the miss line on $damage, log in $OUT/$name.log"
+    fi
+}
+
+# Copies the good views to a folder of their own, where one of them is then damaged.
+views_copy() {
+    mkdir -p "$OUT/$1"
+    cp "$VIEWS"/ifg.lef "$VIEWS"/ifg_SS.lib "$VIEWS"/ifg.v "$VIEWS"/ifg_scan_chains.txt "$OUT/$1/"
+    echo "$OUT/$1"
+}
+
+liberty() {
+    env CORNER=slow VIEWS="$1" NETLIST="$FINAL.v" SPEF_DIR="$SPEF_DIR" \
+        sta -no_init -no_splash -threads 4 -exit signoff/checks/views_liberty.tcl
+}
+lef() {
+    "$PYTHON" signoff/checks/views_lef.py "$1/ifg.lef" "$FINAL.def" flow/ifg.pins
+}
+netlist() {
+    env ODB="$FINAL.odb" NETLIST="$1/ifg.v" CHAINS="$1/ifg_scan_chains.txt" \
+        openroad -exit -no_init -threads 4 signoff/checks/views_netlist.tcl
+}
+
+# LIBERTY
+# The setup arc of det_ready for a rising input is moved 30 ps later.
+views=$(views_copy liberty-arc)
+perl -0777 -i -pe 's/(pin\("det_ready"\)(?:(?!pin\().)*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)/$1 . sprintf("%.5f", $2 + 30)/se or die "no setup arc of det_ready\n"' \
+    "$views/ifg_SS.lib"
+expect liberty-arc "the setup arc of det_ready 30 ps later" '^LIBERTY FAIL at slow: det_ setup, .* worst \+(29|30)\.[0-9]+ ps \(det_ready setup_rising rise\)' liberty "$views"
+
+views=$(views_copy liberty-line)
+sed -i 's/^  cell ("ifg") {$/&\n    area = 1 ;/' "$views/ifg_SS.lib"
+expect liberty-line "a line in a form that Liberty does not have" '^LIBERTY FAIL at slow: .* unparsed line' liberty "$views"
+
+views=$(views_copy liberty-file)
+rm "$views/ifg_SS.lib"
+expect liberty-file "a missing model" '^LIBERTY FAIL at slow: cannot read' liberty "$views"
+
+# LEF
+# det_valid goes from M4 to M6, and s_axis_tvalid from the west edge to the east edge.
+views=$(views_copy lef-layer)
+perl -0777 -i -pe 's/(PIN det_valid\n(?:(?!END det_valid).)*?LAYER )M4/${1}M6/s or die "no det_valid on M4\n"' "$views/ifg.lef"
+expect lef-layer "det_valid on M6" '^LEF FAIL: 1 signal pins differ from the DEF' lef "$views"
+
+views=$(views_copy lef-edge)
+WIDTH=$(sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' "$views/ifg.lef") perl -0777 -i -pe \
+    's/(PIN s_axis_tvalid\n(?:(?!END s_axis_tvalid).)*?RECT +)0 ([\d.]+) [\d.]+ ([\d.]+) ;/sprintf("%s%.3f %s %s %s ;", $1, $ENV{WIDTH} - 0.24, $2, $ENV{WIDTH}, $3)/se or die "no s_axis_tvalid on the west edge\n"' \
+    "$views/ifg.lef"
+expect lef-edge "s_axis_tvalid on the east edge" '^LEF FAIL: west edge, .* off this edge' lef "$views"
+
+views=$(views_copy lef-line)
+sed -i 's/^  OBS$/&\n    SPACING 0.1 ;/' "$views/ifg.lef"
+expect lef-line "a statement that the check does not read" '^LEF FAIL: .* unparsed line' lef "$views"
+
+views=$(views_copy lef-file)
+rm "$views/ifg.lef"
+expect lef-file "a missing abstract" '^LEF FAIL: cannot read' lef "$views"
+
+# NETLIST
+# One cell renamed to a master that no library holds, and two scan flops of one master swapped by
+# name, which keeps every chain's length and inversion.
+views=$(views_copy netlist-cell)
+perl -i -pe 's/^(\s*)BUFx2_ASAP7_75t_L /$1BUFx2_ASAP7_75t_Q / and $done++ if !$done' "$views/ifg.v"
+expect netlist-cell "a BUFx2_ASAP7_75t_L renamed BUFx2_ASAP7_75t_Q" '^NETLIST FAIL: .* 1 cells without a Liberty view \(.*BUFx2_ASAP7_75t_Q\)' netlist "$views"
+
+views=$(views_copy netlist-chain)
+read -r first second < <(perl -ne 'print "$1 " if /^\s*SDFHx1_ASAP7_75t_L (\S+)\s*\(/ && $count++ < 2; END { print "\n" }' "$views/ifg.v")
+FIRST="$first" SECOND="$second" perl -i -pe \
+    's/^(\s*SDFHx1_ASAP7_75t_L )\Q$ENV{FIRST}\E(\s*\()/$1$ENV{SECOND}$2/ or s/^(\s*SDFHx1_ASAP7_75t_L )\Q$ENV{SECOND}\E(\s*\()/$1$ENV{FIRST}$2/' \
+    "$views/ifg.v"
+expect netlist-chain "$first and $second swapped" '^NETLIST FAIL: chain [0-7]: .* where the layout has' netlist "$views"
+
+views=$(views_copy netlist-file)
+sed -i '3s/.*/3 many 1/' "$views/ifg_scan_chains.txt"
+expect netlist-file "a chain file line that is not a chain" '^NETLIST FAIL: .* unparsed line' netlist "$views"
+
+echo "$caught of $cases cases fail as expected"
+[ "$caught" = "$cases" ]
