@@ -29,3 +29,8 @@ in ``runs/``).
 Known weaknesses are listed in the design review. The main ones for an integrator are the Liberty views
 above, 6.1 ps of hold at FF, 77.5 ps of ``clk`` skew at SS against the 80 ps target, paths through the
 SRAMs that rest on typical-only views, and a DRC deck run on 75 of the die's 374 windows.
+
+The release run, ``signoff run signoff/ifg.toml --release -j 8`` in the clean checkout at commit
+edc748d on the layout of run S4, compared the committed ``runs/signoff.csv`` and ended in
+``SIGNOFF PASS ifg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The CI script
+passed from a fresh clone of commit edc748d with an empty ``HOME`` (``8 passed, 0 failed``).

@@ -197,3 +197,13 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,059
      - SIGNOFF PASS; every check of our own passes, 7 of 7 self-test cases (``closure.rst``)
+   * - R1.0 release run and CI
+     - edc748d (layout of S4)
+     - sign-off with ``--release``
+     - +32.2 (SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 7,059
+     - SIGNOFF PASS, 29 passed, record compared; CI 8 passed, 0 failed from a fresh clone

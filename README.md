@@ -14,7 +14,7 @@ and `doc/images/ifg_placed.png` the placed database of run P4.
 
 ## Status
 
-**Release 1.0** is commit 77edbdc, the flow of run S4 (`doc/release.rst`). `make signoff` from a clean
+**Release 1.0** is the layout of run S4 at commit 77edbdc, with its views and checks at edc748d (`doc/release.rst`); the release run there gives `SIGNOFF PASS` (29 passed) and CI passes. `make signoff` from a clean
 checkout of that commit ends in `SIGNOFF PASS` with every check of our own passing, the outline goal
 included. `signoff/pending` is empty. Open: the Liberty views fail our own view check (no `clk_axil`
 arcs, setup and hold without the SDC's derates, clock-to-output 6 to 14 ps above flat timing), so an
