@@ -274,6 +274,18 @@ proc centre_gate {gate} {
     $gate setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
 }
 
+proc centre_on {gate buffers} {
+    set xs {}
+    set ys {}
+    foreach buffer $buffers {
+        lassign [[$buffer findITerm A] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $gate setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
 set direct_gates {}
 set tree_gates {}
 set leaves 0
@@ -292,8 +304,13 @@ foreach gate $gates {
         # A gate with many leaves drives them through a level of branch buffers. With 19 leaves on
         # its own output, u_noise_floor/u_merge_gate saw 118 ps of slew there at SS and its far
         # leaves 113 ps of delay, 47 ps behind the other gates.
+        # Such a gate then moves to the middle of its branch buffers, since its wire to the farthest
+        # one sets its latest arrival. At the centre of its registers in run S4, u_merge_gate drove a
+        # branch 104 um away, whose registers arrived last, 38 ps after the nearest branch's.
         if {$count > $branch_limit} {
-            incr branches [llength [add_leaves $net [loads_of $net] $branch_size clock_branch_[$gate getId]]]
+            set branch_buffers [add_leaves $net [loads_of $net] $branch_size clock_branch_[$gate getId]]
+            incr branches [llength $branch_buffers]
+            centre_on $gate $branch_buffers
         }
         swap_flavor $gate [expr {$count > 4 ? "ICGx8DC" : "ICGx5"}]
         incr leaves $count
@@ -409,9 +426,15 @@ foreach iterm [loads_of $axil_clock] {
     }
     # The ungated registers get a leaf of their own, so that they sit two stages below the
     # buffer like the gated ones.
-    add_leaves $axil_net $flops $leaf_limit clock_axil_leaf
+    # Each of their leaves is a unit of its own, so that delay buffers make up for the gate that the
+    # others pass. Without, they arrived 23 ps ahead of the gated registers in run S4 and set the
+    # early end of the skew in shift mode.
+    set axil_leaves [add_leaves $axil_net $flops $leaf_limit clock_axil_leaf]
     set units [lmap gate $axil_gates { list [$gate findITerm CLK] [dict get $gate_flops $gate] 0.0 }]
-    dict set root_units [lindex $branch 0] [concat $units [list [list {} $flops 0.0]]]
+    foreach leaf $axil_leaves {
+        lappend units [list [input_pin $leaf] [loads_of [output_net $leaf]] 0.0]
+    }
+    dict set root_units [lindex $branch 0] $units
     puts "CTS [$inst getName] drives [llength $axil_gates] gates and [llength $flops] registers of clk_axil"
 }
 
@@ -522,7 +545,9 @@ for {set round 0} {$round < 8} {incr round} {
             # run S2 five deep gates moved up to a buffer 60 um away saw 72 to 85 ps of slew at TT.
             # Farther away, the pin gets a strong buffer of its own beside it on the parent net,
             # which keeps its stages and spares it the shared leaf's load.
-            set movable [expr {[regexp {^(clkbuf_|clock_.*_leaf_)} [$driver getName]] &&
+            # Below the clk_axil gate a unit is only delayed: a feed or a move would bypass the gate.
+            set divided [expr {$root eq [lindex $branch 0]}]
+            set movable [expr {!$divided && [regexp {^(clkbuf_|clock_.*_leaf_)} [$driver getName]] &&
                 [[$parent getFirstOutput] getInst] ni $roots && [llength [loads_of $parent]] <= $gate_cluster + 1}]
             set near [expr {[distance [$parent getFirstOutput] $pin] <= $leaf_span}]
             if {$movable && !$near && $mean > $target - $lead + 0.5 * $step} {
@@ -541,7 +566,7 @@ for {set round 0} {$round < 8} {incr round} {
                     odb::dbNet_destroy $net
                 }
                 incr moved
-            } elseif {$mean > $target - $lead + $step && ![regexp {^clock_(feed|near)_} [$driver getName]]} {
+            } elseif {!$divided && $mean > $target - $lead + $step && ![regexp {^clock_(feed|near)_} [$driver getName]]} {
                 # A gate that stays late even at the top of its tree, such as the input gate at the
                 # west edge, takes its own early tap on the first trunk segment, and delay buffers
                 # then bring it back to the target.

@@ -17,10 +17,9 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # CLOCKS
-# Derates are removed, so the figures are the tree's own delays at the corner. OCV is left to
-# the timing sign-off.
+# A pin's arrival is the mean of its early and late arrival with the SDC's derates, as in the
+# clock_skew_ns figure of sign-off, so the OCV margins cancel.
 read_sdc flow/ifg_func.sdc
-unset_timing_derate
 set_propagated_clock [all_clocks]
 if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} { error "time unit is [sta::unit_scale time] s, not 1 ps" }
 
@@ -84,8 +83,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         lappend unclocked [get_full_name $pin]
         continue
     }
-    dict lappend arrivals $clock [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
-        [get_full_name $pin] [get_property [get_cells -of_objects $pin] is_memory]]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    dict lappend arrivals $clock [list [expr {($early + $late) / 2}] [get_full_name $pin] \
+        [get_property [get_cells -of_objects $pin] is_memory]]
 }
 set found [expr {[llength [dict get $arrivals clk]] + [llength [dict get $arrivals clk_axil]]}]
 set failed 0
@@ -99,24 +104,32 @@ if {$found + [llength $unclocked] != $expected} {
 }
 
 # INSERTION AND SKEW
-foreach {clock limit} {clk 350.0 clk_axil 420.0} {
-    set sinks [dict get $arrivals $clock]
+# The rising edge of clk reaches every register, those behind the clk_axil gate included, which
+# it clocks in shift mode, so clk is judged over all registers, and again with the SRAMs, which
+# the tree clocks about 20 ps ahead of their registers on purpose.
+set registers {}
+set memories {}
+foreach sink [concat [dict get $arrivals clk] [dict get $arrivals clk_axil]] {
+    if {[lindex $sink 2]} { lappend memories $sink } else { lappend registers $sink }
+}
+set groups [list "clk registers" clk 350.0 $registers \
+    "clk registers and SRAMs" clk 350.0 [concat $registers $memories] \
+    "clk_axil registers" clk_axil 420.0 [dict get $arrivals clk_axil]]
+foreach {label clock limit sinks} $groups {
     if {![llength $sinks]} {
-        puts "CLOCK $clock FAIL: no sinks"
+        puts "CLOCK $label FAIL: no sinks"
         set failed 1
         continue
     }
-    set latest [lindex [lsort -real -decreasing -index 0 $sinks] 0]
-    set earliest [lindex [lsort -real -increasing -index 1 $sinks] 0]
-    set insertion [lindex $latest 0]
-    set skew [expr {$insertion - [lindex $earliest 1]}]
-    set memories [llength [lsearch -all -index 3 $sinks 1]]
-    puts [format "%s: latest %.1f ps at %s, earliest %.1f ps at %s" $clock $insertion [lindex $latest 2] \
-        [lindex $earliest 1] [lindex $earliest 2]]
+    set sorted [lsort -real -index 0 $sinks]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] insertion latest_pin
+    set skew [expr {$insertion - $earliest}]
+    puts [format "%s: latest %.1f ps at %s, earliest %.1f ps at %s" $label $insertion $latest_pin $earliest $earliest_pin]
     set verdict [expr {$insertion <= $limit && $skew <= 80.0 ? "PASS" : "FAIL"}]
     if {$verdict ne "PASS"} { set failed 1 }
     puts [format "CLOCK %s %s at %s: insertion %.1f ps against at most %.0f, skew %.1f ps against at most 80, %d sinks (%d SRAMs)" \
-        $clock $verdict $corner $insertion $limit $skew [llength $sinks] $memories]
+        $label $verdict $corner $insertion $limit $skew [llength $sinks] [llength [lsearch -all -index 2 $sinks 1]]]
 }
 # CLOCK PIN SLEW
 # Every clock pin of the tree, clock gates and SRAMs included, is held at the typical corner to the

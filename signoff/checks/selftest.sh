@@ -82,7 +82,7 @@ fi
 
 # CLOCK TREE
 if damage clock clock_leaf.tcl "$FINAL_ODB" "$OUT/clock/$(basename "$FINAL_ODB")"; then
-    expect clock '^CLOCK clk(_axil)? FAIL at slow: insertion' \
+    expect clock '^CLOCK clk(_axil)? registers( and SRAMs)? FAIL at slow: insertion' \
         "${MAKE[@]}" check-clock ODB="$OUT/clock/$(basename "$FINAL_ODB")" SPEF_DIR="$FINAL_SPEF_DIR"
 fi
 
