@@ -227,6 +227,72 @@ record is *Closure at the frozen outline* in ``runs/``.
      - low
      - One measure, the cell area without SRAMs.
      - ``runs/README.rst``
+   * - L8
+     - ``make check-clock`` took the latest late arrival less the earliest early arrival over the
+       registers of ``clk`` in ``func`` and the SRAMs, while sign-off's ``clock_skew_ns`` takes the mean
+       of each pin's early and late arrival over every register that ``clk`` reaches. On run S4 the two
+       read 77.5 and 81.3 ps, and the register file behind the ``clk_axil`` gate was judged by neither
+       of ours as part of ``clk``.
+     - medium
+     - The specification defines skew once. The check takes sign-off's per-pin measure and judges
+       ``clk`` over every register, and again with the SRAMs.
+     - ``make check-clock`` in run S5
+   * - L9
+     - The merge gate stood at the centre of its 256 registers and drove a branch buffer 104 um away,
+       whose registers arrived last at SS (``update_word[235]``, 270.1 ps), 38 ps after the nearest
+       branch's.
+     - medium
+     - A gate with a branch level stands in the middle of its branch buffers.
+     - ``make check-clock`` in run S5
+   * - L10
+     - The register file's ungated registers had no balancing unit and arrived 20 ps ahead of its gated
+       ones, first of all registers (188.8 ps at SS in run S4).
+     - medium
+     - Each of their leaves is a unit, padded like a gate.
+     - ``make check-clock`` in run S5
+   * - L11
+     - The ``s_axil_`` inputs and the outputs launched by ``clk_axil`` had no arc in the Liberty
+       views, and ``axil_clk`` had arcs related to itself, because ``clk_axil`` is defined on the
+       clock gate's output, which is no pin of the model. A parent could not time the AXI4-Lite
+       interface.
+     - high
+     - Both generated clocks are deleted before ``write_timing_model``, since their edges are
+       ``clk`` edges of the same direction, so ``clk`` reaches their registers with the same
+       latency. Port delays are skipped in that session, since deleting a clock that they name
+       crashes OpenSTA.
+     - Liberty check, ``s_axil_`` lines, at SS and FF
+   * - L12
+     - ``write_timing_model`` wrote a falling ``axil_clk`` after a rising ``clk`` edge and a rising
+       one after a falling edge, which no path has (-89.4 and -468.0 ps at 1.44 fF).
+     - medium
+     - ``flow/timing_model_edit.tcl`` removes every table for which the session has no path.
+     - Liberty check, ``axil_clk`` lines, self-test case ``liberty-clock-edge``
+   * - L13
+     - Setup and hold arcs left out the SDC's 5% derates, up to 23.1 ps optimistic at SS and 14.7 ps
+       at FF (``s_axis_tuser[4]`` setup). A parent does not derate the constraints of a model.
+     - high
+     - Each constraint gets the difference that the derates make on its own paths, in the same
+       session. Delay arcs keep no derate.
+     - Liberty check, setup and hold lines, self-test cases ``liberty-arc``, ``liberty-reset``,
+       ``liberty-output-derate``
+   * - L14
+     - Clock-to-output was 12.5 to 13.7 ps (SS) and 5.8 to 6.4 ps (FF) above flat timing, because
+       the SDC's 5 fF, set before the SPEF was read, stayed in the reduced parasitics and was
+       counted again. Without it, long output nets read up to 4.0 ps fast, because the load is taken
+       at the driver.
+     - medium
+     - ``set_load`` is skipped in the model's session, and every clock-to-output table is filled
+       from flat timing at each load, with the SPEF read again so that the load sits on the port's
+       node.
+     - Liberty check, clock-to-output lines, self-test cases ``liberty-scan``, ``liberty-forwarded``
+   * - L15
+     - The model holds the figures of an ideal edge at ``clk``. With the SDC's ``BUFx8_ASAP7_75t_L``
+       at the pin every clock arrival inside the block is 5.0 ps later at SS, 3.3 at TT and 2.5 at
+       FF, so input hold and output setup read that much better through the model.
+     - low
+     - None in the model, which has no ``clk`` transition index. The integration notes give the
+       figures as a margin for the parent.
+     - views run V1 (a probe of the driver), not the check
 
 Known weaknesses
 ----------------

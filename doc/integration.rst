@@ -35,10 +35,10 @@ Hand-off views
        over the whole outline on M1 to M9. It has no ``SYMMETRY`` statement.
    * - ``ifg_SS.lib``
      - SS, 0.63 V, 100 C
-     - timing model from ``write_timing_model``, in an OpenROAD session with only its own corner loaded,
-       the corner's SPEF, propagated clocks and the ``func`` constraints without their driving cells,
-       so that the parent's drivers are not counted twice. The ``clk`` pin carries the insertion delay
-       as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. There is no model of ``shift``.
+     - timing model of ``func`` from ``write_timing_model`` and ``flow/timing_model_edit.tcl``, in an
+       OpenROAD session with only its own corner loaded, the corner's SPEF and propagated clocks. The
+       ``clk`` pin carries the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+       arcs. There is no model of ``shift``.
    * - ``ifg_TT.lib``
      - TT, 0.70 V, 25 C
      - as ``ifg_SS.lib``
@@ -70,6 +70,56 @@ Hand-off views
      -
      - kept in the repository: each pin's edge and its order along the edge, from which
        ``flow/floorplan.tcl`` places the pins
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written from the ``func`` constraints without their driving cells, output loads and port
+delays, so that the parent's drivers and loads are not counted twice. Every arc is related to ``clk``.
+The edges of ``clk_axil`` are edges 1, 2 and 5 of ``clk``, so both generated clocks are deleted in the
+session, and ``clk`` then reaches the register file and ``axil_clk`` through the clock gate with the
+same latency. ``flow/timing_model_edit.tcl`` edits what ``write_timing_model`` writes, in the same
+session:
+
+- Setup and hold carry the SDC's 5% derates. The parent derates the model's delay arcs itself but not
+  its constraints, so each constraint gets the difference that the derates make on its own paths. The
+  delay arcs carry no derate.
+- Each clock-to-output table is filled from flat timing with its load on the port, one point per index.
+  ``write_timing_model`` counted twice a load that was set when the SPEF was read, and it extends a
+  delay by the output driver's table as if the load sat at the driver.
+- ``axil_clk`` has a rising output after a rising ``clk`` edge and a falling one after a falling edge.
+  ``write_timing_model`` also writes the opposite pairs for a port on the clock network, with figures
+  that no path has, and those tables are removed.
+
+No table has a ``clk`` transition index. The constraint and clock tree arcs are scalars and the
+clock-to-output tables are indexed by load alone, and every table holds the figures of an ideal edge
+(0 ps) at ``clk``. A parent reads them the same at any edge. With the SDC's ``BUFx8_ASAP7_75t_L`` at the
+pin (an edge of 12.9 ps at SS and 7.2 ps at FF), every clock arrival inside the block is later than the
+model says, by 5.0 ps at SS, 3.3 ps at TT and 2.5 ps at FF at the first trunk buffer, so hold of the
+inputs and setup of the outputs read that much better through the model than flat. A parent with a
+slower edge at the pin must allow more.
+
+The ports beyond the data interfaces are carried as follows.
+
+- ``rst_n`` and ``s_axil_aresetn`` have setup arcs to ``clk`` and no hold arc, from the bound on their
+  path to the first synchronizer stage. The pins are asynchronous, so the parent needs no timing
+  relation to ``clk`` for them (see "Resets" below) and may declare its paths to them false.
+- ``scan_in`` and ``scan_out`` have the arcs of ``func``. In ``shift`` the parent uses the same arcs under
+  its own shift constraints (``scan_en`` at 1, ``clk`` at 100 MHz). Flat timing in ``shift`` agreed with
+  them within 0.02 ps in views run V1, and 6 of the 16 arcs of each kind had no path there, so they
+  only add checks. The model has no other shift arcs.
+- ``scan_en`` has no arc. It is held at 0 in ``func`` and at 1 in ``shift``, and neither the block's
+  sign-off nor the model times a change of it. The parent must set it by case analysis in each mode and
+  change it only while ``clk`` is stopped.
+
+``axil_clk`` is an output of the model, not a clock. A parent that clocks the fabric from it defines a
+generated clock of ``clk`` with edges 1, 2 and 5 on the instance's ``axil_clk`` pin, with the source
+latency of the clock table below (``set_clock_latency -source -early`` and ``-late``), because the
+model's arc from ``clk`` is a clock-to-output arc and not a clock path. The model relates the
+AXI4-Lite arcs to every ``clk`` edge, while the block launches and captures them only on ``clk_axil``
+edges, so the parent gives its paths through the ``s_axil_`` pins and ``irq`` a multicycle of two ``clk``
+periods for setup and one for hold. Without it, an output path of the fabric has one ``clk`` period less
+the model's clock-to-output delay, far less than its 941 ps. We have not timed a parent in either way.
 
 Placing two instances
 ---------------------
@@ -166,8 +216,11 @@ the one ``clk`` pin and are synchronous. The block has no asynchronous clock dom
 Insertion is the latest arrival at a register or SRAM clock pin, and skew is the latest less the
 earliest, as ``make check-clock`` measures them with sign-off's extraction. The reference register is
 the one nearest the mean register arrival, and the port budgets count from its clock arrival (taken
-midway between early and late). The ``axil_clk`` row is the delay from the ``clk`` pin to the
-``axil_clk`` pin.
+midway between early and late). The ``axil_clk`` row is the delay from the ``clk`` pin to a rising
+edge at the ``axil_clk`` pin, early and late with the SDC's derates, its driver and a 5 fF load, in flat
+timing of the final netlist with sign-off's extraction (views run V1 on the layout of run S4). The timing
+models carry the late figure without derates and with an ideal edge at ``clk`` (268.0 ps at SS, 186.8 ps
+at FF), which the Liberty check compares with flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +253,10 @@ midway between early and late). The ``axil_clk`` row is the delay from the ``clk
      - 213.0
      - 173.2
      - 152.8
-   * - ``axil_clk`` pin
-     - not measured
-     - not measured
-     - not measured
+   * - ``axil_clk`` pin, early and late
+     - 247.6, 286.7
+     - 198.1, 229.1
+     - 172.2, 198.8
 
 The reference registers are ``u_chirp_detector/center_number[1]$_DFFE_PP_`` (``delay3_number[7]`` for the reset inputs) for ``clk`` and
 ``u_axil_regs/peak_threshold_high[1]$_SDFF_PP0_`` for ``clk_axil``. The limits are 350 ps of insertion on ``clk``,

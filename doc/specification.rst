@@ -511,24 +511,33 @@ by query. ``R0`` keeps the pins on the west edge and ``MY`` mirrors them to the 
      - Spacing
    * - west, beside the logic band
      - 266
-     - 78 um
+     - 63.6 um
      - M4
-     - 0.29 um, six tracks a pin
+     - 0.240 um, five tracks a pin
    * - north, over the register-file gap
      - 101
-     - 20 um
+     - 14.4 um
      - M5
-     - 0.20 um, four tracks a pin
+     - 0.144 um, three tracks a pin
    * - east, beside the logic band
      - 66
-     - 78 um
+     - 68.6 um
      - M4
-     - 1.2 um
+     - 1.056 um, 22 tracks a pin
    * - south, from the southwest corner
      - 19
      - as needed
      - M5
      - free
+
+The table gives the pitch as built. ``flow/floorplan.tcl`` spreads the west and east pins evenly
+from 3.2 um above the south edge to the macros' halo, and rounds the pitch down to whole 0.048 um
+tracks. That band is shorter than the 78 um first planned, so the west pitch is five tracks where
+six were planned. The north pins were meant to stand four tracks apart over 19.2 um, but the span is
+computed as the difference of two coordinates, its quotient falls just below four tracks in floating
+point, and the rounding gives three. The pins route without violation at these pitches, so the
+layout keeps them. ``flow/ifg.pins`` gives the order along each edge, and the abstract LEF the
+positions of the final DEF (``make check-views``).
 
 The north pins may spread over the banks if the router needs room, because the macros leave M5 to M7
 free above them.
@@ -551,6 +560,19 @@ LEF's width table (0.16 um) or the default width at double spacing. The tree is 
 
 The targets are 350 ps insertion on ``clk``, 420 ps on ``clk_axil`` and 80 ps skew. We plan 300 ps and
 60 ps, as derived below.
+
+A clock pin's arrival is the mean of its early and late arrival of the rising edge with the SDC's 5%
+derates, so the derates cancel. Insertion is the latest arrival, and skew is the latest less the
+earliest. Both are read at each corner on the final layout with the sign-off extraction, and judged
+at SS, TT and FF.
+
+- ``clk`` is judged over every register, those behind the ``clk_axil`` gate included, because the
+  rising ``clk`` edge reaches them all and clocks them all in ``shift`` mode. Sign-off's
+  ``clock_skew_ns`` figure takes the same measure over the same registers.
+- ``clk`` is judged a second time with the seven SRAM clock pins. The tree clocks each SRAM 20 ps ahead
+  of the mean arrival of the registers at SS on the tree database, as an intended offset, because the fakeram inputs need
+  about 50 ps of hold and the SRAM read path is the longer one.
+- ``clk_axil`` is judged over its own 124 registers against its 420 ps cap.
 
 Signals may use M1 to M7, and M8 and M9 carry power. The flow sets the signal routing layers to M2 to
 M7, because M1 holds only the cells' pins and rails. The cell rails are horizontal (M1 and M2

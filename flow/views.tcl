@@ -22,13 +22,22 @@ read_db $results/8_hold.odb
 
 # CONSTRAINTS
 # The model's input arcs must not include the SDC's driving cells, since the parent times its own
-# drivers, so set_driving_cell is skipped while the SDC is read.
+# drivers, and its output tables are indexed by load, so set_driving_cell and set_load are skipped
+# while the SDC is read. A load present when the SPEF is read stays in the parasitics after
+# write_timing_model removes it, and the tables would then count it twice. Port delays are skipped
+# too, because write_timing_model sets its own, and because OpenSTA crashes when a clock named by
+# an input delay with a reference pin is deleted.
 set ::clock_tree_built 1
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+set skipped {set_driving_cell set_load set_input_delay set_output_delay}
+foreach command $skipped {
+    rename $command sdc_$command
+    proc $command {args} {}
+}
 read_sdc flow/ifg_func.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+foreach command $skipped {
+    rename $command {}
+    rename sdc_$command $command
+}
 set_propagated_clock [all_clocks]
 
 set spef $::env(SPEF_DIR)/$suffix.spef
@@ -38,8 +47,18 @@ sta::set_path_divider /
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# CLOCKS OF THE MODEL
+# write_timing_model relates an arc only to a clock defined on a port of the model, and clk_axil
+# is defined on the clock gate's output. Its edges are edges 1, 2 and 5 of clk, so every edge of
+# clk_axil and axil_clk comes from a clk edge of the same direction. With both generated clocks
+# deleted, clk itself reaches their registers and the axil_clk port through the gate, with the
+# same latency, and the arcs are related to the clk pin.
+delete_generated_clock [get_clocks {clk_axil axil_clk}]
+
 # TIMING MODEL
-write_timing_model -library_name ifg_$suffix -cell_name ifg $views/ifg_$suffix.lib
+set model $views/ifg_$suffix.lib
+write_timing_model -library_name ifg_$suffix -cell_name ifg $model
+source flow/timing_model_edit.tcl
 
 # ABSTRACT, NETLIST AND PARASITICS
 # Written once, from the slow corner's session; they do not depend on the corner.

@@ -242,6 +242,295 @@ The Liberty views fail at SS and FF for the reasons given above (no ``clk_axil``
 without the SDC's derates, clock-to-output 6 to 14 ps above flat). The ``s_axis_`` and ``det_`` setup and
 hold arcs and the ``clk`` capacitance agree. The LEF and netlist checks pass every item.
 
+Liberty views fixed (run V1)
+----------------------------
+
+Run V1 wrote the Liberty views of the release 1.0 layout (run S4, ``8_hold`` with its sign-off SPEF)
+with the changed ``flow/views.tcl`` and the new ``flow/timing_model_edit.tcl``, at SS, TT and FF, one
+OpenROAD session a corner on four threads, into a work folder of our own. The LEF, netlist and chain
+file were not rewritten by a different method, and the views of S4 were left as they were. The
+Liberty check, extended as described below, passes every item at SS and FF. The release views fail it
+as before. A session took about 5 minutes and 1.1 GB, against 40 s before, because the SPEF is read
+again once per load of the tables.
+
+Four faults lay behind the three reasons recorded above. Each is in ``write_timing_model`` or in the
+way our session used it, and none is in the layout.
+
+Arcs of the AXI4-Lite interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` relates an arc only to a clock whose pin is a port of the model. ``clk_axil``
+is defined on ``u_clock_divider/u_axil_gate/u_icg/GCLK``, so the ``s_axil_`` inputs and the outputs
+that it launches got no arc, and ``axil_clk``, a generated clock on the port itself, got arcs related
+to itself. The edges of ``clk_axil`` are edges 1, 2 and 5 of ``clk``: it rises with a rising edge of
+``clk`` and falls with the next falling edge. An arc counted from a ``clk_axil`` edge is therefore an
+arc from a ``clk`` edge of the same direction, and only the period differs, which no arc of the model
+contains. ``flow/views.tcl`` now deletes both generated clocks before ``write_timing_model``, and
+``clk`` reaches the register file and ``axil_clk`` through the gate with the same latency.
+
+Deleting the clocks after the SDC crashed OpenSTA, because the SDC's input delays on the AXI4-Lite pins
+name ``clk_axil`` with a reference pin::
+
+    Signal 11 received
+     2# odb::dbModITerm::getParent() const in /usr/local/bin/openroad.bin
+     5# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*) in /usr/local/bin/openroad.bin
+
+The session now skips ``set_input_delay`` and ``set_output_delay`` while it reads the SDC.
+``write_timing_model`` moves the port delays aside and sets its own, so the model does not change
+by this.
+
+With the clocks deleted, ``axil_clk`` still got the two pairs that the earlier probe found, a falling
+output after a rising ``clk`` and a rising output after a falling one, although the session has one
+path of each direction only (``(clk ^) r 229.76:266.34 f ---:---``, ``(clk v) r ---:--- f
+719.98:760.06``). Their tables are no figure of a path (``-89.41506`` and ``-468.01114`` at 1.44 fF,
+the same with the generated clocks and without), and ``set_sense -positive`` at the gate output did
+not remove them. With the gate's enable held at 1 in a probe, the rising pair disappeared altogether
+and the falling one read ``-563.61151``. We take this as a fault of ``write_timing_model`` for a port
+that the clock network drives. ``flow/timing_model_edit.tcl`` removes every clock-to-output table for
+whose clock edge and output edge the session has no path, which on this layout is those four tables
+of ``axil_clk``.
+
+Derates on setup and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` sets the SDC's derates aside while it measures, so every arc is written without
+them. That suits the delay arcs, which the parent derates itself, and not the constraints, which it
+does not. In the same session, after ``write_timing_model``, ``flow/timing_model_edit.tcl`` takes each
+input's setup and hold the way the model takes them, once with the derates and once without, and adds
+the difference to each constraint. The figures without derates agreed with ``write_timing_model``'s
+to 0.000 ps on all 1,256 constraints at every corner, so each constraint now equals the derated
+figure of its own paths. The delay arcs and the clock tree arcs keep no derate.
+
+Clock-to-output
+~~~~~~~~~~~~~~~
+
+The tables have a single index, the load, and no ``clk`` transition, so the check had read them at
+the right point. The error lay in the load. The SDC's ``set_load 5`` was present when the SPEF was
+read, and the reduced parasitics of each output net kept it. After a later ``set_load 0`` on
+``det_data[5]`` the arrival did not move and the net read::
+
+    ext cap 0.0
+    load0: (clk ^) r 315.09:365.99 f 310.42:360.88
+     Pin capacitance: 0.00
+     Wire capacitance: 5.18
+
+``write_timing_model`` removes the port loads and then extends the arrival by the output driver's
+table from the net's own capacitance to each index point, so the 5 fF was counted twice. At 2.7 ps/fF
+at SS and about 1.3 ps/fF at FF that is the 13.7 ps and 6.4 ps seen, falling slightly with the load as
+the slope does.
+
+Leaving ``set_load`` out of the session removed the offset, and left a second, smaller error: the
+driver's table treats the load as if it sat at the driver, while flat timing puts it on the port's
+node behind the wire. That read up to 3.96 ps fast at SS (``s_axil_wready``) and 2.08 ps at FF. A load
+set after the SPEF has been read is also not moved onto the port's node (``det_data[5]`` 347.77 ps,
+against 348.56 ps after reading the SPEF again with the load set). ``flow/timing_model_edit.tcl``
+therefore sets each load of the tables in turn, reads the SPEF again, and writes the latest arrival
+and the port's transition after each launching edge into the tables. Its log line at SS::
+
+    timing model: 1256 constraints derated, 196 clock-to-output tables from this session,
+    write_timing_model within +0.000 ps of its constraints and -13.614 ps of its delays, 4 tables
+    dropped (axil_clk rising_edge cell_fall, axil_clk rising_edge fall_transition, axil_clk
+    falling_edge cell_rise, axil_clk falling_edge rise_transition)
+
+Every table holds the figures of an ideal edge at ``clk``, because the driving cell is left out, and a
+parent cannot read them at another edge. With the SDC's ``BUFx8_ASAP7_75t_L`` at the pin (12.88 ps rise
+at SS, 9.09 at TT, 7.24 at FF) the arrival at the first trunk buffer's output is later by 4.98, 3.33
+and 2.51 ps (``clock_trunk_0/Y`` late 20.24 against 15.26 ps at SS), and ``det_data[5]``, ``axil_clk``
+and ``s_axil_rdata[0]`` move by the same amount to 0.05 ps. The integration notes state this as a
+margin that the parent must allow, since a model with a ``clk`` transition index is not written.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst difference of the model from flat timing on the S4 layout. Before is the release 1.0 view, after
+is run V1. Setup and hold are compared with the derated flat figures and clock-to-output with the
+figures without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Item
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - ``s_axis_`` and ``det_`` setup and hold, with the SDC's derates
+     - -23.11 ps
+     - 0.00 ps
+     - -14.69 ps
+     - 0.00 ps
+   * - clock-to-output of ``s_axis_``, ``det_``, ``s_axil_``, ``irq``
+     - +12.48 to +13.67 ps
+     - -0.08 ps
+     - +5.80 to +6.35 ps
+     - -0.06 ps
+   * - ``s_axil_`` setup and hold (78 each)
+     - no arc
+     - 0.00 ps
+     - no arc
+     - 0.00 ps
+   * - ``s_axil_`` outputs launched by ``clk_axil`` (64 figures)
+     - no arc
+     - -0.08 ps
+     - no arc
+     - -0.06 ps
+   * - ``axil_clk`` rising and falling
+     - related to ``axil_clk``
+     - -0.04 ps
+     - related to ``axil_clk``
+     - -0.02 ps
+   * - ``rst_n``, ``s_axil_aresetn`` setup (4)
+     - not compared
+     - 0.00 ps
+     - not compared
+     - 0.00 ps
+   * - ``scan_in`` setup and hold, ``scan_out`` (16 each)
+     - not compared
+     - -0.01 ps
+     - not compared
+     - +0.01 ps
+   * - ``clk`` capacitance
+     - 2.623 fF, equal
+     - 2.623 fF, equal
+     - 3.117 fF, equal
+     - 3.117 fF, equal
+
+The ``min_clock_tree_path`` arcs of ``clk`` fell from 194.71 and 207.83 ps to 178.48 and 190.98 ps at
+SS (140.11 and 148.02 to 132.39 and 139.83 ps at FF), because the ``clk_axil`` registers now count as
+sinks of ``clk``. The ``max_clock_tree_path`` arcs did not change. The check does not compare either.
+
+The check on the views of run V1::
+
+    LIBERTY PASS at slow: s_axil_ setup, 78 arcs on 57 pins, worst -0.00 ps (s_axil_awaddr[2] setup_rising fall)
+    LIBERTY PASS at slow: s_axil_ clock-to-output, 74 arcs on 41 pins, worst -0.08 ps (s_axil_wready rising_edge fall)
+    LIBERTY PASS at slow: resets hold, 0 arcs on 2 pins, no model arc and no flat path, as expected in func
+    LIBERTY PASS at slow: scan_en setup, 0 arcs on 1 pin, no model arc and no flat path, as expected in func
+    LIBERTY PASS at slow: axil_clk from clk, rise early 256.20 late 268.00 ps flat, 267.97 ps in the model, fall early 274.83 late 287.99 ps flat, 287.95 ps in the model
+    LIBERTY PASS at fast: s_axis_ setup, 530 arcs on 265 pins, worst +0.00 ps (s_axis_tdata[223] setup_rising rise)
+    LIBERTY PASS at fast: det_ clock-to-output, 100 arcs on 65 pins, worst +0.01 ps (det_data[17] rising_edge fall)
+    LIBERTY PASS at fast: axil_clk from clk, rise early 178.97 late 186.81 ps flat, 186.79 ps in the model, fall early 187.08 late 196.82 ps flat, 196.81 ps in the model
+
+Check changes
+~~~~~~~~~~~~~
+
+- Setup and hold are compared with flat timing with the SDC's derates, and clock-to-output without
+  them, one line per interface and kind. The separate line for the derates is gone.
+- Every port but ``clk`` must belong to exactly one interface. The new interfaces are ``resets``
+  (``rst_n``, ``s_axil_aresetn``), ``scan_`` (``scan_in``, ``scan_out``) and ``scan_en``. Hold of the
+  resets and both kinds of ``scan_en`` must have neither a flat path nor a model arc in ``func``.
+- One line gives the delay from ``clk`` to each edge of ``axil_clk``, early and late without derates,
+  and compares the late figure with the model.
+
+On the release 1.0 view at SS the extended check fails every interface but the arcless kinds, and
+stops at the forwarded clock::
+
+    LIBERTY FAIL at slow: s_axis_ setup, 530 arcs on 265 pins, worst -23.11 ps (s_axis_tuser[4] setup_rising rise)
+    LIBERTY FAIL at slow: resets setup, 4 arcs on 2 pins, worst -12.77 ps (s_axil_aresetn setup_rising fall)
+    LIBERTY FAIL at slow: scan_ clock-to-output, 16 arcs on 8 pins, worst +14.61 ps (scan_out[3] rising_edge rise)
+    LIBERTY FAIL at slow: the model has no rising_edge arc to a rise of axil_clk
+
+The grouping rule was seen to fail on two wrong port patterns of our own while the check was written
+(``LIBERTY FAIL at slow: ports in no interface: s_axil_arready s_axil_arvalid ...`` and ``LIBERTY FAIL
+at slow: s_axil_aresetn is in two interfaces``). It has no damage case, because a netlist with a
+renamed port stops the check earlier, at its parasitics.
+
+Scan ports in shift
+~~~~~~~~~~~~~~~~~~~
+
+A copy of the check with ``flow/ifg_shift.sdc`` and the ``scan_`` interface alone, not committed,
+compared the ``func`` model with flat timing in ``shift``::
+
+    LIBERTY FAIL at slow: scan_ setup, 10 arcs on 8 pins, worst -0.00 ps (scan_in[3] setup_rising fall), no flat path for 6 model arcs (scan_in[2] setup_rising rise ...)
+    LIBERTY FAIL at slow: scan_ clock-to-output, 10 arcs on 8 pins, worst -0.02 ps (scan_out[6] rising_edge fall), no flat path for 6 model arcs (scan_out[7] rising_edge rise ...)
+    LIBERTY FAIL at fast: scan_ hold, 10 arcs on 8 pins, worst +0.00 ps (scan_in[6] hold_rising fall), no flat path for 6 model arcs (scan_in[2] hold_rising rise ...)
+
+Where ``shift`` has a path, the ``func`` arcs agree with it. The other 6 arcs of each kind only add
+checks in a parent. Why those data edges have no path in ``shift`` was not examined.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+For the clock table of the integration notes, a probe script of ours timed the final netlist flat with
+the full ``func`` SDC (its ``BUFx8_ASAP7_75t_L`` at ``clk``, 5 fF, derates) and the sign-off SPEF, one
+OpenROAD session a corner. Delay from ``clk`` to a rising edge at ``axil_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conditions
+     - SS early, late (ps)
+     - TT early, late (ps)
+     - FF early, late (ps)
+   * - SDC, with derates
+     - 247.55, 286.66
+     - 198.09, 229.05
+     - 172.15, 198.79
+   * - SDC without derates
+     - 260.58, 273.01
+     - 208.52, 218.15
+     - 181.21, 189.33
+   * - no driver, no derates (as the model)
+     - 256.20, 268.00
+     - 205.56, 214.79
+     - 178.97, 186.81
+
+Self-test
+~~~~~~~~~
+
+``signoff/checks/views_selftest.sh`` on the views of run V1 ended with ``16 of 16 cases fail as
+expected`` after 847 s on four threads (each Liberty case is a full run of the check, about two
+minutes). The ten cases of before still fail with their own lines. Six cases are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Case
+     - Damage
+     - Miss line printed
+   * - ``liberty-reset``
+     - setup arc of ``rst_n`` (rising input) 30 ps later
+     - ``LIBERTY FAIL at slow: resets setup, 4 arcs on 2 pins, worst +30.00 ps (rst_n setup_rising rise)``
+   * - ``liberty-scan``
+     - rising output of ``scan_out[0]`` 30 ps later at every load
+     - ``LIBERTY FAIL at slow: scan_ clock-to-output, 16 arcs on 8 pins, worst +30.00 ps (scan_out[0]
+       rising_edge rise)``
+   * - ``liberty-output-derate``
+     - rising output of ``det_data[0]`` multiplied by 1.05, a delay arc derated twice
+     - ``LIBERTY FAIL at slow: det_ clock-to-output, 100 arcs on 65 pins, worst +17.42 ps (det_data[0]
+       rising_edge rise)``
+   * - ``liberty-scan-en``
+     - a setup arc on ``scan_en``
+     - ``LIBERTY FAIL at slow: scan_en setup, 0 arcs on 1 pin, no flat path for 1 model arcs (scan_en
+       setup_rising rise ...)``
+   * - ``liberty-forwarded``
+     - rising output of ``axil_clk`` 5 ps later
+     - ``LIBERTY FAIL at slow: axil_clk from clk, rise early 256.20 late 268.00 ps flat, 272.97 ps in the
+       model, ...``
+   * - ``liberty-clock-edge``
+     - a falling output of ``axil_clk`` after a rising ``clk`` edge, as ``write_timing_model`` wrote it
+     - ``LIBERTY FAIL at slow: axil_clk clock-to-output, 2 arcs on 1 pin, worst -0.04 ps (axil_clk
+       falling_edge fall), no flat path for 1 model arcs (axil_clk rising_edge fall ...)``
+
+The ``liberty-output-derate`` and ``liberty-forwarded`` cases also make the ``det_`` and ``axil_clk``
+clock-to-output lines fail. The self-test runs at SS only.
+
+Not checked
+~~~~~~~~~~~
+
+- ``ifg_TT.lib`` was written (same log line, 196 tables, 1,256 constraints) but is not compared.
+- The transition tables, the clock tree arcs of ``clk`` and input capacitances other than that of
+  ``clk`` are not compared. The transitions are now the port's own in flat timing.
+- The model has no ``clk`` transition index, and its figures are those of an ideal edge (see above).
+- The ``shift`` comparison of the scan ports ran once, from an uncommitted copy of the check.
+- No parent was timed with the views, so the use of ``axil_clk`` and the multicycle on the AXI4-Lite
+  pins described in the integration notes are not tried.
+- The release views in the S4 build folder were not rewritten. ``make views`` writes the new ones.
+- The generator and the check both take their figures from flat timing in OpenSTA with the same
+  netlist and SPEF, so their agreement shows that every arc was edited as intended. It is no
+  characterization of the block by an independent method.
+
 Hand-off constraints
 --------------------
 

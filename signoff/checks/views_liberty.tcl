@@ -106,17 +106,40 @@ foreach name [lrange [split [string trim $annotation] "\n"] 1 end-1] {
 # clock latency plus the setup time, and its hold the latency less the delay plus the hold time.
 # An output's delay is its latest arrival after each launching clock edge, with the SDC's load;
 # every clock here is clk or divided from it, so a rising edge of any of them is one of clk. Each
-# figure is the worst over the pin's paths, as {pin kind type data_edge} -> ps.
-set interfaces {s_axis_ {s_axis_*} det_ {det_*} s_axil_ {s_axil_*} irq irq axil_clk axil_clk}
+# figure is the worst over the pin's paths, as {pin kind type data_edge} -> ps. Every port but clk
+# belongs to exactly one interface.
+set interfaces {
+    s_axis_ {s_axis_*}
+    det_ {det_*}
+    s_axil_ {s_axil_araddr* s_axil_arvalid s_axil_arready s_axil_aw* s_axil_w* s_axil_b* s_axil_r*}
+    irq irq
+    axil_clk axil_clk
+    resets {rst_n s_axil_aresetn}
+    scan_ {scan_in[*] scan_out[*]}
+    scan_en scan_en
+}
 set ports {}
-dict for {interface pattern} $interfaces {
-    foreach port [get_ports $pattern] {
+set grouped {}
+dict for {interface patterns} $interfaces {
+    foreach port [get_ports $patterns] {
         set name [get_full_name $port]
+        if {$name in $grouped} { give_up "$name is in two interfaces" }
+        lappend grouped $name
         set input [expr {[get_property $port direction] eq "input"}]
         if {$input} { set_input_delay 0 -clock clk $port }
         dict lappend ports $interface [list $name $input]
     }
 }
+set ungrouped {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $grouped && $name ne "clk"} { lappend ungrouped $name }
+}
+if {[llength $ungrouped]} { give_up "ports in no interface: $ungrouped" }
+
+# Kinds that have no flat path in func and must have no model arc: scan_en is held at 0, and
+# hold is not checked on the reset pins.
+set arcless {{scan_en setup} {scan_en hold} {resets hold}}
 
 proc flat_figures {} {
     set figures {}
@@ -163,8 +186,8 @@ proc flat_figures {} {
     return $figures
 }
 
-# The model is written without the SDC's derates, so the figures are also taken without them, to
-# tell the derates apart from any other difference.
+# The model's setup and hold carry the SDC's derates and its delay arcs do not, since the parent
+# derates the delay arcs itself, so each is compared with the flat figure taken the same way.
 set flat [flat_figures]
 unset_timing_derate
 set underated [flat_figures]
@@ -184,16 +207,14 @@ proc model_value {pin type edge load} {
     return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
 }
 
-# One verdict per interface and kind against the figures without derates, which the model is made
-# from, and one for the derates: the parent adds its own to the model's delay arcs, but never to
-# its setup and hold, so these must already carry the block's.
+# One verdict per interface and kind.
 set failed 0
-set derated {0.0}
 dict for {interface list} $ports {
     foreach kind {setup hold clock-to-output} {
         set input [expr {$kind ne "clock-to-output"}]
         set pins [lsearch -all -inline -index 1 $list $input]
         if {![llength $pins]} continue
+        set reference [expr {$input ? $flat : $underated}]
         set worst {}
         set missing {}
         set extra {}
@@ -205,19 +226,20 @@ dict for {interface list} $ports {
                 foreach edge {rise fall} {
                     set key [list $name $kind $type $edge]
                     set value [model_value $name $type $edge $load]
-                    if {$value eq "" && [dict exists $flat $key]} { lappend missing "$name $type $edge" }
-                    if {$value ne "" && ![dict exists $flat $key]} { lappend extra "$name $type $edge" }
-                    if {$value eq "" || ![dict exists $flat $key]} continue
+                    if {$value eq "" && [dict exists $reference $key]} { lappend missing "$name $type $edge" }
+                    if {$value ne "" && ![dict exists $reference $key]} { lappend extra "$name $type $edge" }
+                    if {$value eq "" || ![dict exists $reference $key]} continue
                     incr checked
-                    set difference [expr {$value - [dict get $underated $key]}]
+                    set difference [expr {$value - [dict get $reference $key]}]
                     if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} { set worst [list $difference $name $type $edge] }
-                    set difference [expr {$value - [dict get $flat $key]}]
-                    if {$input && abs($difference) > abs([lindex $derated 0])} { set derated [list $difference $name $type $edge] }
                 }
             }
         }
-        set passed [expr {$checked && ![llength $missing] && ![llength $extra] && abs([lindex $worst 0]) <= $tolerance_ps}]
+        set expected [expr {[list $interface $kind] in $arcless}]
+        set found [expr {$expected ? !$checked : $checked > 0}]
+        set passed [expr {$found && ![llength $missing] && ![llength $extra] && ($worst eq "" || abs([lindex $worst 0]) <= $tolerance_ps)}]
         set message "$interface $kind, $checked arcs on [llength $pins] pin[expr {[llength $pins] == 1 ? "" : "s"}]"
+        if {$expected && $passed} { append message ", no model arc and no flat path, as expected in func" }
         if {$worst ne ""} { append message [format ", worst %+.2f ps (%s)" [lindex $worst 0] [join [lrange $worst 1 end]]] }
         if {[llength $missing]} { append message ", no model arc for [llength $missing] flat figures ([lindex $missing 0] ...)" }
         if {[llength $extra]} { append message ", no flat path for [llength $extra] model arcs ([lindex $extra 0] ...)" }
@@ -225,10 +247,39 @@ dict for {interface list} $ports {
         puts "LIBERTY [expr {$passed ? "PASS" : "FAIL"}] at $corner: $message"
     }
 }
-set passed [expr {abs([lindex $derated 0]) <= $tolerance_ps}]
+
+# FORWARDED CLOCK
+# The delay from the clk pin to axil_clk, early and late, for each edge, without derates; the
+# model carries the late figure only.
+sta::redirect_string_begin
+report_arrival [get_ports axil_clk]
+set lines [split [string trim [sta::redirect_string_end]] "\n"]
+set forwarded {}
+foreach line $lines {
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
+        give_up "unparsed arrival of axil_clk: $line"
+    }
+    set data_edge [dict get {^ rise v fall} $edge]
+    set time [expr {[[sta::find_clock $clock] time $data_edge] * 1e12}]
+    set early [set ${data_edge}_early]
+    set late [set ${data_edge}_late]
+    if {$early eq "---" || $late eq "---"} { give_up "axil_clk has no $data_edge arrival after a $data_edge edge: $line" }
+    set type [dict get {rise rising_edge fall falling_edge} $data_edge]
+    set value [model_value axil_clk $type $data_edge [expr {[sta::port_ext_pin_cap [get_ports axil_clk] max] * 1e15}]]
+    if {$value eq ""} { give_up "the model has no $type arc to a $data_edge of axil_clk" }
+    lappend forwarded [list $data_edge [expr {$early - $time}] [expr {$late - $time}] $value]
+}
+if {[llength $forwarded] != 2} { give_up "axil_clk has [llength $forwarded] clock edges, not 2" }
+set passed 1
+set message {}
+foreach item $forwarded {
+    lassign $item data_edge early late value
+    if {abs($value - $late) > $tolerance_ps} { set passed 0 }
+    lappend message [format "%s early %.2f late %.2f ps flat, %.2f ps in the model" $data_edge $early $late $value]
+}
 if {!$passed} { set failed 1 }
-puts [format "LIBERTY %s at %s: setup and hold against flat timing with the SDC's derates, worst %+.2f ps (%s)" \
-    [expr {$passed ? "PASS" : "FAIL"}] $corner [lindex $derated 0] [join [lrange $derated 1 end]]]
+puts "LIBERTY [expr {$passed ? "PASS" : "FAIL"}] at $corner: axil_clk from clk, [join $message ", "]"
+
 dict for {pin tables} $model {
     set others [lsort -unique [lmap group [dict keys $tables] {lindex $group 0}]]
     if {[llength [lsearch -all -inline -not -regexp $others {^(clk)?$}]]} {

@@ -60,6 +60,41 @@ perl -0777 -i -pe 's/(pin\("det_ready"\)(?:(?!pin\().)*?timing_type : setup_risi
     "$views/ifg_SS.lib"
 expect liberty-arc "the setup arc of det_ready 30 ps later" '^LIBERTY FAIL at slow: det_ setup, .* worst \+(29|30)\.[0-9]+ ps \(det_ready setup_rising rise\)' liberty "$views"
 
+# The setup arc of rst_n and the rising output of scan_out[0] 30 ps later.
+views=$(views_copy liberty-reset)
+perl -0777 -i -pe 's/(pin\("rst_n"\)(?:(?!pin\().)*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)/$1 . sprintf("%.5f", $2 + 30)/se or die "no setup arc of rst_n\n"' \
+    "$views/ifg_SS.lib"
+expect liberty-reset "the setup arc of rst_n 30 ps later" '^LIBERTY FAIL at slow: resets setup, .* worst \+(29|30)\.[0-9]+ ps \(rst_n setup_rising rise\)' liberty "$views"
+
+views=$(views_copy liberty-scan)
+perl -0777 -i -pe 's/(pin\("scan_out\[0\]"\)(?:(?!pin\().)*?cell_rise\(template_1\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]+)/$1 . join(",", map { sprintf("%.5f", $_ + 30) } split(",", $2))/se or die "no rising output of scan_out[0]\n"' \
+    "$views/ifg_SS.lib"
+expect liberty-scan "the rising output of scan_out[0] 30 ps later" '^LIBERTY FAIL at slow: scan_ clock-to-output, .* worst \+(29|30)\.[0-9]+ ps \(scan_out\[0\] rising_edge rise\)' liberty "$views"
+
+# The clock-to-output table of det_data[0] derated once more by 5%.
+views=$(views_copy liberty-output-derate)
+perl -0777 -i -pe 's/(pin\("det_data\[0\]"\)(?:(?!pin\().)*?cell_rise\(template_1\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]+)/$1 . join(",", map { sprintf("%.5f", $_ * 1.05) } split(",", $2))/se or die "no rising output of det_data[0]\n"' \
+    "$views/ifg_SS.lib"
+expect liberty-output-derate "det_data[0] derated twice" '^LIBERTY FAIL at slow: det_ clock-to-output, .* worst \+[1-9][0-9]\.[0-9]+ ps \(det_data\[0\] rising_edge rise\)' liberty "$views"
+
+# A setup arc on scan_en, which is held at 0 in func.
+views=$(views_copy liberty-scan-en)
+perl -0777 -i -pe 's/(pin\("scan_en"\) \{\n\s*direction : input;\n\s*capacitance : [\d.]+;\n)/$1      timing() {\n        related_pin : "clk";\n        timing_type : setup_rising;\n        rise_constraint(scalar) {\n          values("0.00000");\n        }\n      }\n/ or die "no scan_en pin\n"' \
+    "$views/ifg_SS.lib"
+expect liberty-scan-en "a setup arc on scan_en" '^LIBERTY FAIL at slow: scan_en setup, .* no flat path for 1 model arcs \(scan_en setup_rising rise' liberty "$views"
+
+# axil_clk: its rising output 5 ps later, and a falling output after a rising clk edge, which
+# write_timing_model writes for a port on the clock network and no path has.
+views=$(views_copy liberty-forwarded)
+perl -0777 -i -pe 's/(pin\("axil_clk"\)(?:(?!pin\().)*?timing_type : rising_edge;\s*cell_rise\(template_1\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]+)/$1 . join(",", map { sprintf("%.5f", $_ + 5) } split(",", $2))/se or die "no rising output of axil_clk\n"' \
+    "$views/ifg_SS.lib"
+expect liberty-forwarded "the rising output of axil_clk 5 ps later" '^LIBERTY FAIL at slow: axil_clk from clk, rise early [0-9.]+ late [0-9.]+ ps flat, [0-9.]+ ps in the model' liberty "$views"
+
+views=$(views_copy liberty-clock-edge)
+perl -0777 -i -pe 'my ($index) = /lu_table_template\(template_1\) \{\s*variable_1 : \w+;\s*index_1\("([^"]+)"\)/ or die "no template\n"; my $values = join(",", ("-80.00000") x scalar(split(/,/, $index))); s/(pin\("axil_clk"\)(?:(?!pin\().)*?timing_type : rising_edge;\n)/$1        cell_fall(template_1) {\n          index_1("$index");\n          values("$values");\n        }\n/s or die "no rising_edge arc of axil_clk\n"' \
+    "$views/ifg_SS.lib"
+expect liberty-clock-edge "a falling axil_clk after a rising clk edge" '^LIBERTY FAIL at slow: axil_clk clock-to-output, .* no flat path for 1 model arcs \(axil_clk rising_edge fall' liberty "$views"
+
 views=$(views_copy liberty-line)
 sed -i 's/^  cell ("ifg") {$/&\n    area = 1 ;/' "$views/ifg_SS.lib"
 expect liberty-line "a line in a form that Liberty does not have" '^LIBERTY FAIL at slow: .* unparsed line' liberty "$views"
