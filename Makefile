@@ -216,8 +216,8 @@ views: $(FINAL_SPEF) $(RESULTS)/8_hold.gds
 	done
 	cp $(RESULTS)/8_hold.gds $(VIEWS)/ifg.gds
 	for mode in func shift; do \
-		MODE=$$mode ODB=$(RESULTS)/8_hold.odb VIEWS=$(VIEWS) SPEF_DIR=$(BUILD)/$(VARIANT)-final-parasitics/parasitics \
-			HANDOFF_WORK=$(BUILD)/$(VARIANT)-handoff-sdc $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
+		export MODE=$$mode ODB=$(RESULTS)/8_hold.odb VIEWS=$(VIEWS) SPEF_DIR=$(BUILD)/$(VARIANT)-final-parasitics/parasitics \
+			HANDOFF_WORK=$(BUILD)/$(VARIANT)-handoff-sdc; $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
 			| tee $(BUILD)/$(VARIANT)-handoff-$$mode.log; \
 	done
 	mkdir -p $(BUILD)/$(VARIANT)-views-chains

@@ -1,7 +1,7 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
-set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-if {$weak eq "NULL"} { error "no BUFx2_ASAP7_75t_SL in the library" }
+set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$weak eq "NULL"} { error "no BUFx2_ASAP7_75t_L in the library" }
 
 # BUSIEST LEAF
 set victim ""
@@ -20,9 +20,18 @@ foreach net [$block getNets] {
 }
 if {$victim eq ""} { error "no leaf clock buffer in $::env(ODB)" }
 
-# The nets keep their names, so the database still matches the SPEF of the good layout.
-set master [[$victim getMaster] getName]
-if {![$victim swapMaster $weak]} { error "cannot swap [$victim getName] to BUFx2_ASAP7_75t_SL" }
-puts "damage: leaf buffer [$victim getName] ($master, $sinks sinks) swapped to BUFx2_ASAP7_75t_SL"
+# The leaf and the buffer that drives it are both weakened, because the leaf alone made the tree of
+# run S5 only 30 ps late at SS and its skew stayed under the limit. The nets keep their names, so the
+# database still matches the SPEF of the good layout.
+set parent [[[$victim findITerm A] getNet] getFirstOutput]
+if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    error "leaf buffer [$victim getName] is not driven by a buffer"
+}
+foreach inst [list $victim [$parent getInst]] {
+    set master [[$inst getMaster] getName]
+    if {![$inst swapMaster $weak]} { error "cannot swap [$inst getName] to BUFx2_ASAP7_75t_L" }
+    puts "damage: clock buffer [$inst getName] ($master) swapped to BUFx2_ASAP7_75t_L"
+}
+puts "damage: leaf buffer [$victim getName] ($sinks sinks) and its driver [[$parent getInst] getName] swapped to BUFx2_ASAP7_75t_L"
 
 write_db $::env(DAMAGED)
