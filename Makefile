@@ -227,14 +227,14 @@ views: $(FINAL_SPEF) $(RESULTS)/8_hold.gds
 	ls -l $(VIEWS)
 
 # VIEW CHECKS
-# The hand-off views against the final layout: Liberty at SS and FF against flat timing of the final
+# The hand-off views against the final layout: Liberty at SS, TT and FF against flat timing of the final
 # netlist with its SPEF, the abstract against the DEF and the pin order, the netlist against the
 # layout and the chain file, and the hand-off SDC against sign-off's worst slacks (runs/views.rst).
 # The self-tests damage each view once.
 FINAL_SPEF_DIR = $(BUILD)/$(VARIANT)-final-parasitics/parasitics
 .PHONY: check-views check-views-selftest check-handoff
 check-views:
-	status=0; for corner in slow fast; do \
+	status=0; for corner in slow typical fast; do \
 		CORNER=$$corner VIEWS=$(VIEWS) NETLIST=$(RESULTS)/8_hold.v SPEF_DIR=$(FINAL_SPEF_DIR) \
 			sta -no_init -no_splash -threads $(NUM_CORES) -exit signoff/checks/views_liberty.tcl || status=1; \
 	done; \

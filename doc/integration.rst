@@ -8,9 +8,10 @@ fallback median never reaches across instances, so channel 0 and channel 63 of a
 neighbour each. Behaviour at the ports and registers is specified in *Interface of the spectral
 interference gate*, and the design in *Specification of the spectral interference gate*.
 
-The outline is 216.648 by 162.540 um. The final layout holds 45,766 placed
-standard cells (7,058.7 um2) and seven SRAM macros (9,123.192 um2). Every
-figure of the final layout in these notes comes from run S4 (``make signoff`` from a clean checkout of commit 77edbdc).
+The outline is 216.648 by 162.540 um. The final layout holds 45,634 placed
+standard cells (7,048.8 um2) and seven SRAM macros (9,123.192 um2). Every
+figure of the final layout in these notes comes from run S5 (``make signoff`` from a clean checkout of
+commit 3d73d62), the layout of release 1.0.1.
 
 Hand-off views
 --------------
@@ -213,14 +214,19 @@ the one ``clk`` pin and are synchronous. The block has no asynchronous clock dom
 - ``axil_clk`` stops during a joint reset. In ``shift`` it follows ``clk`` through the open gate and is
   timed as a data output.
 
-Insertion is the latest arrival at a register or SRAM clock pin, and skew is the latest less the
-earliest, as ``make check-clock`` measures them with sign-off's extraction. The reference register is
+Insertion is the latest arrival at a clock pin, and skew is the latest less the earliest, each pin's
+arrival being the mean of its early and late arrival with the SDC's derates, as ``make check-clock``
+measures them with sign-off's extraction (*Specification of the spectral interference gate*, section
+"Clock tree and power grid"). The ``clk`` rows count every register, those behind the ``clk_axil`` gate
+included, and the skew is given again with the seven SRAMs, which are clocked about 20 ps early on
+purpose. The reference register is
 the one nearest the mean register arrival, and the port budgets count from its clock arrival (taken
-midway between early and late). The ``axil_clk`` row is the delay from the ``clk`` pin to a rising
-edge at the ``axil_clk`` pin, early and late with the SDC's derates, its driver and a 5 fF load, in flat
-timing of the final netlist with sign-off's extraction (views run V1 on the layout of run S4). The timing
-models carry the late figure without derates and with an ideal edge at ``clk`` (268.0 ps at SS, 186.8 ps
-at FF), which the Liberty check compares with flat timing.
+midway between early and late). The ``axil_clk`` row is the delay from the ``clk`` pin to a rising edge at the ``axil_clk`` pin,
+early and late, without derates and with an ideal edge at ``clk``, in flat timing of the final netlist
+with sign-off's extraction, as ``make check-views`` prints it. The timing model of each corner carries
+the late figure within 0.03 ps (268.50 ps at SS, 214.96 ps at TT, 186.95 ps at FF). With the SDC's
+driver and derates, views run V1 on the layout of release 1.0 read 247.6 to 286.7 ps at SS, 198.1 to
+229.1 ps at TT and 172.2 to 198.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -230,36 +236,42 @@ at FF), which the Liberty check compares with flat timing.
      - TT
      - FF
    * - ``clk`` insertion
-     - 276.5
-     - 228.2
-     - 204.4
-   * - ``clk`` skew
-     - 77.5
-     - 66.7
-     - 62.0
+     - 245.6
+     - 201.0
+     - 178.6
+   * - ``clk`` skew, registers
+     - 38.9
+     - 32.7
+     - 30.1
+   * - ``clk`` skew, registers and SRAMs
+     - 43.5
+     - 37.1
+     - 34.1
    * - ``clk`` mean arrival at the registers
-     - 229.3
-     - 185.7
-     - 163.9
+     - 229.6
+     - 185.9
+     - 164.0
    * - ``clk_axil`` insertion
-     - 231.5
-     - 186.8
-     - 163.9
+     - 223.0
+     - 180.5
+     - 158.9
    * - ``clk_axil`` skew
-     - 48.6
-     - 36.1
-     - 29.3
+     - 16.3
+     - 12.2
+     - 10.4
    * - ``clk_axil`` mean arrival at the registers
-     - 213.0
-     - 173.2
-     - 152.8
+     - 214.1
+     - 173.9
+     - 153.5
    * - ``axil_clk`` pin, early and late
-     - 247.6, 286.7
-     - 198.1, 229.1
-     - 172.2, 198.8
+     - 255.9, 268.5
+     - 205.3, 215.0
+     - 178.8, 187.0
 
-The reference registers are ``u_chirp_detector/center_number[1]$_DFFE_PP_`` (``delay3_number[7]`` for the reset inputs) for ``clk`` and
-``u_axil_regs/peak_threshold_high[1]$_SDFF_PP0_`` for ``clk_axil``. The limits are 350 ps of insertion on ``clk``,
+The hand-off SDCs of release 1.0.1 name their reference pins at ``u_noise_floor/g_stage[47].value[11]$_DFF_P_``
+(``u_chirp_detector/center_number[7]$_DFFE_PP_`` for the reset inputs) for ``clk`` and
+``u_axil_regs/write_data[4]$_DFF_P_`` for ``clk_axil``, the registers whose arrivals come nearest those
+of sign-off's reference registers. The limits are 350 ps of insertion on ``clk``,
 420 ps on ``clk_axil`` and 80 ps of skew at every corner.
 
 For balancing the SoC tree, ``clk`` is a sink with the insertion delay of the table, which the Liberty
@@ -289,44 +301,44 @@ outside the block. The slack is the block's own margin on top of the budget.
      - west
      - ``clk``
      - 376 ps
-     - 141.1
-     - 7.8
+     - 141.2
+     - 9.5
    * - ``s_axis_tready``
      - west
      - ``clk``
      - 376 ps
-     - 314.9
-     - 68.6
+     - 307.2
+     - 70.4
    * - ``det_ready``
      - east
      - ``clk``
      - 423 ps
-     - 251.0
-     - 14.6
+     - 250.2
+     - 15.0
    * - ``det_data``, ``det_valid``
      - east
      - ``clk``
      - 423 ps
-     - 335.9
-     - 35.3
+     - 336.9
+     - 34.4
    * - ``s_axil_`` inputs
      - north
      - ``clk_axil``
      - 941 ps
-     - 506.9
-     - 14.6
+     - 509.2
+     - 9.2
    * - ``s_axil_`` outputs, ``irq``
      - north
      - ``clk_axil``
      - 941 ps
-     - 572.7
-     - 37.4
+     - 580.4
+     - 46.3
    * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
      - south
      - ``clk``
      - 2.5 ns
      - 2,187.6 (worst of the mode)
-     - 6.1 (worst of the mode)
+     - 1.4 (worst of the mode)
 
 The AXI4-Lite budgets count from ``clk_axil`` at its reference register, while the fabric is clocked from
 ``axil_clk``. The delay from the ``axil_clk`` pin to the fabric's registers is therefore part of the
@@ -424,7 +436,7 @@ balanced in length. The SRAMs have no test logic and are on no chain.
   stage of a reset synchronizer always follows its first.
 
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the final netlist and
-compares it at ``scan_out``: it passes on all eight chains of the final layout (``make check-scan`` in run S4).
+compares it at ``scan_out``: it passes on all eight chains of the final layout (``make check-scan`` in run S5).
 
 What rests on the SRAM views
 ----------------------------
@@ -457,12 +469,12 @@ interference gate*, section "Known weaknesses"):
 
 The layout has these weaknesses, which no sign-off check fails:
 
-- Hold at FF has 6.1 ps of margin. Timing of the block inside a larger design, with
-  its views or flat, can read a few picoseconds worse.
-- ``clk`` skew is 77.5 ps at SS against the 80 ps target in our own clock check. Sign-off reports a
-  skew figure of 81.3 ps that it does not judge.
+- Hold at FF has 5.8 ps of margin in ``func`` and 1.4 ps in ``shift``, the latter on the AXI4-Lite inputs.
+  Timing of the block inside a larger design, with its views or flat, can read a few picoseconds worse.
+- Setup at SS has 9.6 ps of margin, on a path inside the block.
+- The timing models hold the figures of an ideal ``clk`` edge (see "Timing models").
 - Sign-off holds register clock pins to 60 ps of slew and does not count a clock gate's clock pin. Our
-  own clock check holds gates and SRAMs to the same 60 ps (42.6 ps and 25.3 ps at TT).
+  own clock check holds gates and SRAMs to the same 60 ps (43.6 ps and 25.3 ps at TT).
 - Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 windows), not on
   the whole die.
 - With several corners loaded in one OpenSTA session, ``clk_axil`` takes the other corner's latency up to

@@ -1,5 +1,48 @@
-Release 1.0 of the spectral interference gate
-=============================================
+Releases of the spectral interference gate
+==========================================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the layout of run S5, built by ``make signoff`` from a clean checkout of commit
+3d73d62, which gave ``SIGNOFF PASS ifg: 28 passed`` with every check of our own passing. ``make views``
+wrote the views in the same checkout, the hand-off SDCs included. The RTL, the outline and the pins are
+those of release 1.0.
+
+For an integrator, every view differs from 1.0, because the clock tree was rebuilt and the layout routed
+again:
+
+- The clock tree is new. ``clk`` skew at SS is 38.9 ps over the registers and 43.5 ps with the SRAMs,
+  against 81.3 ps for release 1.0 by the same measure, and insertion is 245.6 ps against 270.1.
+- The Liberty views now carry every AXI4-Lite arc related to ``clk``, setup and hold with the block's
+  derates, and clock-to-output equal to flat timing. Their tables hold the figures of an ideal ``clk``
+  edge (integration notes, "Timing models").
+- The GDS, LEF, netlist, SPEF, scan chain file and hand-off SDCs are those of the new layout. The pin
+  positions and the abstract's outline are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View check
+     - Result
+   * - Liberty at SS, TT and FF against flat timing
+     - pass, worst 0.06 ps (SS)
+   * - abstract LEF against the DEF and the pin order
+     - pass
+   * - netlist against the layout and the chain file
+     - pass
+   * - hand-off SDC against sign-off's worst slacks, SS and FF, each mode
+     - pass, 8 of 8 within 1 ps
+   * - self-tests of the view checks and of the hand-off SDC check
+     - 16 of 16 cases caught; the damaged SDC fails 2 of 8
+
+Known weaknesses for an integrator are setup +9.6 ps at SS (``func``) and hold +1.4 ps at FF in
+``shift``, on the AXI4-Lite inputs, both thinner than in release 1.0, the ideal ``clk`` edge of the
+timing models (5.0 ps at SS), paths through the SRAMs that rest on typical-only views, and a DRC deck
+run on 75 of the die's 374 windows. The design review lists them all.
+
+Release 1.0
+-----------
 
 Release 1.0 is the layout of run S4, built by ``make signoff`` from a clean checkout of commit 77edbdc
 (*Closure at the frozen outline* in ``runs/``). Sign-off gave ``SIGNOFF PASS ifg: 28 passed``, with

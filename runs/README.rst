@@ -207,3 +207,33 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,059
      - SIGNOFF PASS, 29 passed, record compared; CI 8 passed, 0 failed from a fresh clone
+   * - T1 tree: gate amid its branches, register file's ungated leaves balanced
+     - 5d1d4af
+     - global route
+     - +6.8 (SS)
+     - 0
+     - +10.0 (both corners)
+     - 0
+     -
+     -
+     - taken on: ``clk`` skew 55.1 ps at the tree (S4's 78.4), 41.7 ps on the routed database (``closure.rst``)
+   * - V1 Liberty views on S4's layout
+     - 18fdf83
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - Liberty check passes at SS and FF (worst -0.08 ps), self-test 16 of 16 (``views.rst``)
+   * - S5 ``make signoff``, clean checkout
+     - 3d73d62 (stages to the GDS from the main checkout, equal hashes)
+     - sign-off
+     - +9.6 (SS)
+     - 0
+     - +1.4 (FF, ``shift``)
+     - 0
+     - 0
+     - 7,049
+     - SIGNOFF PASS; every check of our own passes, 7 of 7 self-test cases; ``clk`` skew 38.9 ps, 43.5 with SRAMs (``closure.rst``)

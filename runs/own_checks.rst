@@ -34,10 +34,10 @@ SPEF of E1. Every check failed on its damage, and the run ended with
        congestion iterations
      - ``OVERFLOW FAIL: 234993 tracks over capacity in 60558 GCells against none``
    * - clock tree
-     - the leaf buffer with the most sinks (``clock_leaf_6120_8``, 41 sinks) swapped from
-       BUFx12f_ASAP7_75t_SL to BUFx2_ASAP7_75t_SL
-     - ``CLOCK clk FAIL at slow: insertion 293.6 ps against at most 350, skew 95.6 ps against at most
-       80, 8890 sinks (7 SRAMs)``
+     - the leaf buffer with the most sinks and the buffer that drives it swapped to BUFx2_ASAP7_75t_L
+       (run S5: ``clock_leaf_15623_1``, 31 sinks, and ``clock_branch_15623_0``)
+     - ``CLOCK clk registers FAIL at slow: insertion 336.5 ps against at most 350, skew 129.8 ps
+       against at most 80, 9007 sinks (0 SRAMs)``
    * - scan shift
      - SE of ``u_axil_regs/cfg_floor_shift[0]`` tied low by an added TIELO cell
      - ``SCAN FAIL: a pattern did not arrive intact``
@@ -49,7 +49,11 @@ SPEF of E1. Every check failed on its damage, and the run ended with
 Notes on the damages
 --------------------
 
-The weak leaf buffer is caught at SS only. The same tree stays inside the limits at the other corners::
+On the tree of run S5 the leaf alone, swapped to BUFx2_ASAP7_75t_SL as before, made its registers 30 ps
+late at SS and left 73.3 ps of skew, so the check passed its skew lines and the self-test missed it
+(``SELFTEST clock: MISSED``). The damage therefore weakens the leaf's driver too. The figures below are
+those of the first damage on an earlier tree, where the weak leaf buffer was caught at SS only
+and the tree stayed inside the limits at the other corners::
 
     CLOCK clk FAIL at slow: insertion 293.6 ps against at most 350, skew 95.6 ps against at most 80
     CLOCK clk PASS at typical: insertion 232.9 ps against at most 350, skew 72.1 ps against at most 80

@@ -531,6 +531,53 @@ Not checked
   netlist and SPEF, so their agreement shows that every arc was edited as intended. It is no
   characterization of the block by an independent method.
 
+Views of release 1.0.1
+----------------------
+
+``make views`` wrote every hand-off view of run S5 in its clean checkout (commit 3d73d62) on four
+threads, the hand-off SDCs included, from the final database ``8_hold`` and a fresh sign-off extraction.
+A session of ``flow/views.tcl`` took about 5 minutes a corner. Its log line at SS::
+
+    timing model: 1256 constraints derated, 196 clock-to-output tables from this session,
+    write_timing_model within +0.000 ps of its constraints and -14.126 ps of its delays, 4 tables
+    dropped (axil_clk rising_edge cell_fall, axil_clk rising_edge fall_transition, axil_clk falling_edge
+    cell_rise, axil_clk falling_edge rise_transition)
+
+``make check-views`` on those views passed every item at SS and FF, and the same script at TT (run by hand
+at commit 3d73d62, and part of ``make check-views`` from the commit that records this)::
+
+    LIBERTY PASS at slow: s_axil_ clock-to-output, 74 arcs on 41 pins, worst -0.04 ps (s_axil_awready rising_edge fall)
+    LIBERTY PASS at slow: axil_clk from clk, rise early 255.93 late 268.53 ps flat, 268.50 ps in the model, fall early 274.04 late 287.87 ps flat, 287.82 ps in the model
+    LIBERTY PASS at typical: axil_clk from clk, rise early 205.28 late 214.97 ps flat, 214.96 ps in the model, fall early 216.22 late 227.74 ps flat, 227.72 ps in the model
+    LIBERTY PASS at fast: axil_clk from clk, rise early 178.82 late 186.97 ps flat, 186.95 ps in the model, fall early 186.55 late 196.64 ps flat, 196.63 ps in the model
+    LIBERTY PASS at fast: clk capacitance 3.185 fF in the model, 3.185 fF flat (pins 2.832, wire 0.353)
+    LEF PASS: obstructions over the die on 9 of the 9 layers that the DEF's wires use
+    NETLIST PASS: 45641 instances of 135 cells, 0 cells without a Liberty view
+    NETLIST PASS: chain 7: 1126 flops to scan_out[7], not inverting, against 1126 and not inverting in the chain file
+
+The worst Liberty difference was 0.06 ps at SS (``irq``) and 0.02 ps at FF. ``make check-views-selftest``
+on the same views, four of its sixteen lines, cut at 150 characters::
+
+    SELFTEST liberty-arc: fails on the setup arc of det_ready 30 ps later as expected: LIBERTY FAIL at slow: det_ setup, 2 arcs on 1 pin, worst +30.00 ps
+    SELFTEST liberty-clock-edge: fails on a falling axil_clk after a rising clk edge as expected: LIBERTY FAIL at slow: axil_clk clock-to-output, 2 arcs o
+    SELFTEST lef-edge: fails on s_axis_tvalid on the east edge as expected: LEF FAIL: west edge, 265 pins on M4 against 266 in the pin order file, 1 off t
+    SELFTEST netlist-chain: fails on \u_axil_regs/cfg_floor_shift[0]$_SDFFE_PP1P_ and \u_axil_regs/cfg_floor_shift[1]$_SDFFE_PP1P_ swapped as expected: NE
+    16 of 16 cases fail as expected
+
+``make check-handoff`` against the sign-off of run S5::
+
+    HANDOFF SDC PASS func SS setup: 9.567 ps, sign-off 9.567 ps, difference -0.000 ps
+    HANDOFF SDC PASS func FF hold: 5.779 ps, sign-off 5.779 ps, difference +0.000 ps
+    HANDOFF SDC PASS shift FF hold: 1.719 ps, sign-off 1.407 ps, difference +0.312 ps
+    HANDOFF SDC PASS: 8 of 8 worst slacks within 1 ps of sign-off's, on the database that sign-off judged
+
+and with ``--damage`` (``signoff/checks/handoff_sdc.sh build/flow/views/base build/flow/signoff-whole --damage``)::
+
+    damage: 265 spectrum inputs of ifg_func.sdc with a minimum input delay of -20 ps instead of 0
+    HANDOFF SDC FAIL func SS hold: 18.617 ps, sign-off 28.475 ps, difference -9.858 ps
+    HANDOFF SDC FAIL func FF hold: -10.762 ps, sign-off 5.779 ps, difference -16.541 ps
+    HANDOFF SDC FAIL: 2 misses; worst slacks must be within 1 ps of sign-off's at SS and FF in both modes
+
 Hand-off constraints
 --------------------
 

@@ -569,3 +569,62 @@ The output of the script, unchanged::
                           159.2   data required time
                            12.9   slack (MET)
 
+Run S5
+------
+
+The same script on the sign-off folder and final database of run S5, the layout of release 1.0.1, in its
+clean checkout::
+
+    flow/worst_paths.sh build/flow/signoff-whole build/flow/results/asap7/ifg/base/8_hold.odb build/worst_paths/excerpts.txt
+    WORST PATHS PASS: 20 excerpts in /var/cache/ifg-clean3-build/worst_paths/excerpts.txt
+
+The worst setup path is the one of run S4 (``update_phase[1]`` to ``update_word[248]``), 22.6 ps worse,
+because its capture register lost the late clock of the merge gate's far branch. The worst hold path in
+``shift`` is an AXI4-Lite input (``s_axil_wdata[3]``), whose capture register is now later against the
+reference register of ``clk`` (*Closure at the frozen outline*, section "Run S5").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack (ps)
+   * - func SS setup: worst path
+     - 9.6
+   * - func SS setup: s_axis_ inputs
+     - 141.2
+   * - func SS setup: s_axis_ outputs
+     - 307.2
+   * - func SS setup: det_ inputs
+     - 250.2
+   * - func SS setup: det_ outputs
+     - 336.9
+   * - func SS setup: s_axil_ inputs
+     - 509.2
+   * - func SS setup: s_axil_ outputs
+     - 580.4
+   * - func SS setup: irq
+     - 634.1
+   * - func FF hold: worst path
+     - 5.8
+   * - func FF hold: s_axis_ inputs
+     - 9.5
+   * - func FF hold: s_axis_ outputs
+     - 70.4
+   * - func FF hold: det_ inputs
+     - 15.0
+   * - func FF hold: det_ outputs
+     - 34.4
+   * - func FF hold: s_axil_ inputs
+     - 9.2
+   * - func FF hold: s_axil_ outputs
+     - 46.3
+   * - func FF hold: irq
+     - 48.9
+   * - shift SS setup: worst path
+     - 2187.6
+   * - shift SS setup: axil_clk
+     - 2412.6
+   * - shift FF hold: worst path
+     - 1.4
+   * - shift FF hold: axil_clk
+     - 13.2

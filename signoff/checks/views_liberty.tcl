@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
-set suffix [dict get {slow SS fast FF} $corner]
+set suffix [dict get {slow SS typical TT fast FF} $corner]
 set model_file $::env(VIEWS)/ifg_$suffix.lib
 set netlist $::env(NETLIST)
 set spef $::env(SPEF_DIR)/$suffix.spef

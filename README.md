@@ -7,45 +7,49 @@ velocity detections. It is hardened on ASAP7 as one flat macro with seven SRAMs 
 
 ![Routed ifg, SRAM band along the north edge](doc/images/ifg_routed.png)
 
-The picture is the final database of run S4 (see `runs/`), drawn by `make picture` without the supply
+The picture is the final database of run S5 (see `runs/`), drawn by `make picture` without the supply
 straps: the seven SRAMs in a band along the north edge, the logic band below in data-flow order, spectrum
 pins on the west edge and detections on the east. `doc/images/ifg_clock.png` shows the clock nets alone,
 and `doc/images/ifg_placed.png` the placed database of run P4.
 
 ## Status
 
-**Release 1.0** is the layout of run S4 at commit 77edbdc, with its views and checks at edc748d (`doc/release.rst`); the release run there gives `SIGNOFF PASS` (29 passed) and CI passes. `make signoff` from a clean
-checkout of that commit ends in `SIGNOFF PASS` with every check of our own passing, the outline goal
-included. `signoff/pending` is empty. Open: the Liberty views fail our own view check (no `clk_axil`
-arcs, setup and hold without the SDC's derates, clock-to-output 6 to 14 ps above flat timing), so an
-integrator should time the block flat or with margin until they are fixed (`runs/views.rst`). The other
-weaknesses, among them 6.1 ps of hold at FF and 77.5 ps of `clk` skew against 80, are listed under
-"Known weaknesses" in the design review.
+**Release 1.0.1** is the layout of run S5, built and signed off by `make signoff` from a clean checkout of
+commit 3d73d62, with the views of `make views` in the same checkout (`doc/release.rst`). Sign-off gives
+`SIGNOFF PASS` (28 passed) and every check of our own passes, the outline goal included. The view checks
+pass: Liberty at SS and FF within 2 ps of flat timing, the abstract and the netlist against the layout,
+and the hand-off SDCs against sign-off's worst slacks. `signoff/pending` is empty. Against release 1.0,
+the clock tree was reworked (`clk` skew 38.9 ps at SS against 81.3 by the same measure) and the Liberty
+views were fixed. The RTL, outline and pins are those of release 1.0.
+
+The margins are thinner than in release 1.0: setup +9.6 ps at SS and hold +1.4 ps at FF in `shift`, on
+the AXI4-Lite inputs, under the 5 ps kept for flat timing at the parent. These and the other weaknesses
+are listed under "Known weaknesses" in the design review.
 
 **RTL freeze**: the RTL is frozen at commit daabaa0 (the last change to `rtl/` and `design.json`), and
 the outline with it: die 216.648 x 162.540 um (35,213.97 um2), core 211.248 x 157.140 um.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel interval | at most 288 cycles | 288 | S4 |
-| Latency, last beat to last word | at most 320 cycles | 296 | S4 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.81% and 97.5%; pass | S4 |
-| Cells | about 50,000 | 45,766 placed (43,406 at synthesis) | S4 |
-| Setup, `func` | slack at least 0 at every corner | +32.2 ps at SS, +236.3 at TT, +287.2 at FF | S4 |
-| Hold | slack at least 0 at every corner (5 ps kept for the parent) | +30.2 ps at SS, +16.5 at TT, +6.1 at FF, both modes | S4 |
-| Outline | die area 35,213 to 35,215 um2 | 35,213.97 um2 | S4 |
-| Utilization at floorplan | 46% | 45.91% | S4, `make check-utilization` |
-| SLVT share | at most 32% | 15.75% of cells | S4, `make check-slvt` |
-| Clock insertion, skew | `clk` 350 ps, `clk_axil` 420 ps, skew 80 ps | `clk` 276.5 ps, skew 77.5; `clk_axil` 231.5 ps, skew 48.6 (SS) | S4, `make check-clock` |
-| Clock pin slew | at most 60 ps at TT | registers 37.4 ps, gates 42.6, SRAMs 25.3 | S4, `make check-clock` |
-| Global-route overflow, ranking region above 90% | 0, at most 2% | 0; 0.17% | S4, `make check-congestion` |
-| DRC, LVS | clean | 0 violations on the sampled windows; no short or open | S4 |
-| Static IR drop | at most 2% per rail | 0.93% VDD, 0.84% VSS | S4 |
-| Power at TT, workload | (recorded) | 49.54 mW, 1.07 mW of it leakage | S4 |
-| Scan shift, four-state | pass | pass on 8 chains of the final layout; pass | S4 |
-| Hand-off SDC against sign-off | within 1 ps | 8 of 8 worst slacks | views of S4, `make check-handoff` |
-| LEF and netlist against the layout | agree | pass | views of S4, `make check-views` |
-| Liberty against flat timing | within 2 ps | fail (see Status) | views of S4, `make check-views` |
+| Pixel interval | at most 288 cycles | 288 | S5 |
+| Latency, last beat to last word | at most 320 cycles | 296 | S5 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 99.81% and 97.5%; pass | S5 |
+| Cells | about 50,000 | 45,634 placed (43,406 at synthesis) | S5 |
+| Setup, `func` | slack at least 0 at every corner | +9.6 ps at SS, +234.0 at TT, +286.7 at FF | S5 |
+| Hold | slack at least 0 at every corner (5 ps kept for the parent) | `func` +28.5 ps at SS, +15.5 at TT, +5.8 at FF; `shift` +22.3, +8.4, +1.4 | S5 |
+| Outline | die area 35,213 to 35,215 um2 | 35,213.97 um2 | S5 |
+| Utilization at floorplan | 46% | 45.91% | S5, `make check-utilization` |
+| SLVT share | at most 32% | 15.79% of cells | S5, `make check-slvt` |
+| Clock insertion, skew | `clk` 350 ps, `clk_axil` 420 ps, skew 80 ps | `clk` 245.6 ps, skew 38.9 (registers), 43.5 (with SRAMs); `clk_axil` 223.0 ps, skew 16.3 (SS) | S5, `make check-clock` |
+| Clock pin slew | at most 60 ps at TT | registers 37.2 ps, gates 43.6, SRAMs 25.3 | S5, `make check-clock` |
+| Global-route overflow, ranking region above 90% | 0, at most 2% | 0; 0.16% | S5, `make check-congestion` |
+| DRC, LVS | clean | 0 violations on the sampled windows; no short or open | S5 |
+| Static IR drop | at most 2% per rail | 0.93% VDD, 0.84% VSS | S5 |
+| Power at TT, workload | (recorded) | 49.53 mW, 1.07 mW of it leakage | S5 |
+| Scan shift, four-state | pass | pass on 8 chains of the final layout; pass | S5 |
+| Hand-off SDC against sign-off | within 1 ps | 8 of 8 worst slacks | views of S5, `make check-handoff` |
+| LEF and netlist against the layout | agree | pass | views of S5, `make check-views` |
+| Liberty against flat timing | within 2 ps | pass at SS, TT and FF, worst 0.06 ps | views of S5, `make check-views` |
 
 ## Layout of the repository
 
