@@ -41,6 +41,12 @@ Known weaknesses for an integrator are setup +9.6 ps at SS (``func``) and hold +
 timing models (5.0 ps at SS), paths through the SRAMs that rest on typical-only views, and a DRC deck
 run on 75 of the die's 374 windows. The design review lists them all.
 
+The release run, ``signoff run signoff/ifg.toml --release -j 4`` in the clean checkout at commit c6d0793
+on the layout of run S5, compared the committed ``runs/signoff.csv`` and ended in ``SIGNOFF PASS ifg: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``. ``make check-views`` at that commit
+passed at SS, TT and FF. The CI script passed from a fresh clone of commit c6d0793 with an empty ``HOME``
+(``8 passed, 0 failed``).
+
 Release 1.0
 -----------
 

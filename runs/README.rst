@@ -237,3 +237,13 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,049
      - SIGNOFF PASS; every check of our own passes, 7 of 7 self-test cases; ``clk`` skew 38.9 ps, 43.5 with SRAMs (``closure.rst``)
+   * - R1.0.1 release run and CI
+     - c6d0793 (layout of S5)
+     - sign-off with ``--release``
+     - +9.6 (SS)
+     - 0
+     - +1.4 (FF, ``shift``)
+     - 0
+     - 0
+     - 7,049
+     - SIGNOFF PASS, 29 passed, record compared; CI 8 passed, 0 failed from a fresh clone
