@@ -128,9 +128,9 @@ check-selftest:
 		FINAL_SPEF_DIR=$(SPEF_DIR) signoff/checks/selftest.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow through placement, with the placed design held to its floorplan,
-# scan and constraint targets.
-ci: model-test function four-state place check-placed early check-utilization
+# The function checks of release 1.0.1 and of the patched copy of release 1.1 (eco/eco.mk), and the
+# flow through placement, with the placed design held to its floorplan, scan and constraint targets.
+ci: model-test function four-state eco-model-test eco-bench place check-placed early check-utilization
 	$(MAKE) --no-print-directory check-slvt ODB=$(RESULTS)/4_place.odb
 
 # CLOCK TREE
@@ -204,26 +204,33 @@ gds: $(RESULTS)/8_hold.gds
 # The hand-off views of the final layout: Liberty at SS, TT and FF, each written in a session of its
 # own, the abstract LEF, the netlist, the SPEF of each corner, the SDC of each mode, the GDS and the
 # order of the scan chains.
-VIEWS = $(BUILD)/views/$(VARIANT)
-FINAL_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-final-parasitics/parasitics/$(corner).spef)
-$(FINAL_SPEF) &: $(RESULTS)/8_hold.odb $(RESULTS)/8_hold.gds
-	signoff run signoff/ifg.toml -D variant=$(VARIANT) --only parasitics --out $(BUILD)/$(VARIANT)-final-parasitics
-views: $(FINAL_SPEF) $(RESULTS)/8_hold.gds
+# FINAL names the layout whose views are written (release 1.0.1's by default, eco/eco.mk gives
+# release 1.1's) and FINAL_TAG the folders of its extraction and logs.
+FINAL ?= $(RESULTS)/8_hold
+FINAL_TAG ?= final
+VIEWS ?= $(BUILD)/views/$(VARIANT)
+FINAL_SPEF_DIR = $(BUILD)/$(VARIANT)-$(FINAL_TAG)-parasitics/parasitics
+FINAL_SPEF = $(foreach corner,SS TT FF,$(FINAL_SPEF_DIR)/$(corner).spef)
+VIEWS_LOG = $(BUILD)/$(VARIANT)$(subst -final,,-$(FINAL_TAG))
+$(FINAL_SPEF) &: $(FINAL).odb $(FINAL).gds
+	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=$(notdir $(FINAL)) --only parasitics \
+		--out $(BUILD)/$(VARIANT)-$(FINAL_TAG)-parasitics
+views: $(FINAL_SPEF) $(FINAL).gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
-		export CORNER=$$corner SPEF_DIR=$(BUILD)/$(VARIANT)-final-parasitics/parasitics VIEWS=$(VIEWS); \
-		$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-views-$$corner.log; \
+		export CORNER=$$corner SPEF_DIR=$(FINAL_SPEF_DIR) VIEWS=$(VIEWS) FINAL_ODB=$(FINAL).odb; \
+		$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOG)-views-$$corner.log; \
 	done
-	cp $(RESULTS)/8_hold.gds $(VIEWS)/ifg.gds
+	cp $(FINAL).gds $(VIEWS)/ifg.gds
 	for mode in func shift; do \
-		export MODE=$$mode ODB=$(RESULTS)/8_hold.odb VIEWS=$(VIEWS) SPEF_DIR=$(BUILD)/$(VARIANT)-final-parasitics/parasitics \
-			HANDOFF_WORK=$(BUILD)/$(VARIANT)-handoff-sdc; $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
-			| tee $(BUILD)/$(VARIANT)-handoff-$$mode.log; \
+		export MODE=$$mode ODB=$(FINAL).odb VIEWS=$(VIEWS) SPEF_DIR=$(FINAL_SPEF_DIR) \
+			HANDOFF_WORK=$(VIEWS_LOG)-handoff-sdc; $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
+			| tee $(VIEWS_LOG)-handoff-$$mode.log; \
 	done
-	mkdir -p $(BUILD)/$(VARIANT)-views-chains
-	ODB=$(RESULTS)/8_hold.odb SCAN_OUT=$(BUILD)/$(VARIANT)-views-chains $(CHECK_OPENROAD) signoff/checks/scan_chains.tcl \
-		> $(BUILD)/$(VARIANT)-views-chains.log
-	cp $(BUILD)/$(VARIANT)-views-chains/chains.txt $(VIEWS)/ifg_scan_chains.txt
+	mkdir -p $(VIEWS_LOG)-views-chains
+	ODB=$(FINAL).odb SCAN_OUT=$(VIEWS_LOG)-views-chains $(CHECK_OPENROAD) signoff/checks/scan_chains.tcl \
+		> $(VIEWS_LOG)-views-chains.log
+	cp $(VIEWS_LOG)-views-chains/chains.txt $(VIEWS)/ifg_scan_chains.txt
 	ls -l $(VIEWS)
 
 # VIEW CHECKS
@@ -231,33 +238,33 @@ views: $(FINAL_SPEF) $(RESULTS)/8_hold.gds
 # netlist with its SPEF, the abstract against the DEF and the pin order, the netlist against the
 # layout and the chain file, and the hand-off SDC against sign-off's worst slacks (runs/views.rst).
 # The self-tests damage each view once.
-FINAL_SPEF_DIR = $(BUILD)/$(VARIANT)-final-parasitics/parasitics
 .PHONY: check-views check-views-selftest check-handoff
 check-views:
 	status=0; for corner in slow typical fast; do \
-		CORNER=$$corner VIEWS=$(VIEWS) NETLIST=$(RESULTS)/8_hold.v SPEF_DIR=$(FINAL_SPEF_DIR) \
+		CORNER=$$corner VIEWS=$(VIEWS) NETLIST=$(FINAL).v SPEF_DIR=$(FINAL_SPEF_DIR) \
 			sta -no_init -no_splash -threads $(NUM_CORES) -exit signoff/checks/views_liberty.tcl || status=1; \
 	done; \
-	$${PYTHON_EXE:-python3} signoff/checks/views_lef.py $(VIEWS)/ifg.lef $(RESULTS)/8_hold.def flow/ifg.pins || status=1; \
-	ODB=$(RESULTS)/8_hold.odb NETLIST=$(VIEWS)/ifg.v CHAINS=$(VIEWS)/ifg_scan_chains.txt \
+	$${PYTHON_EXE:-python3} signoff/checks/views_lef.py $(VIEWS)/ifg.lef $(FINAL).def flow/ifg.pins || status=1; \
+	ODB=$(FINAL).odb NETLIST=$(VIEWS)/ifg.v CHAINS=$(VIEWS)/ifg_scan_chains.txt \
 		$(CHECK_OPENROAD) signoff/checks/views_netlist.tcl || status=1; \
 	exit $$status
 check-views-selftest:
-	VIEWS=$(VIEWS) FINAL=$(RESULTS)/8_hold SPEF_DIR=$(FINAL_SPEF_DIR) signoff/checks/views_selftest.sh
+	VIEWS=$(VIEWS) FINAL=$(FINAL) SPEF_DIR=$(FINAL_SPEF_DIR) signoff/checks/views_selftest.sh
 check-handoff:
 	signoff/checks/handoff_sdc.sh $(VIEWS) $(SIGNOFF_OUT)
 
 # PICTURES
 # doc/images/ifg_routed.png and ifg_clock.png are made by this target from the final database.
 PICTURE_DIR ?= doc/images
-picture: $(RESULTS)/8_hold.odb
-	export PICTURE_DIR=$(PICTURE_DIR); $(OPENROAD) flow/picture.tcl
+picture: $(FINAL).odb
+	export PICTURE_DIR=$(PICTURE_DIR) FINAL_ODB=$(FINAL).odb; $(OPENROAD) flow/picture.tcl
 
 .PHONY: cts route eco gds picture views
 
 # SIGN-OFF
 # Every stage to the GDS, the whole sign-off with its figures recorded in runs/signoff.csv, and the
-# project's own checks of what sign-off does not measure. Every step runs; the target fails if any did.
+# project's own checks of what sign-off does not measure, for release 1.0.1; then the same for the
+# layout ECO of release 1.1 (signoff-1.1, eco/eco.mk). Every step runs; the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff-whole
 .PHONY: signoff
 signoff:
@@ -268,6 +275,7 @@ signoff:
 	for check in check-utilization check-slvt check-congestion check-clock check-scan four-state check-selftest; do \
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed signoff-1.1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 # RELEASE 1.1

@@ -293,12 +293,24 @@ record is *Closure at the frozen outline* in ``runs/``.
      - None in the model, which has no ``clk`` transition index. The integration notes give the
        figures as a margin for the parent.
      - views run V1 (a probe of the driver), not the check
+   * - L16
+     - Plateaus measured while a chirp's learning bit was set formed tracks, which could mask targets for
+       up to three pixels after the floor had converged. In the run ``floor`` the uneven rise leaves an
+       896-bin plateau, and its track masked channel 12's target at up bin 300. This was the fourth
+       known weakness of releases 1.0 and 1.0.1.
+     - medium
+     - Release 1.1: a chirp's measurement needs its new learning bit at 0 (*Interface of the spectral
+       interference gate*, "Foreign-chirp detector"). The change is made on the layout of release 1.0.1
+       by the layout ECO, which moves one input pin (*Release 1.1* in ``runs/``).
+     - bench runs ``learning`` and ``floor`` on the patched copy (``make eco-bench``), which fail on the
+       frozen RTL (``make eco-bench-frozen``); sign-off of release 1.1
 
 Known weaknesses
 ----------------
 
-Working cases through the reference model showed four weaknesses that are not fixed. They stay as
-limits of the specification.
+Working cases through the reference model showed four weaknesses. The first three are not fixed and
+stay as limits of the specification. The fourth is fixed in release 1.1 (row L16) and remains in
+releases 1.0 and 1.0.1.
 
 - The learning bit can stay set while a foreign chirp persists through a noise step. That chirp's
   sub-bands are then not flagged, and the floor learns it.
@@ -306,8 +318,8 @@ limits of the specification.
   flagged but not masked.
 - A seeding pixel that holds a foreign chirp loads it into the floor, because no bin of a seeding pixel
   is hot.
-- Plateaus measured while the learning bit is set still form tracks. These can mask targets for up to
-  three pixels after the floor has converged.
+- Releases 1.0 and 1.0.1 only: plateaus measured while the learning bit is set still form tracks.
+  These can mask targets for up to three pixels after the floor has converged.
 
 These weaknesses of the layout remain, and no sign-off check fails them:
 

@@ -464,8 +464,8 @@ interference gate*, section "Known weaknesses"):
 - Only the widest plateau of a chirp is masked. A second, narrower foreign chirp in the same chirp is
   flagged but not masked.
 - A seeding pixel that holds a foreign chirp loads it into the floor.
-- Plateaus measured while the learning bit is set still form tracks, which can mask targets for up to
-  three pixels after the floor has converged.
+- Releases 1.0 and 1.0.1 only: plateaus measured while the learning bit is set still form tracks,
+  which can mask targets for up to three pixels after the floor has converged. Release 1.1 fixes this.
 
 The layout has these weaknesses, which no sign-off check fails:
 

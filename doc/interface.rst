@@ -238,7 +238,13 @@ Each chirp of a pixel is judged on its own. All quantities here are for one chir
 - A sub-band is flagged when any of its bins is in a plateau, unless the chirp's new learning bit is 1.
   With the learning bit set no sub-band of the chirp is flagged, so that a floor that has stepped up
   unevenly keeps learning until no plateau is left.
-- The measurement of the chirp is its widest plateau, if it exists and the chirp is not wide.
+- The measurement of the chirp is its widest plateau, if it exists and the chirp's new learning bit is
+  0. A wide chirp sets the bit, so it is never a measurement, and a narrower plateau is no measurement
+  while the bit stays set. Such a plateau flags no sub-band and is a mask band of its own pixel, as
+  any widest plateau is, but the chirp's track is updated as in a pixel without a measurement.
+
+This is the behaviour of release 1.1. Releases 1.0 and 1.0.1 took the widest plateau as the
+measurement whenever the chirp was not wide, whatever its learning bit.
 
 Tracks
 ------

@@ -153,6 +153,14 @@ chosen by ``+test=NAME``, reads its case with ``$readmemh`` and ends with ``BENC
        odd ``clk`` edges
      - register defaults in the first access, exactly one response per write, ``axil_clk`` restarts
      - R2, C1
+   * - learning (release 1.1: in eco/track_measure.patch, run by ``make eco-bench``)
+     - on channels 3, 20 and 40, a foreign chirp over 1,200 bins, then a narrow plateau for three pixels
+       that keeps the learning bit set, in the up chirp, in the down chirp, and in the up chirp while
+       the down chirp tracks; then pixels with one target inside the narrow plateau's band; on channel 56
+       a wide chirp over a band tracked with the bit at 0
+     - no track from a plateau seen while learning, each target detected from the first pixel after
+       it, the same plateau forms a track once the bit clears
+     - L16
 
 The bench prints ``FIGURE pixel_interval_cycles N`` and ``FIGURE latency_cycles N`` from the workload
 run. Sign-off takes them as the goals ``bench_pixel_interval_cycles`` (at most 288) and

@@ -18,7 +18,7 @@ foreach flavor $threshold_flavors {
 foreach macro $macro_masters {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $results/8_hold.odb
+read_db [expr {[info exists ::env(FINAL_ODB)] ? $::env(FINAL_ODB) : "$results/8_hold.odb"}]
 
 # CONSTRAINTS
 # The model's input arcs must not include the SDC's driving cells, since the parent times its own

@@ -71,7 +71,7 @@ its ASAP7 platform, Yosys, Verilator, Icarus Verilog and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, synthesis through placement, the placed-design check, `signoff run --early` on the placed database, utilization and SLVT share |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the model self-test and bench of release 1.1 on the patched copy (`make eco-model-test eco-bench`), synthesis through placement, the placed-design check, `signoff run --early` on the placed database, utilization and SLVT share |
 | `make bench` | `signoff run signoff/ifg.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | the flow stages; each is redone when its inputs' content changes |
 | `make check-placed`, `make early` | the floorplan and scan targets, and the constraints, on the placed database |
