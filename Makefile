@@ -215,7 +215,11 @@ VIEWS_LOG = $(BUILD)/$(VARIANT)$(subst -final,,-$(FINAL_TAG))
 $(FINAL_SPEF) &: $(FINAL).odb $(FINAL).gds
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=$(notdir $(FINAL)) --only parasitics \
 		--out $(BUILD)/$(VARIANT)-$(FINAL_TAG)-parasitics
-views: $(FINAL_SPEF) $(FINAL).gds
+# make views writes the views of both releases, release 1.1's in $(BUILD)/views/$(VARIANT)-1.1.
+views:
+	$(MAKE) --no-print-directory views-layout
+	$(MAKE) --no-print-directory views-layout $(ECO_FINAL)
+views-layout: $(FINAL_SPEF) $(FINAL).gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
 		export CORNER=$$corner SPEF_DIR=$(FINAL_SPEF_DIR) VIEWS=$(VIEWS) FINAL_ODB=$(FINAL).odb; \
@@ -238,8 +242,19 @@ views: $(FINAL_SPEF) $(FINAL).gds
 # netlist with its SPEF, the abstract against the DEF and the pin order, the netlist against the
 # layout and the chain file, and the hand-off SDC against sign-off's worst slacks (runs/views.rst).
 # The self-tests damage each view once.
-.PHONY: check-views check-views-selftest check-handoff
+.PHONY: check-views check-views-selftest check-handoff views-layout check-views-layout check-views-selftest-layout \
+	check-handoff-layout
 check-views:
+	status=0; $(MAKE) --no-print-directory check-views-layout || status=1; \
+	$(MAKE) --no-print-directory check-views-layout $(ECO_FINAL) || status=1; exit $$status
+check-views-selftest:
+	status=0; $(MAKE) --no-print-directory check-views-selftest-layout || status=1; \
+	$(MAKE) --no-print-directory check-views-selftest-layout $(ECO_FINAL) || status=1; exit $$status
+check-handoff:
+	status=0; $(MAKE) --no-print-directory check-handoff-layout || status=1; \
+	$(MAKE) --no-print-directory check-handoff-layout $(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
+	exit $$status
+check-views-layout:
 	status=0; for corner in slow typical fast; do \
 		CORNER=$$corner VIEWS=$(VIEWS) NETLIST=$(FINAL).v SPEF_DIR=$(FINAL_SPEF_DIR) \
 			sta -no_init -no_splash -threads $(NUM_CORES) -exit signoff/checks/views_liberty.tcl || status=1; \
@@ -248,9 +263,9 @@ check-views:
 	ODB=$(FINAL).odb NETLIST=$(VIEWS)/ifg.v CHAINS=$(VIEWS)/ifg_scan_chains.txt \
 		$(CHECK_OPENROAD) signoff/checks/views_netlist.tcl || status=1; \
 	exit $$status
-check-views-selftest:
+check-views-selftest-layout:
 	VIEWS=$(VIEWS) FINAL=$(FINAL) SPEF_DIR=$(FINAL_SPEF_DIR) signoff/checks/views_selftest.sh
-check-handoff:
+check-handoff-layout:
 	signoff/checks/handoff_sdc.sh $(VIEWS) $(SIGNOFF_OUT)
 
 # PICTURES

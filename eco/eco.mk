@@ -119,15 +119,17 @@ signoff-1.1:
 	echo "make signoff-1.1: every step passed"
 
 # VIEWS OF RELEASE 1.1
-# The same views and view checks as release 1.0.1's, of the ECO layout, in build/flow/views/base-1.1.
+# make views, check-views, check-views-selftest and check-handoff do both releases; these targets
+# do release 1.1 alone, from the ECO layout, in build/flow/views/base-1.1.
 views-1.1:
-	$(MAKE) --no-print-directory views $(ECO_FINAL)
+	$(MAKE) --no-print-directory views-layout $(ECO_FINAL)
 check-views-1.1:
-	$(MAKE) --no-print-directory check-views $(ECO_FINAL)
+	$(MAKE) --no-print-directory check-views-layout $(ECO_FINAL)
 check-views-selftest-1.1:
-	$(MAKE) --no-print-directory check-views-selftest $(ECO_FINAL)
+	$(MAKE) --no-print-directory check-views-selftest-layout $(ECO_FINAL)
 check-handoff-1.1:
-	$(MAKE) --no-print-directory check-handoff $(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory check-handoff-layout $(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
 # doc/images/ifg_eco_nets.png, the two nets that the ECO routed again, is made by this target. The
 # GUI build of openroad draws the highlight, offscreen.
 picture-1.1: $(RESULTS)/9_eco.odb

@@ -9,6 +9,7 @@
 # as 9_eco.odb, with its DEF and netlist.
 
 source flow/common.tcl
+source flow/checks.tcl
 set reports $results/reports
 file mkdir $reports
 set_thread_count $::env(NUM_CORES)

@@ -1,19 +1,21 @@
-Release 1.1 function: no track from a plateau seen while learning
-=================================================================
+Release 1.1: no track from a plateau seen while learning
+========================================================
 
 Releases 1.0 and 1.0.1 took the widest plateau of a chirp as the track measurement whenever the
 chirp was not wide. While the learning bit was set after a wide chirp, the narrower plateaus of a
 floor that was still learning therefore formed tracks, and those tracks could mask real targets
-after the floor had converged. This is the fourth known weakness in the design review. In release 1.1 the measurement is the widest plateau only if the chirp's new learning bit is
-0 (text in ``eco/interface.rst.draft``).
+after the floor had converged. This was the fourth known weakness in the design review (row L16). In
+release 1.1 the measurement is the widest plateau only if the chirp's new learning bit is 0
+(*Interface of the spectral interference gate*, "Foreign-chirp detector"). The change is made on the
+layout of release 1.0.1 by an ECO, so that the frozen tree still builds release 1.0.1.
 
 The frozen tree is not touched. The change is ``eco/track_measure.patch``, which ``make eco-src``
 (``eco/eco.mk``) applies with ``patch -p1 --fuzz=0`` to a copy of ``rtl/``, ``tb/``, ``model/``,
 ``tests/`` and ``design.json`` in ``build/eco/src``. Sign-off runs on that copy through
-``signoff/ifg_eco.toml``, which includes the locked limits and has no layout files yet.
+``signoff/ifg_eco.toml``, which includes the locked limits.
 
-Change
-------
+Change of function
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +45,8 @@ where ``tests/cases`` is the frozen tree's. ``eco/copy_design.py`` writes the de
 ``build/eco/src/tests/cases``: ``design-patched.json`` with the patched RTL, and
 ``design-frozen.json`` with the frozen RTL (``-D rtl=frozen``).
 
-``chirp_learning`` already fed ``stage1_learning``, so the new term adds one gate to the cone of
-``stage1_measured`` and no register. In the synthesized netlist of the frozen RTL (``1_2_yosys.v``)
-the D input of ``stage1_measured`` is an ``OAI22x1`` and a ``NAND2x1`` of ``chirp_valid``,
-``chirp_any``, ``chirp_wide`` and the flop's own output, and the learning term exists only merged
-into the D logic of ``stage1_learning``.
-The cell change of the layout ECO therefore has to bring the old learning bits (``up_old[32]``,
-``down_old[32]``, selected by ``chirp_down``) to that flop.
+``chirp_learning`` already fed ``stage1_learning``, so the new term adds no register. The layout ECO
+below finds that the netlist already holds the new term on a net, and needs no cell.
 
 New cases
 ---------
@@ -129,9 +126,10 @@ survivor of run F4, the load enable of a spectrum bank's output register (*Funct
 own bench still passes unchanged (``signoff run signoff/ifg.toml --only lock,design,bench``: ``PASS
 bench 14 of 14 items passed``).
 
-The draw of 50 mutants did not reach the new term. We therefore changed the term by hand in a copy
-of ``ifg_track_update.v`` and ran the bench of ``signoff/ifg_eco.toml`` on each copy. This is a probe
-and not the ``mutants`` check, and its files are in ``build/eco/probe/`` only.
+The draw of 50 mutants did not reach the new term. The term was therefore changed in copies of
+``ifg_track_update.v``, one change a copy, and the bench of ``signoff/ifg_eco.toml`` ran on each. This
+is a probe and not the ``mutants`` check. Its copies were kept in the build folder only, which has
+since been replaced, so it can't be run again from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +164,3 @@ fourth scene was written. A wide chirp that arrives with the bit at 0 and no tra
 confidence 1 that never masks anything, so the scene puts a tracked band ahead of the wide chirp and
 a target beyond that band after it.
 
-Not run
--------
-
-- Gate-level simulation, equivalence, structure, crossings, timing and every layout check. There is
-  no netlist of the patched RTL until the layout ECO is made, and ``signoff/ifg_eco.toml`` has no
-  layout files.
-- Mutants with another ``--seed``, which might draw the new term in the ``mutants`` check itself.
-- CI on the patched copy. ``make ci`` runs on the frozen tree.
-
-The interface note, the verification plan (a row for the run ``learning``) and the design review
-(its fourth known weakness) still state release 1.0.1. ``design-patched.json`` names the frozen tree's
-``doc/interface.rst`` as its specification until the draft is placed there. The bench now has the
-twelve runs that ``signoff`` allows, so a later case must join an existing run.
