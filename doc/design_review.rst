@@ -323,7 +323,8 @@ releases 1.0 and 1.0.1.
 
 These weaknesses of the layout remain, and no sign-off check fails them:
 
-- Hold at FF keeps 5.8 ps of margin in ``func`` and 1.4 ps in ``shift`` (run S5), under the 5 ps kept for
+- Hold at FF keeps 5.8 ps of margin in ``func`` and 1.4 ps in ``shift`` (run S5; 1.9 ps in release 1.1,
+  run E1), under the 5 ps kept for
   flat timing at the parent. The ``shift`` figure is on the AXI4-Lite inputs, which ``shift`` budgets from
   the reference register of ``clk`` while the register file's gates now take a balancing delay, and the
   hold stage times ``func`` alone. Timing of the block inside a larger design can read a few picoseconds

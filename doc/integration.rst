@@ -13,6 +13,21 @@ standard cells (7,048.8 um2) and seven SRAM macros (9,123.192 um2). Every
 figure of the final layout in these notes comes from run S5 (``make signoff`` from a clean checkout of
 commit 3d73d62), the layout of release 1.0.1.
 
+Release 1.1 is the same layout after a functional ECO (run E1, signed off in run S6; *Release 1.1* in
+``runs/``). Its cells and their places, its pins and its outline are release 1.0.1's; one input pin moved
+to another net, and the router changed the wires of that net, the net it left and a few segments of six
+clock nets. Its figures are release 1.0.1's unless this section says otherwise:
+
+- hold at FF in ``shift`` +1.9 ps (1.0.1: +1.4), at SS +23.2 and TT +8.8 (+22.3 and +8.4);
+- setup at TT +235.5 ps and at FF +286.0 (+234.0 and +286.7), at SS +9.6 as before;
+- ``clk_axil`` insertion at SS 222.9 ps (223.0).
+
+``make views`` writes release 1.1's views to ``build/flow/views/base-1.1/``, in the same files and by the
+same steps as the table below. The LEF is equal to release 1.0.1's. The netlist differs in one
+connection (pin B1 of ``u_track_update/_3572_`` on ``u_track_update/_1772_`` in place of
+``chirp_wide``), the GDS and SPEF in the wires above, and the timing models and hand-off SDCs in their
+figures, by the amounts above or less.
+
 Hand-off views
 --------------
 
@@ -469,7 +484,8 @@ interference gate*, section "Known weaknesses"):
 
 The layout has these weaknesses, which no sign-off check fails:
 
-- Hold at FF has 5.8 ps of margin in ``func`` and 1.4 ps in ``shift``, the latter on the AXI4-Lite inputs.
+- Hold at FF has 5.8 ps of margin in ``func`` and 1.4 ps in ``shift`` (1.9 ps in release 1.1), the latter
+  on the AXI4-Lite inputs.
   Timing of the block inside a larger design, with its views or flat, can read a few picoseconds worse.
 - Setup at SS has 9.6 ps of margin, on a path inside the block.
 - The timing models hold the figures of an ideal ``clk`` edge (see "Timing models").

@@ -1,6 +1,62 @@
 Releases of the spectral interference gate
 ==========================================
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the function: a chirp's widest plateau is its track measurement only
+while the chirp's new learning bit is 0 (*Interface of the spectral interference gate*, "Foreign-chirp
+detector"). It closes the weakness of row L16 of the design review, where plateaus seen while the floor
+was still learning formed tracks that masked targets for up to three pixels.
+
+The change is made on release 1.0.1's layout, as an ECO, and the frozen RTL and flow still build release
+1.0.1. ``eco/track_measure.patch`` changes one line of ``rtl/ifg_track_update.v`` and the model and
+cases in a copy of the tree; ``eco/track_measure_eco.tcl`` moves one input pin of the gate before
+``stage1_measured`` onto the net that already carries the learning term, and routes the two changed
+nets again. No cell is added, removed, resized or moved.
+
+``make signoff`` from a clean checkout of commit d91f6fc (run S6) built release 1.0.1, then the ECO (run
+E1), and gave ``SIGNOFF PASS ifg: 28 passed`` and ``SIGNOFF PASS ifg_eco: 29 passed``, with every
+check of our own passing on both layouts. The sign-off of release 1.1 (``signoff/ifg_eco.toml``) includes
+the same locked limits, compares the layout with the patched RTL synthesized again, and holds it to
+release 1.0.1's final database: ports, pins, pin order, outline, clock tree, placement and base layers
+unchanged (7 of 7), 0 cells added, removed, resized or moved, and 8 nets routed again against a goal of
+at most 12. The new bench run ``learning`` and the regenerated run ``floor`` fail on the frozen RTL and
+pass on the patched RTL, at RTL and on both gate-level netlists (*Release 1.1* in ``runs/``).
+
+For an integrator, release 1.1 is a metal-only change:
+
+- The pins, the outline and the abstract LEF are those of release 1.0.1, and so are the cells and
+  their places in the GDS.
+- The netlist differs in one connection: pin B1 of ``u_track_update/_3572_`` moves from ``chirp_wide``
+  to ``u_track_update/_1772_``.
+- The GDS and SPEF differ in the wires of those two nets and in a few segments of six clock nets near
+  their pins, which the router moved.
+- The timing models, hand-off SDCs and scan chain file are written again from the new layout. Their
+  figures move by at most a picosecond or two (setup at SS +9.6 ps as before, hold at FF in ``shift``
+  +1.9 ps against +1.4).
+
+``make views-1.1`` (the release 1.1 half of ``make views``) wrote the views of run E1 in the clean
+checkout, and the checks passed on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View check, release 1.1
+     - Result
+   * - Liberty at SS, TT and FF against flat timing
+     - pass, worst 0.06 ps (SS), 0.03 (TT), 0.02 (FF)
+   * - abstract LEF against the DEF and the pin order
+     - pass; the file is byte for byte the LEF that the same command writes from release 1.0.1's
+       database
+   * - netlist against the layout and the chain file
+     - pass, 45,641 instances and 46,826 nets, 8 chains
+   * - hand-off SDC against sign-off's worst slacks, SS and FF, each mode
+     - pass, 8 of 8 within 1 ps (largest difference 0.25 ps)
+
+Known weaknesses for an integrator are those of release 1.0.1 below, with hold at FF in ``shift`` at
++1.9 ps.
+
 Release 1.0.1
 -------------
 

@@ -34,5 +34,6 @@ foreach name $names {
 }
 set area [lmap value $box sign {-1 -1 1 1} { expr {double($value) / $dbu + $sign * 5.0} }]
 puts "ECO picture window [format {%.1f %.1f %.1f %.1f} {*}$area] um"
-save_image -area $area -resolution 0.01 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area $area -resolution 0.02 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $out/ifg_eco_nets.png

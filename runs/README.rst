@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Placement figures are at the slow corner in ``func`` with ideal
 clocks; every figure that crosses an SRAM rests on its typical-only view and is an estimate. Overflow and
 DRC counts are from routed databases. The records are ``function.rst``, ``placement.rst``, ``closure.rst``,
-``clock_tree.rst`` and ``signoff.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
+``clock_tree.rst``, ``signoff.rst`` and ``release_1_1.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
 committed later, in their state of the time, and P4 ran on the committed flow of its commit.
 
 Area is the standard-cell area without the SRAMs. The seven SRAMs (one ``fakeram7_256x256``, four
@@ -247,3 +247,23 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,049
      - SIGNOFF PASS, 29 passed, record compared; CI 8 passed, 0 failed from a fresh clone
+   * - E1 layout ECO of release 1.1
+     - d91f6fc (clean checkout)
+     - ECO on release 1.0.1's ``8_hold``, extraction, hold at FF, GDS
+     - +9.6 (SS)
+     - 0
+     - +1.9 (FF, ``shift``)
+     - 0
+     - 0
+     - 7,049
+     - one pin moved, 0 cells added, removed, resized or moved, 8 nets routed again (``release_1_1.rst``)
+   * - S6 ``make signoff``, clean checkout, both releases
+     - d91f6fc (stages of 1.0.1 from the main checkout, equal hashes)
+     - sign-off of 1.0.1 and 1.1
+     - +9.6 (SS), both
+     - 0
+     - +1.4 and +1.9 (FF, ``shift``)
+     - 0
+     - 0
+     - 7,049
+     - SIGNOFF PASS ``ifg`` 28 passed and ``ifg_eco`` 29 passed; every own check passes on both; 1.0.1's figures equal S5's

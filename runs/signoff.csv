@@ -15,3 +15,19 @@ ifg,setup_slack_ns,0.009567
 ifg,synth_cells,43406
 ifg,timed_endpoints,38241
 ifg,wire_length_um,389262
+ifg_eco,bench_latency_cycles,296
+ifg_eco,bench_pixel_interval_cycles,288
+ifg_eco,cell_area_um2,7048.85
+ifg_eco,core_area_um2,33195.5
+ifg_eco,die_area_um2,35214
+ifg_eco,excepted_endpoints,20
+ifg_eco,exceptions,8
+ifg_eco,hold_slack_ns,0.001853
+ifg_eco,max_delays_ns,3.441
+ifg_eco,multicycles,3
+ifg_eco,period_ns,0.941
+ifg_eco,power_mw,49.526
+ifg_eco,setup_slack_ns,0.009576
+ifg_eco,synth_cells,43407
+ifg_eco,timed_endpoints,38241
+ifg_eco,wire_length_um,389265
