@@ -54,6 +54,13 @@ checkout, and the checks passed on them:
    * - hand-off SDC against sign-off's worst slacks, SS and FF, each mode
      - pass, 8 of 8 within 1 ps (largest difference 0.25 ps)
 
+The release commit is 867d136, which records run S6. The release run, ``signoff run
+signoff/ifg_eco.toml --release -j 4`` in the clean checkout at that commit on the layout of run E1,
+compared the committed ``runs/signoff.csv`` and ended in ``SIGNOFF PASS ifg_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``. The self-test of the view checks on release 1.1's views
+caught its 16 cases, and the CI script passed from a fresh clone of commit 867d136 with an empty
+``HOME`` (``10 passed, 0 failed``).
+
 Known weaknesses for an integrator are those of release 1.0.1 below, with hold at FF in ``shift`` at
 +1.9 ps.
 

@@ -267,3 +267,13 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,049
      - SIGNOFF PASS ``ifg`` 28 passed and ``ifg_eco`` 29 passed; every own check passes on both; 1.0.1's figures equal S5's
+   * - R1.1 release run and CI
+     - 867d136 (layout of E1)
+     - sign-off of ``ifg_eco`` with ``--release``
+     - +9.6 (SS)
+     - 0
+     - +1.9 (FF, ``shift``)
+     - 0
+     - 0
+     - 7,049
+     - SIGNOFF PASS, 30 passed, record compared; view self-test 16 of 16 on release 1.1's views; CI 10 passed, 0 failed from a fresh clone

@@ -352,6 +352,19 @@ from release 1.0.1's ``8_hold.odb`` in the same session setup. The views of rele
 written again in this session; they are those of run S5, and ``make views``, which now writes both, was
 not run as a whole.
 
+Release run
+-----------
+
+At the release commit 867d136, in the clean checkout on the layout of run E1:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ifg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make check-views-selftest-1.1`` on release 1.1's views ended in ``16 of 16 cases fail as expected``,
+and ``.ci/run`` from a fresh clone of 867d136 with an empty ``HOME`` in ``10 passed, 0 failed``.
+
 Not run, and open
 -----------------
 

@@ -26,7 +26,9 @@ layouts and gave `SIGNOFF PASS ifg: 28 passed` for release 1.0.1 and `SIGNOFF PA
 for release 1.1, whose `[frozen]` table keeps the ports, pins, pin order, outline, clock tree, placement
 and base layers, and every check of our own passed on both (run S6, `runs/release_1_1.rst`). The new
 bench run `learning` fails on the frozen RTL and passes on the patched RTL. For an integrator, release 1.1
-is a metal-only change with the same pins and outline (`doc/release.rst`).
+is a metal-only change with the same pins and outline (`doc/release.rst`). The release commit is 867d136;
+`signoff run signoff/ifg_eco.toml --release` there gave `SIGNOFF PASS ifg_eco: 30 passed` with the record
+compared, and CI passed from a fresh clone of it.
 
 **Release 1.0.1** is the layout of run S5, built and signed off by `make signoff` from a clean checkout of
 commit 3d73d62, with the views of `make views` in the same checkout (`doc/release.rst`). Sign-off gives
