@@ -75,8 +75,9 @@ check-placed: $(RESULTS)/4_place.odb
 early: $(RESULTS)/4_place.odb
 	signoff run signoff/ifg.toml --early $(RESULTS)/4_place.odb --out $(BUILD)/signoff-early
 
+BENCH_OUT ?= $(BUILD)/signoff-bench
 bench:
-	signoff run signoff/ifg.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run signoff/ifg.toml -j $(NUM_CORES) --only lock,design,bench --out $(BENCH_OUT)
 
 clean:
 	rm -rf $(BUILD)/results/asap7/ifg/$(VARIANT) $(BUILD)/logs/asap7/ifg/$(VARIANT) \
@@ -88,16 +89,39 @@ clean:
 # wires otherwise.
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 SPEF_DIR ?=
-.PHONY: model-test function four-state check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
+.PHONY: model-test function four-state bench-1.0.1 check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
 
+# The model's self-test, then the cases written again by the generator, which must equal tests/cases.
+CASES_OUT ?= build/cases
 model-test:
 	python3 model/test_model.py
+	rm -rf $(CASES_OUT)
+	python3 model/gen_cases.py --out $(CASES_OUT)
+	diff -r $(CASES_OUT) tests/cases
 
+FUNCTION_OUT ?= $(BUILD)/signoff-function
 function:
-	signoff run signoff/ifg.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/ifg.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 four-state:
 	tb/four_state.sh
+
+# RELEASE 1.0.1 ON THE MAINLINE'S BENCH
+# The RTL of release 1.0.1, taken from its release commit, under the mainline's bench and cases. The
+# learning rule of release 1.1 is missing there, so the runs learning and floor fail on their detection
+# words, the other ten pass, and the target is expected to end in SIGNOFF FAIL. The design file and the
+# configuration are copies of the mainline's with the RTL paths moved into OLD_DIR.
+OLD_RELEASE ?= c6d0793
+OLD_DIR ?= build/release-1.0.1
+bench-1.0.1:
+	rm -rf $(OLD_DIR) && mkdir -p $(OLD_DIR)
+	git archive $(OLD_RELEASE) rtl | tar -x -C $(OLD_DIR)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = [sys.argv[1] + "/" + path for path in design["files"]]; \
+		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(OLD_DIR)
+	sed 's|^design = "design.json"$$|design = "$(OLD_DIR)/design.json"|' signoff/ifg.toml > $(OLD_DIR)/ifg_1_0_1.toml
+	grep -qx 'design = "$(OLD_DIR)/design.json"' $(OLD_DIR)/ifg_1_0_1.toml
+	signoff run $(OLD_DIR)/ifg_1_0_1.toml -j $(NUM_CORES) --only design,bench --out $(OLD_DIR)/signoff
 
 check-utilization: ODB ?= $(RESULTS)/2_floorplan.odb
 check-utilization: $(RESULTS)/3_scan.odb
@@ -128,9 +152,9 @@ check-selftest:
 		FINAL_SPEF_DIR=$(SPEF_DIR) signoff/checks/selftest.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks of release 1.0.1 and of the patched copy of release 1.1 (eco/eco.mk), and the
-# flow through placement, with the placed design held to its floorplan, scan and constraint targets.
-ci: model-test function four-state eco-model-test eco-bench place check-placed early check-utilization
+# The function checks and the flow through placement, with the placed design held to its floorplan,
+# scan and constraint targets.
+ci: model-test function four-state place check-placed early check-utilization
 	$(MAKE) --no-print-directory check-slvt ODB=$(RESULTS)/4_place.odb
 
 # CLOCK TREE
@@ -204,8 +228,8 @@ gds: $(RESULTS)/8_hold.gds
 # The hand-off views of the final layout: Liberty at SS, TT and FF, each written in a session of its
 # own, the abstract LEF, the netlist, the SPEF of each corner, the SDC of each mode, the GDS and the
 # order of the scan chains.
-# FINAL names the layout whose views are written (release 1.0.1's by default, eco/eco.mk gives
-# release 1.1's) and FINAL_TAG the folders of its extraction and logs.
+# FINAL names the layout whose views are written (8_hold by default) and FINAL_TAG the folders of its
+# extraction and logs.
 FINAL ?= $(RESULTS)/8_hold
 FINAL_TAG ?= final
 VIEWS ?= $(BUILD)/views/$(VARIANT)
@@ -215,11 +239,7 @@ VIEWS_LOG = $(BUILD)/$(VARIANT)$(subst -final,,-$(FINAL_TAG))
 $(FINAL_SPEF) &: $(FINAL).odb $(FINAL).gds
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=$(notdir $(FINAL)) --only parasitics \
 		--out $(BUILD)/$(VARIANT)-$(FINAL_TAG)-parasitics
-# make views writes the views of both releases, release 1.1's in $(BUILD)/views/$(VARIANT)-1.1.
-views:
-	$(MAKE) --no-print-directory views-layout
-	$(MAKE) --no-print-directory views-layout $(ECO_FINAL)
-views-layout: $(FINAL_SPEF) $(FINAL).gds
+views: $(FINAL_SPEF) $(FINAL).gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow typical fast; do \
 		export CORNER=$$corner SPEF_DIR=$(FINAL_SPEF_DIR) VIEWS=$(VIEWS) FINAL_ODB=$(FINAL).odb; \
@@ -242,19 +262,8 @@ views-layout: $(FINAL_SPEF) $(FINAL).gds
 # netlist with its SPEF, the abstract against the DEF and the pin order, the netlist against the
 # layout and the chain file, and the hand-off SDC against sign-off's worst slacks (runs/views.rst).
 # The self-tests damage each view once.
-.PHONY: check-views check-views-selftest check-handoff views-layout check-views-layout check-views-selftest-layout \
-	check-handoff-layout
+.PHONY: check-views check-views-selftest check-handoff
 check-views:
-	status=0; $(MAKE) --no-print-directory check-views-layout || status=1; \
-	$(MAKE) --no-print-directory check-views-layout $(ECO_FINAL) || status=1; exit $$status
-check-views-selftest:
-	status=0; $(MAKE) --no-print-directory check-views-selftest-layout || status=1; \
-	$(MAKE) --no-print-directory check-views-selftest-layout $(ECO_FINAL) || status=1; exit $$status
-check-handoff:
-	status=0; $(MAKE) --no-print-directory check-handoff-layout || status=1; \
-	$(MAKE) --no-print-directory check-handoff-layout $(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
-	exit $$status
-check-views-layout:
 	status=0; for corner in slow typical fast; do \
 		CORNER=$$corner VIEWS=$(VIEWS) NETLIST=$(FINAL).v SPEF_DIR=$(FINAL_SPEF_DIR) \
 			sta -no_init -no_splash -threads $(NUM_CORES) -exit signoff/checks/views_liberty.tcl || status=1; \
@@ -263,9 +272,9 @@ check-views-layout:
 	ODB=$(FINAL).odb NETLIST=$(VIEWS)/ifg.v CHAINS=$(VIEWS)/ifg_scan_chains.txt \
 		$(CHECK_OPENROAD) signoff/checks/views_netlist.tcl || status=1; \
 	exit $$status
-check-views-selftest-layout:
+check-views-selftest:
 	VIEWS=$(VIEWS) FINAL=$(FINAL) SPEF_DIR=$(FINAL_SPEF_DIR) signoff/checks/views_selftest.sh
-check-handoff-layout:
+check-handoff:
 	signoff/checks/handoff_sdc.sh $(VIEWS) $(SIGNOFF_OUT)
 
 # PICTURES
@@ -278,20 +287,18 @@ picture: $(FINAL).odb
 
 # SIGN-OFF
 # Every stage to the GDS, the whole sign-off with its figures recorded in runs/signoff.csv, and the
-# project's own checks of what sign-off does not measure, for release 1.0.1; then the same for the
-# layout ECO of release 1.1 (signoff-1.1, eco/eco.mk). Every step runs; the target fails if any did.
+# project's own checks of what sign-off does not measure. Every step runs; the target fails if any did.
+# The sign-off run has a target of its own, because make -n executes every recipe line that names
+# $(MAKE), and would otherwise start the run.
 SIGNOFF_OUT = $(BUILD)/signoff-whole
-.PHONY: signoff
+.PHONY: signoff signoff-run
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed gds"; \
-	signoff run signoff/ifg.toml -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) \
-		2>&1 | tee $(BUILD)/$(VARIANT)-signoff.log || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
 	for check in check-utilization check-slvt check-congestion check-clock check-scan four-state check-selftest; do \
 		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed signoff-1.1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
-
-# RELEASE 1.1
-include eco/eco.mk
+signoff-run:
+	signoff run signoff/ifg.toml -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/$(VARIANT)-signoff.log

@@ -46,7 +46,8 @@
       "+test=interferer",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_joint"
+      "+test=reset_joint",
+      "+test=learning"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,19 +14,22 @@ figure of the final layout in these notes comes from run S5 (``make signoff`` fr
 commit 3d73d62), the layout of release 1.0.1.
 
 Release 1.1 is the same layout after a functional ECO (run E1, signed off in run S6; *Release 1.1* in
-``runs/``). Its cells and their places, its pins and its outline are release 1.0.1's; one input pin moved
-to another net, and the router changed the wires of that net, the net it left and a few segments of six
-clock nets. Its figures are release 1.0.1's unless this section says otherwise:
+``runs/``). It adds one rule: a chirp's widest plateau is its track measurement only while the chirp's
+new learning bit is 0, and the RTL keeps that rule in later releases. The cells of release 1.1 and
+their places, its pins and its outline are release 1.0.1's; one input pin moved to another net, and the
+router changed the wires of that net, the net it left and a few segments of six clock nets. Its figures
+are release 1.0.1's unless this section says otherwise:
 
 - hold at FF in ``shift`` +1.9 ps (1.0.1: +1.4), at SS +23.2 and TT +8.8 (+22.3 and +8.4);
 - setup at TT +235.5 ps and at FF +286.0 (+234.0 and +286.7), at SS +9.6 as before;
 - ``clk_axil`` insertion at SS 222.9 ps (223.0).
 
-``make views`` writes release 1.1's views to ``build/flow/views/base-1.1/``, in the same files and by the
-same steps as the table below. The LEF is equal to release 1.0.1's. The netlist differs in one
-connection (pin B1 of ``u_track_update/_3572_`` on ``u_track_update/_1772_`` in place of
-``chirp_wide``), the GDS and SPEF in the wires above, and the timing models and hand-off SDCs in their
-figures, by the amounts above or less.
+At the release commit 867d136, ``make views`` writes release 1.1's views to
+``build/flow/views/base-1.1/``, in the same files and by the same steps as the table below
+(*Releases of the spectral interference gate*, "Building a release again"). The LEF is equal to
+release 1.0.1's. The netlist differs in one connection (pin B1 of ``u_track_update/_3572_`` on
+``u_track_update/_1772_`` in place of ``chirp_wide``), the GDS and SPEF in the wires above, and the
+timing models and hand-off SDCs in their figures, by the amounts above or less.
 
 Hand-off views
 --------------
@@ -480,7 +483,8 @@ interference gate*, section "Known weaknesses"):
   flagged but not masked.
 - A seeding pixel that holds a foreign chirp loads it into the floor.
 - Releases 1.0 and 1.0.1 only: plateaus measured while the learning bit is set still form tracks,
-  which can mask targets for up to three pixels after the floor has converged. Release 1.1 fixes this.
+  which can mask targets for up to three pixels after the floor has converged. From release 1.1 on,
+  such a plateau is no track measurement.
 
 The layout has these weaknesses, which no sign-off check fails:
 

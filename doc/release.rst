@@ -9,11 +9,12 @@ while the chirp's new learning bit is 0 (*Interface of the spectral interference
 detector"). It closes the weakness of row L16 of the design review, where plateaus seen while the floor
 was still learning formed tracks that masked targets for up to three pixels.
 
-The change is made on release 1.0.1's layout, as an ECO, and the frozen RTL and flow still build release
-1.0.1. ``eco/track_measure.patch`` changes one line of ``rtl/ifg_track_update.v`` and the model and
-cases in a copy of the tree; ``eco/track_measure_eco.tcl`` moves one input pin of the gate before
-``stage1_measured`` onto the net that already carries the learning term, and routes the two changed
-nets again. No cell is added, removed, resized or moved.
+The change was made on release 1.0.1's layout, as an ECO. At the release commit the RTL and flow of the
+tree were still those of release 1.0.1, and the change was kept beside them: ``eco/track_measure.patch``
+changed one line of ``rtl/ifg_track_update.v`` and the model and cases in a copy of the tree, and
+``eco/track_measure_eco.tcl`` moved one input pin of the gate before ``stage1_measured`` onto the net
+that already carries the learning term and routed the two changed nets again. No cell is added,
+removed, resized or moved.
 
 ``make signoff`` from a clean checkout of commit d91f6fc (run S6) built release 1.0.1, then the ECO (run
 E1), and gave ``SIGNOFF PASS ifg: 28 passed`` and ``SIGNOFF PASS ifg_eco: 29 passed``, with every
@@ -21,8 +22,8 @@ check of our own passing on both layouts. The sign-off of release 1.1 (``signoff
 the same locked limits, compares the layout with the patched RTL synthesized again, and holds it to
 release 1.0.1's final database: ports, pins, pin order, outline, clock tree, placement and base layers
 unchanged (7 of 7), 0 cells added, removed, resized or moved, and 8 nets routed again against a goal of
-at most 12. The new bench run ``learning`` and the regenerated run ``floor`` fail on the frozen RTL and
-pass on the patched RTL, at RTL and on both gate-level netlists (*Release 1.1* in ``runs/``).
+at most 12. The new bench run ``learning`` and the regenerated run ``floor`` failed on release 1.0.1's
+RTL and passed on the patched RTL, at RTL and on both gate-level netlists (*Release 1.1* in ``runs/``).
 
 For an integrator, release 1.1 is a metal-only change:
 
@@ -36,8 +37,8 @@ For an integrator, release 1.1 is a metal-only change:
   figures move by at most a picosecond or two (setup at SS +9.6 ps as before, hold at FF in ``shift``
   +1.9 ps against +1.4).
 
-``make views-1.1`` (the release 1.1 half of ``make views``) wrote the views of run E1 in the clean
-checkout, and the checks passed on them:
+``make views-1.1`` (at that commit, the release 1.1 half of ``make views``) wrote the views of run E1 in
+the clean checkout, and the checks passed on them:
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,47 @@ The release run, ``signoff run signoff/ifg.toml --release -j 8`` in the clean ch
 edc748d on the layout of run S4, compared the committed ``runs/signoff.csv`` and ended in
 ``SIGNOFF PASS ifg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The CI script
 passed from a fresh clone of commit edc748d with an empty ``HOME`` (``8 passed, 0 failed``).
+
+Building a release again
+------------------------
+
+Each release is built and signed off from a clean checkout of its release commit, with the tools of
+the README at that commit and the default ``NUM_CORES`` of 4, since a stage's hash includes it.
+``make signoff`` writes the figures of its run to ``runs/signoff.csv``, so ``git diff`` on that file
+shows whether the rebuild equals the recorded release. The release run then compares the same file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - Commit
+     - Commands in a clean checkout of the commit
+   * - 1.0.1
+     - c6d0793
+     - ``make signoff``, ``git diff --exit-code runs/signoff.csv``, ``make views``, ``make check-views
+       check-views-selftest check-handoff``, ``signoff run signoff/ifg.toml --release -j 4``
+   * - 1.1
+     - 867d136
+     - ``make signoff`` (release 1.0.1's stages, then ``make signoff-1.1``: the patched copy, the
+       layout ECO on ``8_hold``, the patched synthesis and ``signoff/ifg_eco.toml``), ``git diff
+       --exit-code runs/signoff.csv``, ``make views``, ``make check-views check-views-selftest
+       check-handoff`` (both releases), ``signoff run signoff/ifg_eco.toml --release -j 4``
+
+``make signoff`` takes about three hours on four threads at c6d0793 and about four at 867d136. At
+867d136 ``make views`` and the view checks cover both layouts, and the targets ending in ``-1.1`` do
+release 1.1 alone.
+
+The mainline from release 1.2 on has no ``eco/`` folder and no ``signoff/ifg_eco.toml``. It carries
+the learning rule of release 1.1 in ``rtl/ifg_track_update.v``, the model and the cases, with the
+bench run ``learning`` in ``design.json``, so ``eco/track_measure.patch`` would no longer apply to the
+tree. The layout ECO edited release 1.0.1's final database, which the mainline no longer builds once
+its RTL has changed. Release 1.1 is therefore rebuilt from its own commit, as above. The ECO stages of
+the base flow (``flow/eco.tcl`` giving ``7_eco`` and ``flow/eco_hold.tcl`` giving ``8_hold``) are
+timing repair of every layout and stay.
+
+``make bench-1.0.1`` takes ``rtl/`` from commit c6d0793 with ``git archive`` into
+``build/release-1.0.1`` and runs ``signoff run ... --only design,bench`` on it with the mainline's bench
+and cases. It is expected to end in ``SIGNOFF FAIL``, with the runs ``learning`` and ``floor`` failing
+on their detection words and the other ten passing, which shows that those two runs test the rule.
+Run F6 gave exactly that, twice (*Function runs*, section "Release 1.1 in the mainline (F5, F6)").

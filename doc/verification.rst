@@ -17,7 +17,9 @@ because no expected word depends on timing.
 The generator (``model/gen_cases.py``) builds each case from the model and writes
 ``tests/cases/NAME/stimulus.hex`` and ``tests/cases/NAME/expected.hex``. The first line of each file is a
 ``//`` comment that names its generator. A case holds only the pixels it needs (36 for workload, 6 to 16
-for most others), so that all runs together stay under 40 s in Verilator.
+for most others), so that all runs together stay under 40 s in Verilator. ``make model-test`` runs the
+model's self-test (``model/test_model.py``) and then writes every case again into ``build/cases``, which
+must equal ``tests/cases`` file for file.
 
 Every line of ``stimulus.hex`` is one 272-bit word of 68 hex digits with no separators, and bits
 ``271:264`` give its kind.
@@ -153,7 +155,7 @@ chosen by ``+test=NAME``, reads its case with ``$readmemh`` and ends with ``BENC
        odd ``clk`` edges
      - register defaults in the first access, exactly one response per write, ``axil_clk`` restarts
      - R2, C1
-   * - learning (release 1.1: in eco/track_measure.patch, run by ``make eco-bench``)
+   * - learning (from release 1.1)
      - on channels 3, 20 and 40, a foreign chirp over 1,200 bins, then a narrow plateau for three pixels
        that keeps the learning bit set, in the up chirp, in the down chirp, and in the up chirp while
        the down chirp tracks; then pixels with one target inside the narrow plateau's band; on channel 56
@@ -161,6 +163,12 @@ chosen by ``+test=NAME``, reads its case with ``$readmemh`` and ends with ``BENC
      - no track from a plateau seen while learning, each target detected from the first pixel after
        it, the same plateau forms a track once the bit clears
      - L16
+
+From release 1.1 on, a chirp's widest plateau is its track measurement only while the chirp's new learning
+bit is 0 (*Interface of the spectral interference gate*, "Foreign-chirp detector"). The runs ``learning``
+and ``floor`` hold the block to that rule. ``make bench-1.0.1`` runs the bench and cases on the RTL of
+release 1.0.1, taken from its release commit, where both runs must fail and the other ten pass, so the
+target is expected to end in ``SIGNOFF FAIL``.
 
 The bench prints ``FIGURE pixel_interval_cycles N`` and ``FIGURE latency_cycles N`` from the workload
 run. Sign-off takes them as the goals ``bench_pixel_interval_cycles`` (at most 288) and
@@ -260,7 +268,8 @@ Sign-off
 The ``signoff`` command judges the rest, configured for the single level ``ifg``.
 
 - CI (``make ci``) runs ``signoff run signoff/ifg.toml --only lock,design,bench,coverage,mutants``.
-  Mutants and coverage passed in run F4 (*Function runs*, section "Surviving mutants (F3, F4)").
+  Mutants and coverage passed in run F4 (*Function runs*, section "Surviving mutants (F3, F4)"), and
+  with the run ``learning`` in run F5 (section "Release 1.1 in the mainline (F5, F6)").
   Surviving mutants get better tests.
 - CI also runs the flow through global placement, which fails on an unconstrained endpoint, a constraint
   that matches nothing, an illegal macro or an unconnected supply, and runs ``signoff run --early`` on

@@ -584,7 +584,8 @@ def case_floor():
     for _ in range(6):
         case.pixel(12, noise=20.0, **rise)
 
-    # the tracks taken from the shrinking plateau coast for up to three pixels
+    # the shrinking plateau was seen while the learning bit was set, so it formed no track, and the
+    # targets are detected from the first pixel after it
     for _ in range(3):
         case.pixel(12, noise=20.0, targets=targets, **rise)
     case.pixel(12, noise=20.0, targets=targets, up_plateaus=[(900, 1200, 36.0)], **rise)
@@ -749,6 +750,83 @@ def edge_probes(case, channel, up, down, above):
     case.beats(pixel_beats(channel, *chirps))
 
 
+# LEARNING
+
+# A foreign chirp over 1,200 bins sets the chirp's learning bit, and a narrow plateau keeps it set for
+# three pixels without forming a track. The pixels after it hold a target inside the narrow plateau's
+# band and nothing else, so that a track taken from that plateau would turn the pair into a fallback
+# word and leave the number of words unchanged.
+def learning_scene(case, channel, chirp, wide, narrow, inside, outside):
+    plateaus = "down_plateaus" if chirp else "up_plateaus"
+    case.pixel(channel, targets=outside)
+    case.pixel(channel, targets=outside, **{plateaus: [wide]})
+    for _ in range(3):
+        up, down = case.spectrum(targets=outside, **{plateaus: [narrow]})
+        record = case.trial(channel, up, down)
+        result = record.chirps[chirp]
+        assert result.learning == 1 and not result.wide and result.track.confidence == 0, (channel, record)
+        case.beats(pixel_beats(channel, up, down))
+    for _ in range(3):
+        up, down = case.spectrum(targets=[inside])
+        record = case.trial(channel, up, down)
+        assert record.pairs == [model.Pair(inside.up, inside.down, q88(inside.level))], (channel, record)
+        case.beats(pixel_beats(channel, up, down))
+
+    # with the bit cleared, the same plateau forms a track that masks the target once more
+    for _ in range(2):
+        case.pixel(channel, targets=outside, **{plateaus: [narrow]})
+    up, down = case.spectrum(targets=[inside])
+    record = case.trial(channel, up, down)
+    assert record.chirps[chirp].track.confidence == 1 and record.fallback, (channel, record)
+    case.beats(pixel_beats(channel, up, down))
+
+
+def case_learning():
+    case = Case("learning", 1212)
+    outside = [target(1700, 1730, 14.0)]
+
+    # up chirp, then down chirp
+    learning_scene(case, 3, 0, (200, 1399, 11.0), (600, 760, 11.0), target(680, 700, 14.0), outside)
+    learning_scene(case, 20, 1, (500, 1699, 11.0), (1200, 1330, 11.5), target(1240, 1270, 14.0), outside)
+
+    # the up chirp learns while the down chirp tracks a narrow plateau of its own
+    channel = 40
+    up_inside = target(460, 500, 14.0)
+    down_inside = target(930, 950, 15.0)
+    case.pixel(channel, targets=outside)
+    case.pixel(channel, targets=outside, up_plateaus=[(300, 1499, 11.0)], down_plateaus=[(900, 1000, 11.5)])
+    for _ in range(3):
+        up, down = case.spectrum(targets=outside, up_plateaus=[(400, 520, 11.0)], down_plateaus=[(900, 1000, 11.5)])
+        record = case.trial(channel, up, down)
+        assert [chirp.learning for chirp in record.chirps] == [1, 0], (channel, record)
+        assert [chirp.track.confidence > 0 for chirp in record.chirps] == [False, True], (channel, record)
+        case.beats(pixel_beats(channel, up, down))
+    for pixel in range(3):
+        up, down = case.spectrum(targets=[up_inside, down_inside])
+        record = case.trial(channel, up, down)
+        assert len(record.pairs) == 1 + (pixel == 2) and not record.fallback, (channel, record)
+        case.beats(pixel_beats(channel, up, down))
+
+    # a wide chirp over a tracked band is no measurement, whatever the learning bit held before it,
+    # so the track coasts on its own band and a target beyond it is detected
+    channel = 56
+    beyond = target(1000, 1030, 14.0)
+    case.pixel(channel, targets=outside)
+    for _ in range(3):
+        case.pixel(channel, targets=outside, up_plateaus=[(600, 760, 11.0)])
+    up, down = case.spectrum(targets=outside, up_plateaus=[(200, 1399, 11.0)])
+    record = case.trial(channel, up, down)
+    assert record.chirps[0].learning == 1 and record.chirps[0].track == (600, 760, 0, 2), (channel, record)
+    case.beats(pixel_beats(channel, up, down))
+    for _ in range(2):
+        up, down = case.spectrum(targets=[beyond])
+        record = case.trial(channel, up, down)
+        assert record.pairs == [model.Pair(beyond.up, beyond.down, q88(beyond.level))], (channel, record)
+        case.beats(pixel_beats(channel, up, down))
+    case.read(*COUNTERS)
+    return case
+
+
 # RESETS
 
 def case_reset_core():
@@ -864,7 +942,7 @@ def case_reset_joint():
 
 
 CASES = (case_workload, case_backpressure, case_framing, case_registers, case_fallback, case_edges,
-         case_floor, case_interferer, case_reset_core, case_reset_axil, case_reset_joint)
+         case_floor, case_interferer, case_reset_core, case_reset_axil, case_reset_joint, case_learning)
 
 
 def main():

@@ -195,7 +195,7 @@ def foreign_chirp_detector(bins, floors, config, seeding, learning):
             for s in range(start // SUB_BAND_BINS, end // SUB_BAND_BINS + 1):
                 flags[s] = True
 
-    measurement = widest if widest is not None and not wide else None
+    measurement = widest if widest is not None and not learning else None
     return ChirpDetection(hot, counts, plateaus, widest, wide, learning, flags, measurement)
 
 

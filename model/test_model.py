@@ -176,6 +176,22 @@ def test_uneven_rise_converges():
     assert all(floor + 0x0200 >= NOISE + q88(4.0) for floor in floors[:14])
 
 
+def test_narrow_plateau_while_learning_forms_no_track():
+    wide, narrow = flat_chirp(), flat_chirp()
+    wide[200:1400] = [q88(11.0)] * 1200
+    narrow[600:761] = [q88(11.0)] * 161
+    for chirp in (0, 1):
+        def pixel(spectrum):
+            return pixel_lines(6, spectrum, flat_chirp()) if chirp == 0 else pixel_lines(6, flat_chirp(), spectrum)
+        lines = pixel(flat_chirp()) + pixel(wide) + pixel(narrow) + pixel(narrow) + pixel(flat_chirp()) + pixel(narrow)
+        results = [p.chirps[chirp] for p in model.run(lines).pixels]
+        assert [r.learning for r in results] == [0, 1, 1, 1, 0, 0]
+        assert [r.widest for r in results[2:4]] == [(600, 760), (600, 760)]
+        # no track until the bit has cleared, then the plateau is measured as before
+        assert all(r.track == model.CLEARED_TRACK for r in results[:5])
+        assert results[5].track == (600, 760, 0, 1)
+
+
 # REGISTER MAP
 
 def test_register_strobes_and_status_clear():

@@ -138,7 +138,7 @@ module ifg_track_update (
     always @(posedge clk) begin
         if (chirp_valid) begin
             stage1_down <= chirp_down;
-            stage1_measured <= chirp_any & ~chirp_wide;
+            stage1_measured <= chirp_any & ~chirp_learning;
             stage1_learning <= chirp_learning;
             stage1_residual_lo <= $signed({2'b00, chirp_start}) - chirp_predicted_lo;
             stage1_residual_hi <= $signed({2'b00, chirp_end}) - chirp_predicted_hi;

@@ -2,7 +2,8 @@ Function runs
 =============
 
 These runs are ``signoff run signoff/ifg.toml --only ...`` on the RTL, with the eleven bench runs of the
-verification plan. Bench figures come from the workload run.
+verification plan, and twelve from release 1.1 on, when the run ``learning`` joined them. Bench figures
+come from the workload run.
 
 RTL as Yosys reads it (F2)
 --------------------------
@@ -64,3 +65,73 @@ clock gates). After the noise floor and back end were restaged, the placed desig
 gives 42,467 (run P4), nearest the planned 50,000, so the design uses 6. With it the bench gives a pixel
 interval of 288 cycles and a latency of 296, and synthesis gives 43,413 cells with the SRAMs. We add no
 logic to reach the planned size.
+
+Release 1.1 in the mainline (F5, F6)
+------------------------------------
+
+The learning rule of release 1.1 moved from ``eco/track_measure.patch`` into the tree: the changed line
+of ``rtl/ifg_track_update.v``, the model, the regenerated ``floor`` case, the new ``learning`` case and
+its bench run in ``design.json``. The testbench is unchanged, and ``learning`` runs through its generic
+case path. We ran the function checks on commit 1244421 with exactly that change, in a copy of the
+tree, on four threads (run F5):
+
+- ``make model-test`` gave ``19 passed, 0 failed``, and the cases written again equal ``tests/cases``.
+- ``make function`` ended in ``SIGNOFF PARTIAL ifg (not signed off): 5 passed``, with no check failed.
+- ``make four-state`` gave ``FOUR-STATE PASS``.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 36 s
+   PASS  coverage     3 of 3 items passed, 37 s
+   PASS  mutants      2 of 2 items passed, 190 s
+           note: survivor 109 (control): rtl/ifg_sram_spectrum.v:40: u_spectrum_buffer.u_bank1.read_pending stuck at 1 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F4 (release 1.0.1)
+     - F5 (release 1.1 in the mainline)
+   * - bench runs passed
+     - 11 of 11
+     - 12 of 12
+   * - lines covered
+     - 99.81%
+     - 99.814% (1,074 of 1,076)
+   * - branches covered
+     - 97.5%
+     - 97.5% (429 of 440)
+   * - mutants, all modules
+     - 30 of 30
+     - 30 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20
+   * - pixel interval, latency
+     - 288, 296 cycles
+     - 288, 296 cycles
+
+The survivor is of the kind that run F4 left, the load enable of a spectrum bank's output register
+stuck at 1 (section "Surviving mutants (F3, F4)").
+
+``make bench-1.0.1`` then ran the same bench and cases on release 1.0.1's RTL, taken from commit
+c6d0793 (run F6). It ends in ``SIGNOFF FAIL`` as expected, with ``learning`` and ``floor`` failing and
+the other ten runs passing. A second run gave the same lines.
+
+.. code-block:: text
+
+   FAIL  bench        13 of 15 items passed, 35 s
+           fail run/test=floor: BENCH FAIL, after: run floor: 54811 stimulus lines, 234 expected words, clk period 0.941 ns
+           fail run/test=learning: BENCH FAIL, after: run learning: 9477 stimulus lines, 38 expected words, clk period 0.941 ns
+   SIGNOFF FAIL ifg_1_0_1 (not signed off): 1 passed; failed: bench
+
+The first miss in each log:
+
+.. code-block:: text
+
+   run.test=floor.log:ERROR cycle 8278: detection word 34: expected 00000c27601e2800 got 00010cd16fce2600
+   run.test=learning.log:ERROR cycle 2570: detection word 5: expected 0001035640140e00 got 000143d6601e0e00
+
+Gate-level simulation and equivalence were not run on the mainline's RTL in these runs, because they
+need a synthesis and a layout of it.
+
