@@ -302,8 +302,89 @@ record is *Closure at the frozen outline* in ``runs/``.
      - Release 1.1: a chirp's measurement needs its new learning bit at 0 (*Interface of the spectral
        interference gate*, "Foreign-chirp detector"). The change is made on the layout of release 1.0.1
        by the layout ECO, which moves one input pin (*Release 1.1* in ``runs/``).
-     - bench runs ``learning`` and ``floor`` on the patched copy (``make eco-bench``), which fail on the
-       frozen RTL (``make eco-bench-frozen``); sign-off of release 1.1
+     - bench runs ``learning`` and ``floor``, which fail on release 1.0.1's RTL (``make bench-1.0.1``);
+       sign-off of release 1.1
+
+Review of SRAM clock gating
+---------------------------
+
+The plan for release 1.2's SRAM clock gating (*SRAM clock gating*) was reviewed before its RTL by a
+reviewer who had no part in it and read only the requirements, the specification and the plan, with
+the kit's Liberty files for cell figures. The reviewer worked a read after a write, back-to-back reads,
+the first request after each reset, capture and shift, each macro's clock pin against its registers
+at SS and FF, and the gate enable's setup and hold. No case broke function. Rows G1 to G10 are the
+findings, each fixed in the plan or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan sized each SRAM gate to ``ICGx4``. In the TT Liberty its output reaches the 60 ps clock
+       pin slew limit at about 30 fF, which the macro's 25 fF pin and a short wire already make.
+     - medium
+     - ``ICGx5`` in SLVT, and the tree stops if a gate drives more than its one pin.
+     - sign-off's clock pin slew at TT on the final layout
+   * - G2
+     - The plan called the enable both the request beside the macro and an OR of unit requests. A
+       gate enabled one register stage ahead of ``ce_in`` would lose an isolated access.
+     - medium
+     - The plan states that the gate's enable is the wrapper's ``enable``, the net of ``ce_in``.
+     - bench runs (isolated floor reads at beat 0), equivalence
+   * - G3
+     - A gate whose enable is stuck at 1 gives back the old design, which no port shows, so such a
+       mutant survives. A read gate stuck at 1 only reloads held data.
+     - low
+     - Survivors of this kind are listed. The testbench is fixed for the release and cannot watch the
+       macro clock pins.
+     - mutants in sign-off, survivors listed in the verification record
+   * - G4
+     - The two gates of a spectrum bank take the same enable, and synthesis could merge them into one,
+       which could not stand beside both clock pins.
+     - low
+     - ``ifg_clock_gate`` instantiates the kit's ICG cell, which synthesis keeps. ``flow/cts.tcl``
+       counts one gate for each macro.
+     - tree log (seven SRAM gates held back)
+   * - G5
+     - The saving counts only if the power run gives the gated clock nets the workload's activity.
+       With the clock's own activity there, no saving would show.
+     - medium
+     - The power record reads the toggle rate at each macro clock pin from the workload's activity,
+       which must be twice the request rate.
+     - power recovery record in ``runs/``
+   * - G6
+     - The plan did not state the gate's own power or the workload behind the shares. At the
+       workload's rate the spectrum banks are busy in 79% of cycles, not 89%.
+     - low
+     - The plan gives about 3 uW a gate and the shares of the workload run.
+     - power recovery record
+   * - G7
+     - The plan gave the macro clock lead of 20 ps at SS, but hold is checked at FF, where the lead is
+       about 12 ps.
+     - low
+     - The plan gives the FF lead, and the gate changes it by 1 or 2 ps.
+     - sign-off hold at FF on the SRAM inputs
+   * - G8
+     - The plan gave no figure for what the request path loses to the gate.
+     - low
+     - About 43 ps at SS in SLVT and 11 ps at FF, from the Liberty tables, against about 740 ps left.
+     - sign-off setup at SS
+   * - G9
+     - Static IR drop could be read with the gated power figure instead of the fixed macro powers.
+     - low
+     - The plan states that IR drop keeps the specification's fixed macro powers.
+     - sign-off IR drop
+   * - G10
+     - The specification still placed the macro clock pins on the register tree and listed no gate in
+       the wrappers.
+     - low
+     - Units, clock tree and power sections updated.
+     - this document set
 
 Known weaknesses
 ----------------

@@ -172,15 +172,18 @@ Each unit is one module in one file.
    * - ``ifg_reset_sync``, ``ifg_clock_gate``
      - wrappers for the reset synchronizers and clock gates
    * - ``ifg_sram_floor``, ``ifg_sram_spectrum``, ``ifg_sram_track``, ``ifg_sram_history``
-     - SRAM wrappers, read data registered beside the macro and valid two cycles after the request
+     - SRAM wrappers, each macro clocked through its own gate only in cycles that select it, read data
+       registered beside the macro behind a gate and valid two cycles after the request
 
 ``PEAKS`` (peaks kept per chirp) is accepted from 3 to 6, and the design sets it to 6. At 4 the placed
 design held 37,683 cells, and 6, the largest accepted value, gives 42,467, nearest the planned 50,000.
 Throughput does not depend on it.
 
 Register groups that load a few times per pixel (sub-band means and floor words, bank contexts, track
-registers, history entries of the fallback, FIFO entries) are clock-gated through ``ifg_clock_gate``
-with ``test_enable`` on ``scan_en``.
+registers, history entries of the fallback, FIFO entries, the SRAM wrappers' read data) are clock-gated
+through ``ifg_clock_gate`` with ``test_enable`` on ``scan_en``. Each SRAM macro's clock passes a gate
+of its own, enabled by the wrapper's request, so that a macro sees an edge only in a cycle that
+selects it (*SRAM clock gating*).
 
 Memories
 --------
@@ -550,7 +553,8 @@ trunk from the pin to the middle of the logic band, the east leg on M6 and the n
 horizontal and M7 vertical). The trunk uses a non-default rule with a legal width from the technology
 LEF's width table (0.16 um) or the default width at double spacing. The tree is built below the trunk.
 
-- The macros' clock pins are on the tree of the registers beside them.
+- Each macro's clock pin is driven by its own gate, which stands beside the pin on the SRAM root of
+  the tree.
 - The ``clk_axil`` gate is fed from an early tap of the trunk and drives its own subtree, balanced to land
   at the ``clk`` latency, so that ``clk_axil`` stays under its cap and paths between the clocks see
   little skew. The ``axil_clk`` buffer is on that subtree beside the register file, close to the north
@@ -714,6 +718,18 @@ Static IR drop
    allowance, so the slow corner governs. The SRAMs draw 3.0 + 4 x 1.8 + 0.7 + 0.7 = 11.6 mW, which is
    18.4 mA at 0.63 V. The floor SRAM alone draws 4.8 mA on a 33 by 84 um footprint and is the densest
    load. The cell power comes from the workload run at the signed-off period.
+
+Power
+-----
+
+Release 1.1 drew 49.53 mW at TT on the workload run (run S6), 32.7 mW of it in the SRAMs. Release 1.2
+must draw at most 42.0 mW under the same conditions, 15% less, with the same function, outline and
+pins. Sign-off holds it as the goal ``power_mw``. Of the SRAM figure, 11.6 mW is the fixed macro
+power of the specification's limits, which no change moves, and about 20 mW is the clock pin energy
+of the kit's SRAM views (1.345 pJ on each edge, selected or not). Gating each macro's clock by its
+request removes most of the second part, and gating the rarely loaded register groups takes about
+1.7 mW more. The expected figure is about 37 mW, and the power recovery record in ``runs/`` gives the
+breakdown. Every SRAM figure rests on the kit's typical-only views and is an estimate.
 
 Sign-off level
 --------------
