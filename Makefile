@@ -159,15 +159,17 @@ ci: model-test function four-state place check-placed early check-utilization
 
 # CLOCK TREE
 # The tree, the scan chains ordered by its leaves, and setup and hold repair within each clock at
-# both corners; then hold between clk and clk_axil at the fast corner alone, and setup again at the
-# slow corner alone (flow/hold.tcl).
-CTS_INPUTS = $(RESULTS)/4_place.odb flow/cts.tcl flow/hold.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+# both corners; then hold between clk and clk_axil at the fast corner alone, hold in shift at the
+# fast corner alone, and setup again at the slow corner alone (flow/hold.tcl).
+CTS_INPUTS = $(RESULTS)/4_place.odb flow/cts.tcl flow/hold.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc flow/ifg_shift.sdc
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(RESULTS)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-cts.log
 	export CORNER=fast STAGE_IN=5_0_tree.odb STAGE_OUT=5_0_hold_fast.odb; \
 		$(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-hold-fast.log
-	export CORNER=slow STAGE_IN=5_0_hold_fast.odb STAGE_OUT=5_1_cts.odb; \
+	export CORNER=fast MODE=shift STAGE_IN=5_0_hold_fast.odb STAGE_OUT=5_0_hold_shift.odb; \
+		$(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-hold-shift.log
+	export CORNER=slow STAGE_IN=5_0_hold_shift.odb STAGE_OUT=5_1_cts.odb; \
 		$(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-hold-slow.log
 cts: $(RESULTS)/5_1_cts.odb
 
@@ -276,6 +278,13 @@ check-views-selftest:
 	VIEWS=$(VIEWS) FINAL=$(FINAL) SPEF_DIR=$(FINAL_SPEF_DIR) signoff/checks/views_selftest.sh
 check-handoff:
 	signoff/checks/handoff_sdc.sh $(VIEWS) $(SIGNOFF_OUT)
+
+# The abstract's outline and pins against those of an earlier release's abstract, REFERENCE_LEF,
+# which make views writes in a clean checkout of that release's commit.
+.PHONY: check-lef-pins
+check-lef-pins:
+	@test -n "$(REFERENCE_LEF)" || { echo "check-lef-pins: REFERENCE_LEF is not set"; exit 1; }
+	python3 flow/compare_lef_pins.py $(REFERENCE_LEF) $(VIEWS)/ifg.lef
 
 # PICTURES
 # doc/images/ifg_routed.png and ifg_clock.png are made by this target from the final database.

@@ -111,7 +111,15 @@ proc swap_flavor {inst name} {
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set axil_gate [$block findInst u_clock_divider/u_axil_gate/u_icg]
+proc drives_sram {gate} {
+    foreach iterm [loads_of [[$gate findITerm GCLK] getNet]] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 set srams {}
+set sram_gates {}
 set register_pins {}
 set gates {}
 foreach iterm [loads_of $clock_net] {
@@ -120,13 +128,17 @@ foreach iterm [loads_of $clock_net] {
         lappend srams $inst
         $iterm disconnect
     } elseif {$inst eq $axil_gate} {
+    } elseif {[is_gate $inst] && [drives_sram $inst]} {
+        lappend sram_gates $inst
+        [$inst findITerm CLK] disconnect
     } elseif {[is_gate $inst]} {
         lappend gates $inst
     } else {
         lappend register_pins $iterm
     }
 }
-puts "CTS [llength $register_pins] registers and [llength $gates] clock gates on clk, [llength $srams] SRAMs held back"
+puts "CTS [llength $register_pins] registers and [llength $gates] clock gates on clk,\
+    [llength $srams] SRAMs and [llength $sram_gates] SRAM gates held back"
 
 # GATED BRANCHES
 # A gate with few registers close together drives them itself, sized for its load. Any other
@@ -393,6 +405,23 @@ foreach sram $srams {
     $clock_pin connect [output_net $buffer]
     lappend sram_pins [input_pin $buffer]
     lappend sram_units [list [input_pin $buffer] [list $clock_pin] $sram_lead]
+}
+
+# A gated SRAM's gate takes the buffer's place beside the clock pin, on the same root, and is
+# sized for the one pin that it drives. In the TT Liberty, ICGx4 reaches the 60 ps clock pin slew
+# limit at about 30 fF, the pin and a short wire.
+foreach gate $sram_gates {
+    set clock_pins [loads_of [[$gate findITerm GCLK] getNet]]
+    if {[llength $clock_pins] != 1} { error "CTS [$gate getName] drives [llength $clock_pins] pins, not one SRAM clock pin" }
+    set clock_pin [lindex $clock_pins 0]
+    lassign [$clock_pin getAvgXY] found x y
+    set core [$block getCoreArea]
+    $gate setLocation [expr {max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], $x))}] \
+        [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+    swap_flavor $gate ICGx5
+    [$gate findITerm CLK] connect $tap
+    lappend sram_pins [$gate findITerm CLK]
+    lappend sram_units [list [$gate findITerm CLK] [list $clock_pin] $sram_lead]
 }
 set sram_root [add_root srams $sram_pins]
 dict set root_units $sram_root $sram_units

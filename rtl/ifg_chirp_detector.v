@@ -457,14 +457,21 @@ module ifg_chirp_detector (
         end
     end
 
-    always @(posedge clk) begin
-        if (choice_valid & choice_last) begin
-            chirp_down <= choice_number[7];
-            chirp_any <= next_present;
-            chirp_wide <= next_present & (next_width > 12'd1024);
-            chirp_start <= next_start;
-            chirp_end <= next_end;
-        end
+    wire chirp_clock;
+
+    ifg_clock_gate u_chirp_gate (
+        .clk         (clk),
+        .enable      (choice_valid & choice_last),
+        .test_enable (scan_en),
+        .gated_clk   (chirp_clock)
+    );
+
+    always @(posedge chirp_clock) begin
+        chirp_down <= choice_number[7];
+        chirp_any <= next_present;
+        chirp_wide <= next_present & (next_width > 12'd1024);
+        chirp_start <= next_start;
+        chirp_end <= next_end;
     end
 
 endmodule

@@ -62,16 +62,29 @@ module ifg_detection_out #(
     always @(posedge clk) begin
         if (core_reset) begin
             write_pointer <= 4'd0;
-            read_select   <= 16'd1;
             fill          <= 5'd0;
             fifo_room     <= 1'b0;
         end else begin
             write_pointer <= write_pointer + {3'd0, push};
-            if (fifo_pop) begin
-                read_select <= {read_select[14:0], read_select[15]};
-            end
             fill          <= fill_next;
             fifo_room     <= fill_next <= DEPTH - PIXEL_WORDS;
+        end
+    end
+
+    wire read_select_clk;
+
+    ifg_clock_gate u_read_select_gate (
+        .clk         (clk),
+        .enable      (fifo_pop | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (read_select_clk)
+    );
+
+    always @(posedge read_select_clk) begin
+        if (core_reset) begin
+            read_select <= 16'd1;
+        end else begin
+            read_select <= {read_select[14:0], read_select[15]};
         end
     end
 

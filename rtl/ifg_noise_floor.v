@@ -27,7 +27,6 @@ module ifg_noise_floor (
     reg          update_write;
     reg  [1:0]   update_group;
     reg          merge_enable;
-    reg  [1:0]   merge_group;
     reg  [255:0] update_word;
     wire [255:0] floor_word;
 
@@ -38,6 +37,7 @@ module ifg_noise_floor (
 
     ifg_sram_floor u_floor (
         .clk          (clk),
+        .scan_en      (scan_en),
         .enable       (stream_read | update_access),
         .write_enable (update_write),
         .address      ({pixel_channel, update_access ? update_group : beat_number[7:6]}),
@@ -46,10 +46,20 @@ module ifg_noise_floor (
     );
 
     // SEEDED BITS
-    always @(posedge clk) begin
+    wire seeded_load = update_active & (update_phase == 4'd9);
+    wire seeded_clock;
+
+    ifg_clock_gate u_seeded_gate (
+        .clk         (clk),
+        .enable      (core_reset | seeded_load),
+        .test_enable (scan_en),
+        .gated_clk   (seeded_clock)
+    );
+
+    always @(posedge seeded_clock) begin
         if (core_reset) begin
             seeded <= 64'd0;
-        end else if (update_active & (update_phase == 4'd9)) begin
+        end else if (seeded_load) begin
             seeded[pixel_channel] <= 1'b1;
         end
     end
@@ -197,11 +207,18 @@ module ifg_noise_floor (
         end
     end
 
-    always @(posedge clk) begin
-        if (candidate_valid) begin
-            staging_index <= candidate_index;
-            staging_floor <= pixel_seeding ? candidate_mean : moved_clamped;
-        end
+    wire staging_clock;
+
+    ifg_clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (candidate_valid),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clock)
+    );
+
+    always @(posedge staging_clock) begin
+        staging_index <= candidate_index;
+        staging_floor <= pixel_seeding ? candidate_mean : moved_clamped;
     end
 
     wire [1023:0] staged_floor;
@@ -229,18 +246,30 @@ module ifg_noise_floor (
     endgenerate
 
     // WRITE-BACK SEQUENCE
+    reg          next_active;
+    reg  [3:0]   next_phase;
+
+    always @(*) begin
+        next_active = update_active;
+        next_phase = update_phase;
+        if (learning_valid) begin
+            next_active = 1'b1;
+            next_phase = 4'd0;
+        end else if (update_active) begin
+            next_phase = update_phase + 4'd1;
+            if (update_phase == 4'd9) begin
+                next_active = 1'b0;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (core_reset) begin
             update_active <= 1'b0;
             update_phase <= 4'd0;
-        end else if (learning_valid) begin
-            update_active <= 1'b1;
-            update_phase <= 4'd0;
-        end else if (update_active) begin
-            update_phase <= update_phase + 4'd1;
-            if (update_phase == 4'd9) begin
-                update_active <= 1'b0;
-            end
+        end else begin
+            update_active <= next_active;
+            update_phase <= next_phase;
         end
     end
 
@@ -251,7 +280,6 @@ module ifg_noise_floor (
         update_write = 1'b0;
         update_group = 2'd0;
         merge_enable = 1'b0;
-        merge_group = 2'd0;
         if (update_active) begin
             case (update_phase)
                 4'd0: begin
@@ -268,7 +296,6 @@ module ifg_noise_floor (
                     update_access = 1'b1;
                     update_write = 1'b1;
                     merge_enable = 1'b1;
-                    merge_group = 2'd1;
                 end
                 4'd4: begin
                     update_access = 1'b1;
@@ -285,14 +312,12 @@ module ifg_noise_floor (
                 end
                 4'd7: begin
                     merge_enable = 1'b1;
-                    merge_group = 2'd2;
                 end
                 4'd8: begin
                     update_access = 1'b1;
                     update_write = 1'b1;
                     update_group = 2'd2;
                     merge_enable = 1'b1;
-                    merge_group = 2'd3;
                 end
                 4'd9: begin
                     update_access = 1'b1;
@@ -306,17 +331,50 @@ module ifg_noise_floor (
         end
     end
 
+    // MERGE GROUP
+    // The group selects every lane of the merge, so it is decoded from the next phase and registered
+    // once for each lane instead of fanning out from the phase decode.
+    reg  [1:0]   next_merge_group;
+
+    always @(*) begin
+        next_merge_group = 2'd0;
+        if (next_active) begin
+            case (next_phase)
+                4'd3: next_merge_group = 2'd1;
+                4'd7: next_merge_group = 2'd2;
+                4'd8: next_merge_group = 2'd3;
+                default: next_merge_group = 2'd0;
+            endcase
+        end
+    end
+
+    // MERGE
     // A flagged sub-band writes back the floor that was just read.
-    wire         learning_group = merge_group[1] ? learning_down : learning_up;
-    wire [255:0] staged_group = staged_floor[256*merge_group +: 256];
-    wire [15:0]  flagged = subband_plateau[16*merge_group +: 16] & ~{16{learning_group}};
     wire [255:0] merged_word;
     wire         merge_clock;
 
     genvar lane;
     generate
         for (lane = 0; lane < 16; lane = lane + 1) begin : g_merge
-            assign merged_word[16*lane +: 16] = flagged[lane] ? floor_word[16*lane +: 16] : staged_group[16*lane +: 16];
+            reg  [1:0]  merge_group;
+            wire [15:0] staged_lane;
+            wire        learning_group;
+            wire        flagged;
+
+            // Synthesis would merge the identical copies into one, so the registers are kept.
+            (* keep *)
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    merge_group <= 2'd0;
+                end else begin
+                    merge_group <= next_merge_group;
+                end
+            end
+
+            assign staged_lane = staged_floor[256*merge_group + 16*lane +: 16];
+            assign learning_group = merge_group[1] ? learning_down : learning_up;
+            assign flagged = subband_plateau[16*merge_group + lane] & ~learning_group;
+            assign merged_word[16*lane +: 16] = flagged ? floor_word[16*lane +: 16] : staged_lane;
         end
     endgenerate
 

@@ -255,10 +255,22 @@ module ifg_pair_select #(
     // PAIR STORE
     // Each entry has its own decoded write, because a write at a computed part-select offset is
     // written out by Yosys as a partly negative part-select, which Verilator evaluates wrongly.
+    wire [PIXEL_WORDS-1:0] pair_load;
+    wire                   pair_clk;
+
+    ifg_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (|pair_load),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk)
+    );
+
     generate
         for (entry = 0; entry < PIXEL_WORDS; entry = entry + 1) begin : pair_store
-            always @(posedge clk) begin
-                if (~prepare & picking & (|chosen) & (pair_count == entry)) begin
+            assign pair_load[entry] = ~prepare & picking & (|chosen) & (pair_count == entry);
+
+            always @(posedge pair_clk) begin
+                if (pair_load[entry]) begin
                     pair_up[entry*3 +: 3]   <= pick_index;
                     pair_down[entry*3 +: 3] <= chosen_index;
                 end
@@ -474,6 +486,7 @@ module ifg_pair_select #(
 
     ifg_sram_history u_history (
         .clk          (clk),
+        .scan_en      (scan_en),
         .enable       (history_enable),
         .write_enable (history_write),
         .address      (history_address),

@@ -94,6 +94,7 @@ module ifg_spectrum_buffer (
 
     ifg_sram_spectrum u_bank0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .enable       (bank_write[0] | bank_read[0]),
         .write_enable (bank_write[0]),
         .address      (bank_write[0] ? beat_number : bank_read_address),
@@ -103,6 +104,7 @@ module ifg_spectrum_buffer (
 
     ifg_sram_spectrum u_bank1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .enable       (bank_write[1] | bank_read[1]),
         .write_enable (bank_write[1]),
         .address      (bank_write[1] ? beat_number : bank_read_address),

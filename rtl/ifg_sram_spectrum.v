@@ -1,6 +1,7 @@
 // One spectrum bank of 256 beats by 256 bits, built from two macros side by side.
 module ifg_sram_spectrum (
     input  wire           clk,
+    input  wire           scan_en,
     input  wire           enable,
     input  wire           write_enable,
     input  wire [7:0]     address,
@@ -10,10 +11,30 @@ module ifg_sram_spectrum (
 
     wire [127:0] low_data;
     wire [127:0] high_data;
+    wire         low_clock;
+    wire         high_clock;
+    wire         read_clock;
     reg          read_pending;
 
+    // MACRO CLOCKS
+    // Each macro has its own gate beside its clock pin, and sees an edge only in a cycle that
+    // selects the bank.
+    ifg_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (low_clock)
+    );
+
+    ifg_clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (high_clock)
+    );
+
     fakeram_256x128 u_ram_low (
-        .clk     (clk),
+        .clk     (low_clock),
         .ce_in   (enable),
         .we_in   (write_enable),
         .addr_in (address),
@@ -22,7 +43,7 @@ module ifg_sram_spectrum (
     );
 
     fakeram_256x128 u_ram_high (
-        .clk     (clk),
+        .clk     (high_clock),
         .ce_in   (enable),
         .we_in   (write_enable),
         .addr_in (address),
@@ -35,10 +56,15 @@ module ifg_sram_spectrum (
         read_pending <= enable & ~write_enable;
     end
 
-    always @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= {high_data, low_data};
-        end
+    ifg_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_clock)
+    );
+
+    always @(posedge read_clock) begin
+        read_data <= {high_data, low_data};
     end
 
 endmodule

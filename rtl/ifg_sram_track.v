@@ -1,6 +1,7 @@
 // Track memory, two tracks for each channel, with its read data registered beside the macro.
 module ifg_sram_track (
     input  wire           clk,
+    input  wire           scan_en,
     input  wire           enable,
     input  wire           write_enable,
     input  wire [6:0]     address,
@@ -9,10 +10,22 @@ module ifg_sram_track (
 );
 
     wire [63:0] macro_data;
-    reg        read_pending;
+    wire        macro_clock;
+    wire        read_clock;
+    reg         read_pending;
+
+    // MACRO CLOCK
+    // The macro sees an edge only in a cycle that selects it. Its inputs are sampled on that edge,
+    // as on the free clock, and its output is read only through the register below.
+    ifg_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clock)
+    );
 
     fakeram7_128x64 u_ram (
-        .clk     (clk),
+        .clk     (macro_clock),
         .ce_in   (enable),
         .we_in   (write_enable),
         .addr_in (address),
@@ -25,10 +38,15 @@ module ifg_sram_track (
         read_pending <= enable & ~write_enable;
     end
 
-    always @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= macro_data;
-        end
+    ifg_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_clock)
+    );
+
+    always @(posedge read_clock) begin
+        read_data <= macro_data;
     end
 
 endmodule

@@ -99,7 +99,6 @@ module ifg_stream_in (
         if (core_reset) begin
             sweep_pending <= 1'b1;
             sweep_active <= 1'b0;
-            sweep_address <= 8'd0;
         end else begin
             sweep_pending <= 1'b0;
             if (sweep_pending) begin
@@ -107,9 +106,23 @@ module ifg_stream_in (
             end else if (sweep_last) begin
                 sweep_active <= 1'b0;
             end
-            if (sweep_active) begin
-                sweep_address <= sweep_address + 8'd1;
-            end
+        end
+    end
+
+    wire sweep_clock;
+
+    ifg_clock_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (sweep_active | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (sweep_clock)
+    );
+
+    always @(posedge sweep_clock) begin
+        if (core_reset) begin
+            sweep_address <= 8'd0;
+        end else begin
+            sweep_address <= sweep_address + 8'd1;
         end
     end
 

@@ -46,6 +46,7 @@ module ifg_track_update (
 
     ifg_sram_track u_track (
         .clk          (clk),
+        .scan_en      (scan_en),
         .enable       (sweep_write | read_first | read_second | context_load | event_pixel),
         .write_enable (sweep_write | context_load | event_pixel),
         .address      (sweep_active ? sweep_address[6:0] : {pixel_channel, read_second | event_pixel}),
@@ -134,18 +135,24 @@ module ifg_track_update (
     end
 
     wire chirp_learning = chirp_wide | (chirp_any & chirp_old_learning);
+    wire stage1_clock;
 
-    always @(posedge clk) begin
-        if (chirp_valid) begin
-            stage1_down <= chirp_down;
-            stage1_measured <= chirp_any & ~chirp_learning;
-            stage1_learning <= chirp_learning;
-            stage1_residual_lo <= $signed({2'b00, chirp_start}) - chirp_predicted_lo;
-            stage1_residual_hi <= $signed({2'b00, chirp_end}) - chirp_predicted_hi;
-            stage1_plateau_band <= {chirp_any,
-                                    plateau_high[11] ? 11'd2047 : plateau_high[10:0],
-                                    plateau_low[11] ? 11'd0 : plateau_low[10:0]};
-        end
+    ifg_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (chirp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clock)
+    );
+
+    always @(posedge stage1_clock) begin
+        stage1_down <= chirp_down;
+        stage1_measured <= chirp_any & ~chirp_learning;
+        stage1_learning <= chirp_learning;
+        stage1_residual_lo <= $signed({2'b00, chirp_start}) - chirp_predicted_lo;
+        stage1_residual_hi <= $signed({2'b00, chirp_end}) - chirp_predicted_hi;
+        stage1_plateau_band <= {chirp_any,
+                                plateau_high[11] ? 11'd2047 : plateau_high[10:0],
+                                plateau_low[11] ? 11'd0 : plateau_low[10:0]};
     end
 
     always @(posedge clk) begin
@@ -183,16 +190,23 @@ module ifg_track_update (
         end
     end
 
-    always @(posedge clk) begin
-        if (stage1_valid) begin
-            stage2_down <= stage1_down;
-            stage2_measured <= stage1_measured;
-            stage2_learning <= stage1_learning;
-            stage2_lo_fit <= fit_lo[12] ? 11'd0 : (fit_lo[11] ? 11'd2047 : fit_lo[10:0]);
-            stage2_hi_fit <= fit_hi[12] ? 11'd0 : (fit_hi[11] ? 11'd2047 : fit_hi[10:0]);
-            stage2_residual_sum <= {stage1_residual_lo[12], stage1_residual_lo} + {stage1_residual_hi[12], stage1_residual_hi};
-            stage2_plateau_band <= stage1_plateau_band;
-        end
+    wire stage2_clock;
+
+    ifg_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (stage1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clock)
+    );
+
+    always @(posedge stage2_clock) begin
+        stage2_down <= stage1_down;
+        stage2_measured <= stage1_measured;
+        stage2_learning <= stage1_learning;
+        stage2_lo_fit <= fit_lo[12] ? 11'd0 : (fit_lo[11] ? 11'd2047 : fit_lo[10:0]);
+        stage2_hi_fit <= fit_hi[12] ? 11'd0 : (fit_hi[11] ? 11'd2047 : fit_hi[10:0]);
+        stage2_residual_sum <= {stage1_residual_lo[12], stage1_residual_lo} + {stage1_residual_hi[12], stage1_residual_hi};
+        stage2_plateau_band <= stage1_plateau_band;
     end
 
     // NEW TRACK AND TRACK BAND

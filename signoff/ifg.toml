@@ -68,3 +68,8 @@ names = ["s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wda
          "s_axil_wdata[21]", "s_axil_wdata[20]", "s_axil_wdata[19]", "s_axil_wdata[18]", "s_axil_wdata[17]",
          "s_axil_wdata[16]", "s_axil_wstrb[3]", "s_axil_wstrb[2]"]
 reason = "no register has a writable bit above bit 15, so the upper half of the write data and its byte strobes are ignored"
+
+# Power at TT on the workload run, 15% below release 1.1's 49.53 mW (specification, "Power").
+[[goal]]
+figure = "power_mw"
+max = 42.0
