@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Placement figures are at the slow corner in ``func`` with ideal
 clocks; every figure that crosses an SRAM rests on its typical-only view and is an estimate. Overflow and
 DRC counts are from routed databases. The records are ``function.rst``, ``placement.rst``, ``closure.rst``,
-``clock_tree.rst``, ``signoff.rst`` and ``release_1_1.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
+``clock_tree.rst``, ``signoff.rst``, ``release_1_1.rst``, ``power_recovery.rst`` and ``release_1_2.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
 committed later, in their state of the time, and P4 ran on the committed flow of its commit.
 
 Area is the standard-cell area without the SRAMs. The seven SRAMs (one ``fakeram7_256x256``, four
@@ -277,3 +277,43 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,049
      - SIGNOFF PASS, 30 passed, record compared; view self-test 16 of 16 on release 1.1's views; CI 10 passed, 0 failed from a fresh clone
+   * - F5 release 1.1 in the mainline
+     - 1244421 and the release 1.1 hunks (copy of the tree)
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 runs pass; coverage 99.81% and 97.5%; mutants 30 of 30 and 19 of 20 (``function.rst``)
+   * - F6 release 1.0.1's RTL on the mainline's bench
+     - ea8e126 (``make bench-1.0.1``)
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - fails ``learning`` and ``floor`` as expected, ten runs pass (``function.rst``)
+   * - F7 release 1.2 RTL
+     - 8bd0fb6
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 runs pass; coverage 99.82% and 97.23%; mutants 30 of 30 and 20 of 20; four-state passes (``release_1_2.rst``)
+   * - X1 SRAM clock gates alone, tree
+     - 5aa287e with the wrapper and tree changes of 8bd0fb6, uncommitted then
+     - tree; detailed routing stopped
+     - +45.8 (SS, after the tree)
+     - 0
+     - +10.3 (FF, ``shift``, estimate)
+     -
+     -
+     -
+     - the tree finds 7 SRAM gates and balances them; gate enables +170 ps or more at SS; routing stopped to free memory for S7 (``release_1_2.rst``)
