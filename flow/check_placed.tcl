@@ -130,10 +130,12 @@ foreach name {scan_en scan_in[0] scan_out[0] scan_in[7] scan_out[7]} {
 # Every register is a scan flop on scan_en, and each chain runs from scan_in[i] to scan_out[i].
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# True when the net is scan_en itself or is driven from it through buffers only.
+# True when the net is scan_en itself or is driven from it through buffers only. Placement repair
+# strings scan_en through a chain of buffers, 15 deep at 4,500 registers in release 1.2, so the walk
+# allows 64 stages.
 proc on_scan_enable {net} {
     global scan_enable
-    for {set depth 0} {$depth < 12} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq $scan_enable} { return 1 }
         set driver NULL
         foreach iterm [$net getITerms] {
