@@ -734,8 +734,9 @@ buffer_ports -inputs -outputs
 # The axil_clk edge should stay close to the register file's edges. Straight from the gate it left
 # 50 ps ahead of them after routing, and in shift, where the port is timed as data against the
 # mean arrival of clk, it missed hold by 57 ps at SS. Its port buffer therefore hangs on the leaf
-# of the register file's ungated registers, and delay buffers bring it 30 ps after the registers'
-# mean at SS, which covers the 8 ps of uncertainty and the derates.
+# of the register file's ungated registers, and delay buffers bring it 45 ps after the registers'
+# mean at SS, which covers the 8 ps of uncertainty and the derates. At 30 ps the port kept 2.9 ps of
+# hold at FF in shift after routing (run S7), under the 5 ps kept for the parent.
 set port_buffer [[[[$block findBTerm axil_clk] getNet] getFirstOutput] getInst]
 if {![string match BUF* [[$port_buffer getMaster] getName]]} { error "axil_clk has no port buffer" }
 move_pins [list [input_pin $port_buffer]] [output_net [$block findInst clock_axil_leaf_0]]
@@ -745,8 +746,8 @@ for {set round 0} {$round < 12} {incr round} {
     sta::worst_slack_cmd max
     set target [mean_arrival $register_pins]
     set arrival [late_arrival [$port_buffer findITerm Y]]
-    puts [format "CTS axil_clk port at %.1f ps against %.1f" $arrival [expr {$target + 30}]]
-    if {$arrival >= $target + 30} break
+    puts [format "CTS axil_clk port at %.1f ps against %.1f" $arrival [expr {$target + 45}]]
+    if {$arrival >= $target + 45} break
     add_delay [input_pin $port_buffer]
 }
 

@@ -3,7 +3,9 @@ read_stage 1_synth.odb
 set block [ord::get_db_block]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 46%, in a 4:3 die with a fixed margin.
+# The die is the one fixed at RTL freeze (216.648 x 162.540 um, sized for the cells and macros of that
+# RTL at 46%), so that later releases keep the outline and the pin positions. Utilization follows
+# from the cells.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -15,12 +17,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.46
 set margin 2.7
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {(3.5 * $margin + sqrt(12.25 * $margin ** 2 - 3.0 * (4 * $margin ** 2 - $core_area))) / 1.5}]
-set core_width [expr {round(($die_width - 2 * $margin) / 0.432) * 0.432}]
-set core_height [expr {round((0.75 * $die_width - 2 * $margin) / 0.54) * 0.54}]
+set core_width 211.248
+set core_height 157.140
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
