@@ -30,11 +30,12 @@ SPEF of E1. Every check failed on its damage, and the run ended with
      - 10,000 LVT cells of the placed database swapped to their SLVT twins
      - ``SLVT FAIL: 16570 of 42458 cells, 39.03% against at most 32%``
    * - congestion
-     - the placed database routed globally with 85% of the tracks on M2 to M7 withheld and five
-       congestion iterations
+     - the placed database routed globally with 70% of the tracks on M2 to M7 withheld (85% before
+       release 1.2) and five congestion iterations
      - ``OVERFLOW FAIL: 234993 tracks over capacity in 60558 GCells against none``
    * - clock tree
-     - the leaf buffer with the most sinks and the buffer that drives it swapped to BUFx2_ASAP7_75t_L
+     - the leaf buffer with the most sinks among those fed by a buffer, and that buffer, swapped to
+       BUFx2_ASAP7_75t_L
        (run S5: ``clock_leaf_15623_1``, 31 sinks, and ``clock_branch_15623_0``)
      - ``CLOCK clk registers FAIL at slow: insertion 336.5 ps against at most 350, skew 129.8 ps
        against at most 80, 9007 sinks (0 SRAMs)``
@@ -93,3 +94,20 @@ Through make
 ``make check-selftest SPEF_DIR=build/flow/signoff-whole/parasitics`` on the clean checkout of run S2,
 at commit 62deee3, took the floorplan, placed and final databases of its ``base`` variant and sign-off's
 SPEF of S2, and printed the same six lines and ``6 of 6 checks fail on their damaged input``.
+
+Release 1.2
+-----------
+
+In run S7 the self-test missed two cases because the damage scripts themselves stopped. The busiest
+leaf now hangs on a clock gate, not on a buffer (``leaf buffer clock_leaf_39013_2 is not driven by a
+buffer``), and global routing with 85% of the tracks withheld ended in ``GRT-0228`` (usage 65535 on
+one edge), as did 80% (``GRT-0229``). The clock damage now takes the busiest leaf fed by a buffer, and
+the congestion damage withholds 70%. On run S7's databases both damaged inputs fail their checks::
+
+    damage: leaf buffer clock_leaf_15925_3 (32 sinks) and its driver clock_branch_15925_0 swapped to BUFx2_ASAP7_75t_L
+    CLOCK clk registers FAIL at slow: insertion 356.9 ps against at most 350, skew 153.8 ps against at most 80, 9039 sinks (0 SRAMs)
+    OVERFLOW FAIL: 25335 tracks over capacity in 14439 GCells against none
+    RANKING REGION FAIL: 15824 of 23520 GCells above 90% use, 67.28% against at most 2%, busiest 113.9%
+
+The other five cases failed as expected in run S7. The whole self-test has not yet run again with the
+two changed scripts.

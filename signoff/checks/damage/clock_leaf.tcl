@@ -4,6 +4,8 @@ set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 if {$weak eq "NULL"} { error "no BUFx2_ASAP7_75t_L in the library" }
 
 # BUSIEST LEAF
+# Only a leaf whose buffer hangs on another buffer is taken, since the leaves below a clock gate
+# hang on the gate itself.
 set victim ""
 set sinks 0
 foreach net [$block getNets] {
@@ -12,13 +14,16 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq ""} continue
+    set feed [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
     set count [expr {[llength [$net getITerms]] - 1}]
-    if {$driver ne "" && $count > $sinks} {
+    if {$count > $sinks} {
         set victim $driver
         set sinks $count
     }
 }
-if {$victim eq ""} { error "no leaf clock buffer in $::env(ODB)" }
+if {$victim eq ""} { error "no leaf clock buffer below another buffer in $::env(ODB)" }
 
 # The leaf and the buffer that drives it are both weakened, because the leaf alone made the tree of
 # run S5 only 30 ps late at SS and its skew stayed under the limit. The nets keep their names, so the
