@@ -1,6 +1,17 @@
 Releases of the spectral interference gate
 ==========================================
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 is not released. It is to replace release 1.1 in the parent without a change there: the
+same function, outline, pin positions and pin order, with new timing models and about 12 mW less power
+at TT on the workload run. Its first whole layout (run S7) drew 37.31 mW against 49.53 mW for release
+1.1 and passed every sign-off check but the outline goal, since its floorplan sized the die from the
+cells. The floorplan now keeps the frozen outline, and the layout with it (run S8) has not yet reached
+sign-off. The SRAM power, which makes most of the saving, rests on the kit's typical-only SRAM views,
+which charge the clock pin on every edge, and is an estimate (*Release 1.2* in ``runs/``).
+
 Release 1.1
 -----------
 

@@ -317,3 +317,23 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      -
      -
      - the tree finds 7 SRAM gates and balances them; gate enables +170 ps or more at SS; routing stopped to free memory for S7 (``release_1_2.rst``)
+   * - S7 ``make signoff``, clean checkout
+     - 8bd0fb6 (stages to the tree from the main checkout, equal hashes)
+     - sign-off
+     - +75.1 (SS)
+     - 0
+     - +2.9 (FF, ``shift``)
+     - 0
+     - 0
+     - 7,006
+     - SIGNOFF FAIL, 27 passed, failed goals: die 34,771 um2 (floorplan sized from the cells); power 37.31 mW against at most 42.0; own checks pass, self-test 5 of 7 (two damage scripts stopped) (``release_1_2.rst``)
+   * - S8 ``make signoff``, clean checkout
+     - 87adf38 (synthesis from S7, equal hash)
+     - tree; routing not finished
+     - +78.3 (SS, after the tree)
+     - 0
+     - +20.1 (placement parasitics)
+     -
+     -
+     -
+     - outline and pins equal release 1.1's abstract; utilization 45.42% at the floorplan against 46% +/- 0.25 (``release_1_2.rst``)
