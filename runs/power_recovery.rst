@@ -244,3 +244,11 @@ Limits of these figures
   selects the small SRAMs more often.
 - A compound enable's share is an upper bound from register duties, so those savings are
   conservative. The clock-pin figure is a median over still registers.
+
+Outcome
+-------
+
+Run S7, the first whole layout of release 1.2, drew 37.31 mW at TT on the workload run against the
+37.07 mW expected above, and its macro power fell from 32.69 to 22.03 mW, 10.66 mW against the 10.70
+expected for the SRAM gates. The register and clock parts came out 0.24 mW above the estimate, which
+took the gated groups' leaf buffers as saved in full (*Release 1.2* in ``runs/``).
