@@ -24,8 +24,9 @@ The first whole layout (run S7, commit 8bd0fb6) passed every sign-off check but 
 The floorplan now keeps the frozen outline (commit 87adf38), and an abstract of the placed database of
 run S8 equals release 1.1's outline and pins; S8 has not yet reached sign-off. `signoff/pending` lists
 the open items. The RTL of release 1.2 is not yet declared frozen, since no layout of it has signed off.
-`make ci` fails at the utilization check (45.42% against 46%, listed in `signoff/pending`) since the
-outline was fixed.
+`make ci` fails at two steps, the placed-design check and the utilization check, both on the same
+miss (45.42% at the floorplan against 46%, listed in `signoff/pending`), since the outline was fixed.
+CI passed its other six steps from a fresh clone of commit c4caa47.
 
 Releases 1.1 and 1.0.1 are signed off and are built from their own commits (table below).
 
