@@ -329,11 +329,11 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - SIGNOFF FAIL, 27 passed, failed goals: die 34,771 um2 (floorplan sized from the cells); power 37.31 mW against at most 42.0; own checks pass, self-test 5 of 7 (two damage scripts stopped) (``release_1_2.rst``)
    * - S8 ``make signoff``, clean checkout
      - 87adf38 (synthesis from S7, equal hash)
-     - tree; routing not finished
-     - +78.3 (SS, after the tree)
+     - detailed route; ECO stage not finished
+     - +93.7 (route stage)
      - 0
-     - +20.1 (placement parasitics)
+     - +10.0 (route stage)
      -
-     -
+     - 0
      -
      - outline and pins equal release 1.1's abstract; utilization 45.42% at the floorplan against 46% +/- 0.25 (``release_1_2.rst``)

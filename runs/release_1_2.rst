@@ -180,5 +180,6 @@ equal``). Utilization at the floorplan is 45.42%, and ``make check-utilization``
 specification's 46% +/- 0.25, because release 1.2 keeps release 1.1's outline while the gates removed
 logic. It is listed in ``signoff/pending``. After the tree, setup at SS was +78.3 ps and hold +20.1 ps
 with placement parasitics, and the ``axil_clk`` port reached 358.7 ps against its target of 344.3.
-S8 was still in detailed routing when this record was committed, so release 1.2 has no layout that
-sign-off has passed yet.
+Detailed routing ended with 0 violations after its sixth pass, no antenna violation, and +93.7 ps of
+setup and +10.0 ps of hold in the route stage's own timing. The run was then in its ECO stage on the
+routed database, so release 1.2 has no layout that sign-off has passed yet.

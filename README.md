@@ -22,7 +22,7 @@ The first whole layout (run S7, commit 8bd0fb6) passed every sign-off check but 
 `SIGNOFF FAIL ifg: 27 passed; failed: goals`, because its floorplan still sized the die from the cells
 (34,771 um2 against the frozen 35,213). Power was 37.31 mW against at most 42.0 (release 1.1: 49.53).
 The floorplan now keeps the frozen outline (commit 87adf38), and an abstract of the placed database of
-run S8 equals release 1.1's outline and pins; S8 has not yet reached sign-off. `signoff/pending` lists
+run S8 equals release 1.1's outline and pins; S8 routed with no violation and had not yet reached sign-off. `signoff/pending` lists
 the open items. The RTL of release 1.2 is not yet declared frozen, since no layout of it has signed off.
 `make ci` fails at two steps, the placed-design check and the utilization check, both on the same
 miss (45.42% at the floorplan against 46%, listed in `signoff/pending`), since the outline was fixed.
