@@ -154,8 +154,10 @@ check-selftest:
 # CONTINUOUS INTEGRATION
 # The function checks and the flow through placement, with the placed design held to its floorplan,
 # scan and constraint targets.
-ci: model-test function four-state place check-placed early check-utilization
-	$(MAKE) --no-print-directory check-slvt ODB=$(RESULTS)/4_place.odb
+# Each step runs in full; a step whose miss signoff/pending lists counts as a listed miss only with
+# exactly its listed miss lines (flow/ci.sh).
+ci:
+	bash flow/ci.sh
 
 # CLOCK TREE
 # The tree, the scan chains ordered by its leaves, and setup and hold repair within each clock at

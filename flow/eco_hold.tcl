@@ -31,6 +31,23 @@ set ::clock_tree_built 1
 read_constraints flow/ifg_func.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
+
+# SHIFT PORT BUDGETS
+# In shift (flow/ifg_shift.sdc) the AXI4-Lite ports are timed against clk's mean arrival, not
+# clk_axil's, and the open clock gates make every register a clk register. With scan_en free, the
+# func session already times the scan paths, and a hold check between clk and clk_axil lies at the
+# same edge as one within clk. What shift adds for hold is the port budgets, so the session adds
+# them here as second minimum delays against clk, and the repair below meets both modes' port
+# budgets at FF. One session cannot read both SDCs, since the port-budget helper refuses a second
+# input delay with another reference clock. The forwarded axil_clk port is data in shift, and its
+# hold is set by its insertion target in the tree stage (flow/cts.tcl).
+set shift_reference [at_mean_arrival clk]
+set shift_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+    s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set shift_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+    s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
+set_input_delay {*}$shift_reference -min -add_delay 0 $shift_inputs
+set_output_delay {*}$shift_reference -min -add_delay 0 $shift_outputs
 set_parasitics
 set_flow_dont_use
 report_worst_slack -min -digits 1

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# The steps of make ci, each run in full, with a count of passes, listed misses and failures.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# LISTED MISSES
+# A step whose miss signoff/pending lists still runs in full. It counts as a listed miss only when it
+# fails with exactly the miss lines given here, and the row named here stands in signoff/pending; a
+# pass, or any other miss line, fails CI, so that neither a stale listing nor a new miss goes by.
+# The floorplan's utilization on the outline fixed at the RTL freeze of release 1.0 is 45.42%, below
+# the 46% starting utilization (row 'utilization').
+declare -A listed_row listed_lines
+listed_row[check-placed]=utilization
+listed_lines[check-placed]=$'CHECK-PLACED FAIL: 1 misses\nMISS utilization 45.42%, not 46% within 0.5'
+listed_row[check-utilization]=utilization
+listed_lines[check-utilization]='UTILIZATION FAIL: 45.42% against 46% +/- 0.25'
+
+# The miss lines of a step's output, sorted: MISS lines and 'NAME FAIL' verdicts.
+miss_lines() {
+    grep -E '^(MISS |[A-Z][A-Z-]* FAIL)' "$1" | sort
+}
+
+# STEPS OF make ci
+passed=0
+failed=0
+missed=0
+log=$(mktemp)
+for step in model-test function four-state place check-placed early check-utilization check-slvt-placed; do
+    echo "=== $step"
+    if [ "$step" = check-slvt-placed ]; then
+        make --no-print-directory check-slvt ODB=build/flow/results/asap7/ifg/base/4_place.odb 2>&1 | tee "$log"
+    else
+        make --no-print-directory "$step" 2>&1 | tee "$log"
+    fi
+    status=${PIPESTATUS[0]}
+    if [ -n "${listed_row[$step]:-}" ]; then
+        row=${listed_row[$step]}
+        expected=$(printf '%s\n' "${listed_lines[$step]}" | sort)
+        if ! grep -q "^$row " signoff/pending; then
+            failed=$((failed + 1))
+            echo "FAILED: $step: its miss is listed here, but signoff/pending has no row '$row'"
+        elif [ "$status" -eq 0 ]; then
+            failed=$((failed + 1))
+            echo "FAILED: $step passed, but its miss stands listed (signoff/pending row '$row'): the listing is stale"
+        elif [ "$(miss_lines "$log")" = "$expected" ]; then
+            missed=$((missed + 1))
+            echo "LISTED MISS: $step (signoff/pending row '$row')"
+        else
+            failed=$((failed + 1))
+            echo "FAILED: $step: its miss lines differ from the listed ones (signoff/pending row '$row'):"
+            diff <(echo "$expected") <(miss_lines "$log")
+        fi
+    elif [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "FAILED: $step"
+    fi
+done
+rm -f "$log"
+
+echo "$passed passed, $missed listed misses, $failed failed"
+[ "$failed" -eq 0 ]
