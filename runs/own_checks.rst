@@ -111,3 +111,28 @@ the congestion damage withholds 70%. On run S7's databases both damaged inputs f
 
 The other five cases failed as expected in run S7. The whole self-test has not yet run again with the
 two changed scripts.
+
+Listed misses in CI
+-------------------
+
+``flow/ci.sh`` (``make ci``) counts a step as a listed miss only when it fails with exactly the miss
+lines that the script names for it and the ``signoff/pending`` row that it names stands. We ran the
+script with a stand-in ``make`` on ``PATH`` (a shell script that printed each step's lines and exit
+status) in a scratch folder, on four inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - both checks fail with the listed 45.42% lines
+     - ``LISTED MISS`` for both, ``6 passed, 2 listed misses, 0 failed``, exit 0
+   * - the placed-design check misses with 45.10%
+     - ``FAILED: check-placed: its miss lines differ from the listed ones``, exit 1
+   * - the placed-design check passes
+     - ``FAILED: check-placed passed, but its miss stands listed``, exit 1
+   * - the ``utilization`` row removed from ``signoff/pending``
+     - ``FAILED`` for both steps, ``0 listed misses, 2 failed``, exit 1
+
+A failing step without a listing (``early``, made to print ``SIGNOFF FAIL`` and exit 1) gave
+``FAILED: early``. The real steps ran in CI from a fresh clone (the release record gives that run).
