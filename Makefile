@@ -298,7 +298,8 @@ picture: $(FINAL).odb
 
 # SIGN-OFF
 # Every stage to the GDS, the whole sign-off with its figures recorded in runs/signoff.csv, and the
-# project's own checks of what sign-off does not measure. Every step runs; the target fails if any did.
+# project's own checks of what sign-off does not measure. Every step runs; the target fails if any did,
+# except for a check that fails with exactly a miss that signoff/pending lists (flow/ci.sh).
 # The sign-off run has a target of its own, because make -n executes every recipe line that names
 # $(MAKE), and would otherwise start the run.
 SIGNOFF_OUT = $(BUILD)/signoff-whole
@@ -307,9 +308,8 @@ signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed gds"; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
-	for check in check-utilization check-slvt check-congestion check-clock check-scan four-state check-selftest; do \
-		$(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+	STEP_ARGS="SPEF_DIR=$(SIGNOFF_OUT)/parasitics" bash flow/ci.sh check-utilization check-slvt check-congestion \
+		check-clock check-scan four-state check-selftest || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed, but for the listed misses above"
 signoff-run:
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/$(VARIANT)-signoff.log

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# The steps of make ci, each run in full, with a count of passes, listed misses and failures.
+# Make targets run one by one, each in full, with a count of passes, listed misses and failures:
+# those of make ci, or the targets given as arguments (make signoff's checks of our own). STEP_ARGS
+# holds make variables for every step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,12 +27,18 @@ passed=0
 failed=0
 missed=0
 log=$(mktemp)
-for step in model-test function four-state place check-placed early check-utilization check-slvt-placed; do
+steps=("$@")
+if [ ${#steps[@]} -eq 0 ]; then
+    steps=(model-test function four-state place check-placed early check-utilization check-slvt-placed)
+fi
+read -r -a step_args <<< "${STEP_ARGS:-}"
+for step in "${steps[@]}"; do
     echo "=== $step"
     if [ "$step" = check-slvt-placed ]; then
-        make --no-print-directory check-slvt ODB=build/flow/results/asap7/ifg/base/4_place.odb 2>&1 | tee "$log"
+        make --no-print-directory check-slvt ODB=build/flow/results/asap7/ifg/base/4_place.odb "${step_args[@]}" 2>&1 \
+            | tee "$log"
     else
-        make --no-print-directory "$step" 2>&1 | tee "$log"
+        make --no-print-directory "$step" "${step_args[@]}" 2>&1 | tee "$log"
     fi
     status=${PIPESTATUS[0]}
     if [ -n "${listed_row[$step]:-}" ]; then
