@@ -404,14 +404,19 @@ releases 1.0 and 1.0.1.
 
 These weaknesses of the layout remain, and no sign-off check fails them:
 
-- Hold at FF keeps 5.8 ps of margin in ``func`` and 1.4 ps in ``shift`` (run S5; 1.9 ps in release 1.1,
-  run E1), under the 5 ps kept for
-  flat timing at the parent. The ``shift`` figure is on the AXI4-Lite inputs, which ``shift`` budgets from
-  the reference register of ``clk`` while the register file's gates now take a balancing delay, and the
-  hold stage times ``func`` alone. Timing of the block inside a larger design can read a few picoseconds
-  worse.
-- Setup at SS keeps 9.6 ps (run S5), on the noise floor's phase decode into ``update_word[248]``, which
-  lost the useful skew of the merge gate's late branch when the tree was reworked.
+- Releases 1.0.1 and 1.1 only: hold at FF keeps 5.8 ps of margin in ``func`` and 1.4 ps in ``shift``
+  (run S5; 1.9 ps in release 1.1, run E1), under the 5 ps kept for flat timing at the parent, on the
+  AXI4-Lite inputs, because the hold stage timed ``func`` alone; and setup at SS keeps 9.6 ps (run S5),
+  on the noise floor's phase decode into ``update_word[248]``. Release 1.2 repairs hold for both modes'
+  port budgets at FF and registers the merge group from the next phase: hold at FF is +6.0 ps in both
+  modes and setup at SS +118.3 ps (run S11), so hold keeps 1 ps above the 5 ps.
+- Release 1.2 only: ``clk`` skew with the SRAMs is 71.5 ps at SS against the 80 ps target (run S11),
+  since the gated SRAM clock pins are balanced behind their gates, and utilization at the floorplan is
+  45.42% against the 46% starting figure, since the outline of release 1.1 is kept
+  (``signoff/pending``).
+- The SRAM power of release 1.2 (22.07 mW of 37.49, run S11) rests on the kit's typical-only views,
+  which charge the clock pin on each edge. The saving of the SRAM clock gates exists in that model; a
+  real macro may spend less on an unselected edge, and the saving would then be smaller.
 - The pins stand closer than first planned, since ``flow/floorplan.tcl`` rounds each edge's pitch down
   to the 0.048 um track, and on the north edge a floating-point quotient just below four tracks gave
   three. The specification now gives the built pitch (0.240, 0.144 and 1.056 um). The pins route

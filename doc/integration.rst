@@ -8,10 +8,17 @@ fallback median never reaches across instances, so channel 0 and channel 63 of a
 neighbour each. Behaviour at the ports and registers is specified in *Interface of the spectral
 interference gate*, and the design in *Specification of the spectral interference gate*.
 
-The outline is 216.648 by 162.540 um. The final layout holds 45,634 placed
-standard cells (7,048.8 um2) and seven SRAM macros (9,123.192 um2). Every
-figure of the final layout in these notes comes from run S5 (``make signoff`` from a clean checkout of
-commit 3d73d62), the layout of release 1.0.1.
+The outline is 216.648 by 162.540 um. The final layout of release 1.2 holds 44,296 placed standard
+cells (7,010.5 um2) and seven SRAM macros (9,123.192 um2). Every figure of the final layout in these
+notes comes from run S11 (``make signoff`` from a clean checkout of commit 1ab03a1) and the views that
+``make views`` wrote from it, unless the text names an earlier release.
+
+Release 1.2 replaces release 1.1 without a change in the parent. Its function, outline, pin positions
+and pin order are release 1.1's (``make check-lef-pins``), and every view is new, since the layout was
+built again from the RTL: each SRAM's clock and several register groups are gated, which brings the
+power at TT on the workload run from 49.53 to 37.49 mW, and the ``axil_clk`` output leaves about 45 ps
+after the registers' mean arrival, against about 30 ps before (*Releases of the spectral interference
+gate*, "Release 1.2").
 
 Release 1.1 is the same layout after a functional ECO (run E1, signed off in run S6; *Release 1.1* in
 ``runs/``). It adds one rule: a chirp's widest plateau is its track measurement only while the chirp's
@@ -114,7 +121,8 @@ No table has a ``clk`` transition index. The constraint and clock tree arcs are 
 clock-to-output tables are indexed by load alone, and every table holds the figures of an ideal edge
 (0 ps) at ``clk``. A parent reads them the same at any edge. With the SDC's ``BUFx8_ASAP7_75t_L`` at the
 pin (an edge of 12.9 ps at SS and 7.2 ps at FF), every clock arrival inside the block is later than the
-model says, by 5.0 ps at SS, 3.3 ps at TT and 2.5 ps at FF at the first trunk buffer, so hold of the
+model says, by 5.0 ps at SS, 3.3 ps at TT and 2.5 ps at FF at the first trunk buffer (measured on release 1.0.1's
+layout, run S5, and not again on release 1.2's), so hold of the
 inputs and setup of the outputs read that much better through the model than flat. A parent with a
 slower edge at the pin must allow more.
 
@@ -221,7 +229,9 @@ between the last SoC buffer and the pin, slows the edge and adds to the insertio
 The block makes ``clk_axil`` with a clock gate that passes every second rising edge of ``clk``, so it has
 a period of 1882 ps and is high for 470.5 ps. A buffer on the register file's clock leaf copies it to the
 output ``axil_clk``. The clock tree stage delays that buffer until its edge leaves about 30 ps after the
-mean arrival at the ungated ``clk`` registers, as estimated at SS after placement. Both clocks come from
+mean arrival at the ungated ``clk`` registers, as estimated at SS after placement. From release 1.2 the
+target is 45 ps, since 30 ps left 2.9 ps of hold at FF on the ``axil_clk`` output in ``shift``, which
+times it as data. Both clocks come from
 the one ``clk`` pin and are synchronous. The block has no asynchronous clock domain.
 
 - The fabric must clock its AXI4-Lite master from ``axil_clk`` and use only its rising edges, because
@@ -236,13 +246,13 @@ Insertion is the latest arrival at a clock pin, and skew is the latest less the 
 arrival being the mean of its early and late arrival with the SDC's derates, as ``make check-clock``
 measures them with sign-off's extraction (*Specification of the spectral interference gate*, section
 "Clock tree and power grid"). The ``clk`` rows count every register, those behind the ``clk_axil`` gate
-included, and the skew is given again with the seven SRAMs, which are clocked about 20 ps early on
-purpose. The reference register is
+included, and the skew is given again with the seven SRAMs, whose clock pins sit behind their own
+gates on a branch of their own from release 1.2. The reference register is
 the one nearest the mean register arrival, and the port budgets count from its clock arrival (taken
 midway between early and late). The ``axil_clk`` row is the delay from the ``clk`` pin to a rising edge at the ``axil_clk`` pin,
 early and late, without derates and with an ideal edge at ``clk``, in flat timing of the final netlist
 with sign-off's extraction, as ``make check-views`` prints it. The timing model of each corner carries
-the late figure within 0.03 ps (268.50 ps at SS, 214.96 ps at TT, 186.95 ps at FF). With the SDC's
+the late figure within 0.06 ps (304.91 ps at SS, 240.77 ps at TT, 206.42 ps at FF). With the SDC's
 driver and derates, views run V1 on the layout of release 1.0 read 247.6 to 286.7 ps at SS, 198.1 to
 229.1 ps at TT and 172.2 to 198.8 ps at FF.
 
@@ -254,41 +264,41 @@ driver and derates, views run V1 on the layout of release 1.0 read 247.6 to 286.
      - TT
      - FF
    * - ``clk`` insertion
-     - 245.6
-     - 201.0
-     - 178.6
+     - 282.7
+     - 227.7
+     - 199.4
    * - ``clk`` skew, registers
-     - 38.9
-     - 32.7
-     - 30.1
+     - 62.9
+     - 51.3
+     - 45.9
    * - ``clk`` skew, registers and SRAMs
-     - 43.5
-     - 37.1
-     - 34.1
+     - 71.5
+     - 57.0
+     - 49.5
    * - ``clk`` mean arrival at the registers
-     - 229.6
-     - 185.9
-     - 164.0
+     - 241.8
+     - 195.2
+     - 171.6
    * - ``clk_axil`` insertion
-     - 223.0
-     - 180.5
-     - 158.9
+     - 237.1
+     - 189.6
+     - 164.6
    * - ``clk_axil`` skew
-     - 16.3
-     - 12.2
-     - 10.4
+     - 17.3
+     - 13.2
+     - 11.1
    * - ``clk_axil`` mean arrival at the registers
-     - 214.1
-     - 173.9
-     - 153.5
+     - 227.8
+     - 182.4
+     - 158.6
    * - ``axil_clk`` pin, early and late
-     - 255.9, 268.5
-     - 205.3, 215.0
-     - 178.8, 187.0
+     - 292.5, 305.0
+     - 231.6, 240.8
+     - 198.7, 206.4
 
-The hand-off SDCs of release 1.0.1 name their reference pins at ``u_noise_floor/g_stage[47].value[11]$_DFF_P_``
-(``u_chirp_detector/center_number[7]$_DFFE_PP_`` for the reset inputs) for ``clk`` and
-``u_axil_regs/write_data[4]$_DFF_P_`` for ``clk_axil``, the registers whose arrivals come nearest those
+The hand-off SDCs of release 1.2 name their reference pins at ``u_rank_network/list_values[19]$_SDFF_PP0_``
+(``u_rank_network/list_values[0]$_SDFF_PP0_`` for the reset inputs) for ``clk`` and
+``u_axil_regs/cfg_guard[6]$_SDFF_PP0_`` for ``clk_axil``, the registers whose arrivals come nearest those
 of sign-off's reference registers. The limits are 350 ps of insertion on ``clk``,
 420 ps on ``clk_axil`` and 80 ps of skew at every corner.
 
@@ -319,44 +329,44 @@ outside the block. The slack is the block's own margin on top of the budget.
      - west
      - ``clk``
      - 376 ps
-     - 141.2
-     - 9.5
+     - 130.4
+     - 10.8
    * - ``s_axis_tready``
      - west
      - ``clk``
      - 376 ps
-     - 307.2
-     - 70.4
+     - 225.6
+     - 113.1
    * - ``det_ready``
      - east
      - ``clk``
      - 423 ps
-     - 250.2
-     - 15.0
+     - 228.5
+     - 16.9
    * - ``det_data``, ``det_valid``
      - east
      - ``clk``
      - 423 ps
-     - 336.9
-     - 34.4
+     - 328.7
+     - 34.8
    * - ``s_axil_`` inputs
      - north
      - ``clk_axil``
      - 941 ps
-     - 509.2
-     - 9.2
+     - 502.2
+     - 12.2
    * - ``s_axil_`` outputs, ``irq``
      - north
      - ``clk_axil``
      - 941 ps
-     - 580.4
-     - 46.3
+     - 596.2
+     - 44.9
    * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
      - south
      - ``clk``
      - 2.5 ns
-     - 2,187.6 (worst of the mode)
-     - 1.4 (worst of the mode)
+     - 2,169.7 (worst of the mode)
+     - 6.0 (worst of the mode)
 
 The AXI4-Lite budgets count from ``clk_axil`` at its reference register, while the fabric is clocked from
 ``axil_clk``. The delay from the ``axil_clk`` pin to the fabric's registers is therefore part of the
@@ -408,11 +418,12 @@ M8 ties the straps in the ring. The SoC connects its grid to these straps, and t
 to M9 everywhere else over the outline.
 
 Of the SoC's static drop budget the block takes at most 2% per rail, 12.6 mV of the slow corner's
-0.63 V, with ideal supplies at its M9 pins. The final layout drops 0.93% on
-``VDD`` and 0.84% on ``VSS``. The drop of the SoC grid from its supply to those
+0.63 V, with ideal supplies at its M9 pins. The final layout drops 1.04% on
+``VDD`` and 0.73% on ``VSS``. The drop of the SoC grid from its supply to those
 pins adds to the block's and must fit in the rest of the SoC budget, with the current of both instances.
-One instance draws 49.54 mW at TT on the workload run. The drop is
-computed with the cell power of the workload run and these SRAM powers.
+One instance draws 37.49 mW at TT on the workload run (release 1.1: 49.53 mW), of which sign-off
+gives the SRAMs 22.07 mW from their typical-only views. The drop is computed with the cell power of the
+workload run and the SRAM powers of the specification's limits below.
 
 .. list-table::
    :header-rows: 1
@@ -446,15 +457,15 @@ balanced in length. The SRAMs have no test logic and are on no chain.
   and no test patterns were generated.
 - ``scan_en`` must be 0 in functional operation.
 - Every scan flop (SDFH) has only a QN output, so the data inverts at each flop. Whether a chain inverts
-  from end to end is given in ``ifg_scan_chains.txt``, with the chain lengths, 1,125 to 1,127 flops (chains 2, 5 and 7 do not invert, the others do)
-  flops in the final layout.
+  from end to end is given in ``ifg_scan_chains.txt``, with the chain lengths, 1,129 to 1,131 flops in the final layout (chains 3, 5 and 7 do not invert,
+  the others do).
 - The order of the flops is that of the ``SI`` connections in ``ifg.v``. Each chain runs north through
   the west half of its strip of the core and back south through the east half, and the clock tree stage
   then orders the flops within the chain so that those of one clock leaf follow each other. The second
   stage of a reset synchronizer always follows its first.
 
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the final netlist and
-compares it at ``scan_out``: it passes on all eight chains of the final layout (``make check-scan`` in run S5).
+compares it at ``scan_out``: it passes on all eight chains of the final layout (``make check-scan`` in run S11).
 
 What rests on the SRAM views
 ----------------------------
@@ -488,13 +499,15 @@ interference gate*, section "Known weaknesses"):
 
 The layout has these weaknesses, which no sign-off check fails:
 
-- Hold at FF has 5.8 ps of margin in ``func`` and 1.4 ps in ``shift`` (1.9 ps in release 1.1), the latter
-  on the AXI4-Lite inputs.
-  Timing of the block inside a larger design, with its views or flat, can read a few picoseconds worse.
-- Setup at SS has 9.6 ps of margin, on a path inside the block.
+- Hold at FF has 6.0 ps of margin in both modes (releases 1.0.1 and 1.1: 5.8 ps in ``func`` and 1.4
+  and 1.9 ps in ``shift``), 1 ps above the 5 ps kept for flat timing at the parent. Timing of the block
+  inside a larger design, with its views or flat, can read a few picoseconds worse.
+- ``clk`` skew with the SRAMs is 71.5 ps at SS, 8.5 ps under the 80 ps target.
+- The SRAM power and so the block's total rest on the kit's typical-only SRAM views, which charge the
+  clock pin on each edge; release 1.2's saving is what they charge for the edges that its gates stop.
 - The timing models hold the figures of an ideal ``clk`` edge (see "Timing models").
 - Sign-off holds register clock pins to 60 ps of slew and does not count a clock gate's clock pin. Our
-  own clock check holds gates and SRAMs to the same 60 ps (43.6 ps and 25.3 ps at TT).
+  own clock check holds gates and SRAMs to the same 60 ps (53.7 ps and 34.3 ps at TT).
 - Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 windows), not on
   the whole die.
 - With several corners loaded in one OpenSTA session, ``clk_axil`` takes the other corner's latency up to

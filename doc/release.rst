@@ -1,16 +1,44 @@
 Releases of the spectral interference gate
 ==========================================
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not released. It is to replace release 1.1 in the parent without a change there: the
-same function, outline, pin positions and pin order, with new timing models and about 12 mW less power
-at TT on the workload run. Its first whole layout (run S7) drew 37.31 mW against 49.53 mW for release
-1.1 and passed every sign-off check but the outline goal, since its floorplan sized the die from the
-cells. The floorplan now keeps the frozen outline, and the layout with it (run S8) has not yet reached
-sign-off. The SRAM power, which makes most of the saving, rests on the kit's typical-only SRAM views,
-which charge the clock pin on every edge, and is an estimate (*Release 1.2* in ``runs/``).
+Release 1.2 is the layout of run S11, built by ``make signoff`` from a clean checkout of commit 1ab03a1,
+which gave ``SIGNOFF PASS`` with every check of our own passing but the listed utilization miss. The
+release commit is the commit "Release 1.2" that records run S11; ``make signoff`` and ``make views``
+in a clean checkout of it, the view checks and ``signoff run signoff/ifg.toml --release`` are in
+*Release 1.2* in ``runs/``, section "Release". It carries release 1.1's function in the RTL and draws
+37.49 mW at TT on the workload run, against 49.53 mW for release 1.1.
+
+For an integrator, release 1.2 replaces release 1.1 without a change in the parent:
+
+- The outline, the pin positions and the pin order are release 1.1's. ``make check-lef-pins`` found the
+  outline and all 454 pins equal to those of an abstract of release 1.1's floorplan, rebuilt from
+  commit 867d136, whose flow places pins in the floorplan alone. The comparison with the abstract of
+  release 1.1's final layout was not run (*Release 1.2* in ``runs/``, "Views and pins of S11").
+- The function at the ports is release 1.1's. The RTL, netlist, GDS, SPEF, timing models, hand-off SDCs
+  and scan chain file are new, since the layout was built again from the RTL.
+- The clock tree is new: ``clk`` insertion at SS is 282.7 ps (1.1: 245.6) and skew 62.9 ps over the
+  registers and 71.5 ps with the SRAMs (38.9 and 43.5). The ``axil_clk`` output leaves about 45 ps
+  after the registers' mean arrival at SS (1.1: about 30 ps).
+- Power at TT on the workload run is 37.49 mW: macros 22.07, clock network 4.68, sequential 7.30 and
+  combinational 3.44 mW. The static drop is 1.04% on ``VDD`` and 0.73% on ``VSS``.
+- Setup at SS is +118.3 ps (1.1: +9.6), and hold at FF +6.0 ps in both modes (1.1: +5.8 in ``func``,
+  +1.9 in ``shift``).
+
+Known weaknesses for an integrator:
+
+- The SRAM power, which makes most of the saving, is an estimate. It rests on the kit's typical-only
+  SRAM views, which charge the clock pin on each edge, selected or not; the saving is what those views
+  charge for edges that the gates now stop.
+- Utilization at the floorplan is 45.42% against the specification's 46%, since the outline of release
+  1.1 is kept (``signoff/pending``).
+- Skew with the SRAMs is 71.5 ps at SS against the 80 ps target, 8.5 ps of margin; the gated SRAM clock
+  pins are the early and late ends.
+- Hold at FF is +6.0 ps in both modes, 1 ps above the 5 ps kept for flat timing at the parent.
+- The timing models hold the figures of an ideal ``clk`` edge, and sign-off's DRC deck runs on a sample
+  of the die's windows, as for release 1.0.1.
 
 Release 1.1
 -----------
@@ -184,8 +212,15 @@ shows whether the rebuild equals the recorded release. The release run then comp
        layout ECO on ``8_hold``, the patched synthesis and ``signoff/ifg_eco.toml``), ``git diff
        --exit-code runs/signoff.csv``, ``make views``, ``make check-views check-views-selftest
        check-handoff`` (both releases), ``signoff run signoff/ifg_eco.toml --release -j 4``
+   * - 1.2
+     - "Release 1.2"
+     - ``make signoff``, ``git diff --exit-code runs/signoff.csv``, ``make views``, ``make check-views
+       check-views-selftest check-handoff``, ``make check-lef-pins REFERENCE_LEF=`` the
+       ``build/flow/views/base-1.1/ifg.lef`` of a clean checkout of 867d136 after its ``make views``,
+       ``signoff run signoff/ifg.toml --release -j 4``
 
-``make signoff`` takes about three hours on four threads at c6d0793 and about four at 867d136. At
+``make signoff`` takes about three hours on four threads at c6d0793 and at the commit of release 1.2, and
+about four at 867d136. At
 867d136 ``make views`` and the view checks cover both layouts, and the targets ending in ``-1.1`` do
 release 1.1 alone.
 

@@ -444,9 +444,12 @@ the floorplan (run P4).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit daabaa0, the last change to ``rtl/`` and ``design.json``, and the outline
-above with it. The first whole sign-off run (run S1 in the runs' records) called for no RTL change. A
-later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL of release 1.0 was frozen at commit daabaa0, the last change to ``rtl/`` and ``design.json``
+then, and the outline above with it. The first whole sign-off run (run S1 in the runs' records) called
+for no RTL change. Release 1.2's RTL is frozen at commit 8bd0fb6, its last change to ``rtl/`` and
+``design.json``, since its first full layout with that outline signed off (run S11). The outline is
+unchanged. A later RTL change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 The seven macros stand upright in one band along the north edge, 84 um tall. Positions are planned as
 below (west to east) and snapped to the placement grid by the floorplan script, which finds each macro

@@ -337,3 +337,33 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      -
      - outline and pins equal release 1.1's abstract; utilization 45.42% at the floorplan against 46% +/- 0.25 (``release_1_2.rst``)
+   * - S9 ``make signoff``, clean checkout
+     - 1696396 (stages to ``6_final`` from S8, equal hashes)
+     - sign-off
+     - +118.3 (SS)
+     - 0
+     - +6.0 (FF, both modes)
+     - 0
+     - 0
+     - 7,011
+     - SIGNOFF FAIL, 27 passed, failed goals only on the stale row ``ifg:goals`` of ``signoff/pending``; every goal met, power 37.49 mW; own checks pass but the listed utilization miss; self-test 7 of 7 (``release_1_2.rst``)
+   * - S10 sign-off again on S9's layout
+     - 1ab03a1
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut off: the machine was replaced before its result was read, and its build folder was lost
+   * - S11 ``make signoff``, clean checkout, empty build folder
+     - 1ab03a1
+     - sign-off, views
+     - +118.3 (SS)
+     - 0
+     - +6.0 (FF, both modes)
+     - 0
+     - 0
+     - 7,011
+     - SIGNOFF PASS, 28 passed; record equal to S9's; own checks pass but the listed utilization miss; self-test 7 of 7; view checks pass, view self-test 16 of 16; pins equal release 1.1's rebuilt floorplan (``release_1_2.rst``)

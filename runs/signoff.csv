@@ -1,20 +1,20 @@
 name,figure,value
 ifg,bench_latency_cycles,296
 ifg,bench_pixel_interval_cycles,288
-ifg,cell_area_um2,7048.85
+ifg,cell_area_um2,7010.52
 ifg,core_area_um2,33195.5
 ifg,die_area_um2,35214
 ifg,excepted_endpoints,20
 ifg,exceptions,8
-ifg,hold_slack_ns,0.001407
+ifg,hold_slack_ns,0.006015
 ifg,max_delays_ns,3.441
 ifg,multicycles,3
 ifg,period_ns,0.941
-ifg,power_mw,49.5259
-ifg,setup_slack_ns,0.009567
-ifg,synth_cells,43406
-ifg,timed_endpoints,38241
-ifg,wire_length_um,389262
+ifg,power_mw,37.4866
+ifg,setup_slack_ns,0.118303
+ifg,synth_cells,41945
+ifg,timed_endpoints,38409
+ifg,wire_length_um,389106
 ifg_eco,bench_latency_cycles,296
 ifg_eco,bench_pixel_interval_cycles,288
 ifg_eco,cell_area_um2,7048.85
