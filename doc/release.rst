@@ -6,9 +6,11 @@ Release 1.2
 
 Release 1.2 is the layout of run S11, built by ``make signoff`` from a clean checkout of commit 1ab03a1,
 which gave ``SIGNOFF PASS`` with every check of our own passing but the listed utilization miss. The
-release commit is the commit "Release 1.2" that records run S11; ``make signoff`` and ``make views``
-in a clean checkout of it, the view checks and ``signoff run signoff/ifg.toml --release`` are in
-*Release 1.2* in ``runs/``, section "Release". It carries release 1.1's function in the RTL and draws
+release commit is 3b96b47, which records run S11. In a clean checkout of it, ``make signoff`` gave
+``SIGNOFF PASS ifg: 28 passed`` again with the record unchanged, ``make views`` wrote views equal byte for
+byte to S11's, the view checks passed on them, and ``signoff run signoff/ifg.toml --release`` gave
+``SIGNOFF PASS ifg: 29 passed`` (run S12, *Release 1.2* in ``runs/``, section "Release"). The CI script
+passed from a fresh clone of 3b96b47 with an empty ``HOME`` (``6 passed, 2 listed misses, 0 failed``). It carries release 1.1's function in the RTL and draws
 37.49 mW at TT on the workload run, against 49.53 mW for release 1.1.
 
 For an integrator, release 1.2 replaces release 1.1 without a change in the parent:
@@ -213,7 +215,7 @@ shows whether the rebuild equals the recorded release. The release run then comp
        --exit-code runs/signoff.csv``, ``make views``, ``make check-views check-views-selftest
        check-handoff`` (both releases), ``signoff run signoff/ifg_eco.toml --release -j 4``
    * - 1.2
-     - "Release 1.2"
+     - 3b96b47
      - ``make signoff``, ``git diff --exit-code runs/signoff.csv``, ``make views``, ``make check-views
        check-views-selftest check-handoff``, ``make check-lef-pins REFERENCE_LEF=`` the
        ``build/flow/views/base-1.1/ifg.lef`` of a clean checkout of 867d136 after its ``make views``,

@@ -367,3 +367,13 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,011
      - SIGNOFF PASS, 28 passed; record equal to S9's; own checks pass but the listed utilization miss; self-test 7 of 7; view checks pass, view self-test 16 of 16; pins equal release 1.1's rebuilt floorplan (``release_1_2.rst``)
+   * - S12 ``make signoff`` and ``make views`` at the release commit
+     - 3b96b47 (stages of S11, equal hashes)
+     - sign-off, views
+     - +118.3 (SS)
+     - 0
+     - +6.0 (FF, both modes)
+     - 0
+     - 0
+     - 7,011
+     - SIGNOFF PASS, 28 passed, record unchanged; views equal to S11's byte for byte; release run SIGNOFF PASS, 29 passed; CI 6 passed, 2 listed misses (``release_1_2.rst``)

@@ -393,3 +393,23 @@ Power fell by 12.04 mW, 24%, against the 7.53 mW that the 42.0 mW limit asked fo
 record expected 37.07 mW. The SRAM macros gave 10.62 mW of the saving, and the registers and clock
 network 1.42 mW. Skew grew, since the SRAM clock pins now sit behind gates on a branch of their own
 and the gates add leaves; it stays under 80 ps with the SRAMs.
+
+Release (run S12)
+-----------------
+
+The release commit is 3b96b47, which records run S11. In the clean checkout of S11, moved to that
+commit with no other change, on the same build folder:
+
+- ``make signoff`` (run S12) found every stage's inputs unchanged, so it reused S11's stages and ran
+  sign-off and the checks of our own again. It ended in ``SIGNOFF PASS ifg: 28 passed`` and ``make
+  signoff: every step passed, but for the listed misses above`` (``6 passed, 1 listed misses, 0
+  failed``; self-test 7 of 7). ``runs/signoff.csv`` came out unchanged, so the checkout stayed clean.
+- ``signoff run signoff/ifg.toml --release --out build/flow/signoff-release`` compared the committed
+  record and ended in ``SIGNOFF PASS ifg: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults``.
+- ``make views`` wrote views equal byte for byte to S11's (all twelve files). On them ``make
+  check-views`` gave 81 lines that pass and none that fails, ``make check-handoff`` ``8 of 8 worst
+  slacks within 1 ps of sign-off's``, and ``make check-views-selftest`` ``16 of 16 cases fail as
+  expected``. ``make check-lef-pins`` against the abstract of 867d136's ``5_2_grt`` passed, as above.
+- The CI script from a fresh clone of commit 3b96b47 with an empty ``HOME`` ended in ``6 passed, 2
+  listed misses, 0 failed`` and exit 0, in about 18 minutes.

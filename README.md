@@ -14,7 +14,9 @@ north edge, the logic below it in data-flow order. `doc/images/ifg_clock.png` sh
 
 **Release 1.2** is signed off: `make signoff` from a clean checkout of commit 1ab03a1, which built every
 stage on an empty build folder (run S11), ended in `SIGNOFF PASS ifg: 28 passed`, and every check of
-our own passed but the listed miss below. The views and their checks pass on its layout. It carries release 1.1's function in the RTL and draws 37.49 mW at TT on the workload run, against
+our own passed but the listed miss below. The views and their checks pass on its layout. At the release
+commit 3b96b47, `make signoff`, `make views`, the view checks, the release run
+(`SIGNOFF PASS ifg: 29 passed`) and CI from a fresh clone passed again (run S12). It carries release 1.1's function in the RTL and draws 37.49 mW at TT on the workload run, against
 49.53 mW for release 1.1, at the same clock, outline, pin positions and pin order, so it replaces
 release 1.1 in the parent without a change there. Each SRAM's clock passes a gate enabled by its
 request, the wrappers' read data and eight more rarely loaded register groups are gated, the worst setup
@@ -60,7 +62,7 @@ checkout, which built every stage; the views and their checks ran on S11's layou
 |---|---|---|---|
 | 1.0.1 | c6d0793 | clock tree reworked, Liberty views fixed; RTL, outline and pins of 1.0 | `make signoff`, `make views`, `make check-views check-views-selftest check-handoff`, `signoff run signoff/ifg.toml --release` |
 | 1.1 | 867d136 | layout ECO on 1.0.1: no track from a plateau seen while learning (one pin moved) | `make signoff` (builds 1.0.1, then the ECO), `make views`, the view checks, `signoff run signoff/ifg_eco.toml --release` |
-| 1.2 | the commit "Release 1.2" that records run S11 | 1.1's function in the RTL; SRAM and register clock gating; 37.49 mW; same outline and pins | `make signoff`, `make views`, `make check-views check-views-selftest check-handoff`, `make check-lef-pins REFERENCE_LEF=` release 1.1's `ifg.lef`, `signoff run signoff/ifg.toml --release` |
+| 1.2 | 3b96b47 | 1.1's function in the RTL; SRAM and register clock gating; 37.49 mW; same outline and pins | `make signoff`, `make views`, `make check-views check-views-selftest check-handoff`, `make check-lef-pins REFERENCE_LEF=` release 1.1's `ifg.lef`, `signoff run signoff/ifg.toml --release` |
 
 `doc/release.rst` gives each release's figures and what an integrator sees change; `doc/integration.rst`
 is the integration note.
