@@ -16,8 +16,8 @@ north edge, the logic below it in data-flow order. `doc/images/ifg_clock.png` sh
 stage on an empty build folder (run S11), ended in `SIGNOFF PASS ifg: 28 passed`, and every check of
 our own passed but the listed miss below. The views and their checks pass on its layout. At the release
 commit 3b96b47, `make signoff`, `make views`, the view checks, the release run
-(`SIGNOFF PASS ifg: 29 passed`) and CI from a fresh clone passed again (run S12). It carries release 1.1's function in the RTL and draws 37.49 mW at TT on the workload run, against
-49.53 mW for release 1.1, at the same clock, outline, pin positions and pin order, so it replaces
+(`SIGNOFF PASS ifg: 29 passed`) and CI from a fresh clone passed again (run S12). It carries release
+1.1's function in the RTL and draws 37.49 mW at TT on the workload run, against 49.53 mW for release 1.1, at the same clock, outline, pin positions and pin order, so it replaces
 release 1.1 in the parent without a change there. Each SRAM's clock passes a gate enabled by its
 request, the wrappers' read data and eight more rarely loaded register groups are gated, the worst setup
 path of release 1.0.1 is fixed in the RTL, and hold in `shift` is repaired at FF.
