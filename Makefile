@@ -35,10 +35,13 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL) flow/config.mk flow/ifg_func.sdc design.json
+# Synthesis reads one SDC file, so the 1.25 GHz grade's file and the func SDC are joined for it
+# (flow/config.mk); ABC maps for that grade's clk period.
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/grade_1250mhz.sdc flow/ifg_func.sdc design.json
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	mkdir -p $(BUILD) && cat flow/grade_1250mhz.sdc flow/ifg_func.sdc > $(BUILD)/ifg_func_synth.sdc
 	$(ORFS) synth
 	touch $@
 synth: $(RESULTS)/1_synth.odb
@@ -57,12 +60,12 @@ $(RESULTS)/3_scan.odb: $(STAMPS)/scan.hash
 floorplan: $(RESULTS)/3_scan.odb
 
 # PLACEMENT
-GLOBAL_INPUTS = $(RESULTS)/3_scan.odb flow/global_place.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+GLOBAL_INPUTS = $(RESULTS)/3_scan.odb flow/global_place.tcl flow/checks.tcl flow/common.tcl flow/grade_1250mhz.sdc flow/ifg_func.sdc
 $(eval $(call stamp,global,$(GLOBAL_INPUTS)))
 $(RESULTS)/4_1_global.odb: $(STAMPS)/global.hash
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-global.log
 
-PLACE_INPUTS = $(RESULTS)/4_1_global.odb flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+PLACE_INPUTS = $(RESULTS)/4_1_global.odb flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/common.tcl flow/grade_1250mhz.sdc flow/ifg_func.sdc
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(RESULTS)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-place.log
@@ -163,7 +166,7 @@ ci:
 # The tree, the scan chains ordered by its leaves, and setup and hold repair within each clock at
 # both corners; then hold between clk and clk_axil at the fast corner alone, hold in shift at the
 # fast corner alone, and setup again at the slow corner alone (flow/hold.tcl).
-CTS_INPUTS = $(RESULTS)/4_place.odb flow/cts.tcl flow/hold.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc flow/ifg_shift.sdc
+CTS_INPUTS = $(RESULTS)/4_place.odb flow/cts.tcl flow/hold.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/grade_1250mhz.sdc flow/ifg_func.sdc flow/ifg_shift.sdc
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(RESULTS)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-cts.log
@@ -176,7 +179,7 @@ $(RESULTS)/5_1_cts.odb: $(STAMPS)/cts.hash
 cts: $(RESULTS)/5_1_cts.odb
 
 # ROUTING
-ROUTE_INPUTS = $(RESULTS)/5_1_cts.odb flow/route.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+ROUTE_INPUTS = $(RESULTS)/5_1_cts.odb flow/route.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/grade_1250mhz.sdc flow/ifg_func.sdc
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(RESULTS)/6_final.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/$(VARIANT)-route.log
@@ -204,7 +207,7 @@ ROUTE_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-route-parasitics/para
 $(ROUTE_SPEF) &: $(RESULTS)/6_final.odb
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=6_final --only parasitics \
 		--out $(BUILD)/$(VARIANT)-route-parasitics
-ECO_INPUTS = $(RESULTS)/6_final.odb $(ROUTE_SPEF) flow/eco.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+ECO_INPUTS = $(RESULTS)/6_final.odb $(ROUTE_SPEF) flow/eco.tcl flow/clock_pairs.tcl flow/checks.tcl flow/common.tcl flow/grade_1250mhz.sdc flow/ifg_func.sdc
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
 	export SPEF_DIR=$(BUILD)/$(VARIANT)-route-parasitics/parasitics; $(OPENROAD) flow/eco.tcl 2>&1 \
@@ -218,7 +221,7 @@ ECO_SPEF = $(foreach corner,SS TT FF,$(BUILD)/$(VARIANT)-eco-parasitics/parasiti
 $(ECO_SPEF) &: $(RESULTS)/7_eco.odb
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) -D stage=7_eco --only parasitics \
 		--out $(BUILD)/$(VARIANT)-eco-parasitics
-HOLD_INPUTS = $(RESULTS)/7_eco.odb $(ECO_SPEF) flow/eco_hold.tcl flow/checks.tcl flow/common.tcl flow/ifg_func.sdc
+HOLD_INPUTS = $(RESULTS)/7_eco.odb $(ECO_SPEF) flow/eco_hold.tcl flow/checks.tcl flow/common.tcl flow/grade_1250mhz.sdc flow/ifg_func.sdc
 $(eval $(call stamp,hold,$(HOLD_INPUTS)))
 $(RESULTS)/8_hold.odb: $(STAMPS)/hold.hash
 	export SPEF_DIR=$(BUILD)/$(VARIANT)-eco-parasitics/parasitics; $(OPENROAD) flow/eco_hold.tcl 2>&1 \

@@ -1,6 +1,6 @@
 # CONSTRAINTS
-# While the SDC is read, a query that matches nothing stops the stage.
-proc read_constraints {path} {
+# While the SDC files are read, in the order given, a query that matches nothing stops the stage.
+proc read_constraints {paths} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::sdc_$query
@@ -10,7 +10,7 @@ proc read_constraints {path} {
             return $found
         } $query]
     }
-    set failed [catch {read_sdc $path} message]
+    set failed [catch { foreach path $paths { read_sdc $path } } message]
     foreach query $queries {
         rename ::$query {}
         rename ::sdc_$query ::$query

@@ -3,6 +3,10 @@ set results $::env(RESULTS)
 set macro_masters {fakeram7_256x256 fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
 set threshold_flavors {L SL}
 
+# CONSTRAINTS
+# The flow builds the layout at the 1.25 GHz grade: its file sets the clk period of the func SDC.
+set func_sdc {flow/grade_1250mhz.sdc flow/ifg_func.sdc}
+
 # LIBRARIES
 proc read_libraries {} {
     global platform macro_masters threshold_flavors

@@ -6,7 +6,8 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # SOURCES
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
-export SDC_FILE = $(PROJECT_ROOT)/flow/ifg_func.sdc
+# The 1.25 GHz grade's clk period and the func SDC, joined by the project's Makefile.
+export SDC_FILE = $(WORK_HOME)/ifg_func_synth.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # LIBRARIES

@@ -7,7 +7,6 @@ set db [ord::get_db]
 set reports $results/reports
 file mkdir $reports
 
-set func_sdc flow/ifg_func.sdc
 read_constraints $func_sdc
 free_scan_enable
 set_parasitics

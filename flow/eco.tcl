@@ -30,7 +30,7 @@ read_db $results/6_final.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_constraints flow/ifg_func.sdc
+read_constraints $func_sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 set_parasitics

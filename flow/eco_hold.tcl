@@ -28,7 +28,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 set ::clock_tree_built 1
-read_constraints flow/ifg_func.sdc
+read_constraints $func_sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 

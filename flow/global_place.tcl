@@ -3,7 +3,7 @@ source flow/checks.tcl
 read_stage 3_scan.odb
 set block [ord::get_db_block]
 
-read_constraints flow/ifg_func.sdc
+read_constraints $func_sdc
 free_scan_enable
 set_parasitics
 set_flow_dont_use

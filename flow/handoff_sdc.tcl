@@ -1,5 +1,7 @@
 source flow/common.tcl
 set mode $::env(MODE)
+# The speed grade whose clk period the func SDC takes (flow/grade_GRADE.sdc).
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1250mhz"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/8_hold.odb"}]
 set views $::env(VIEWS)
 set spef_dir $::env(SPEF_DIR)
@@ -125,6 +127,7 @@ if {[info exists ::env(CORNER)]} {
     # runs on-chip variation with recovery, removal and clock gating checks.
     set ::clock_tree_built 1
     set ::moved {0 0}
+    if {$mode eq "func"} { source flow/grade_$grade.sdc }
     source flow/ifg_$mode.sdc
     rename set_case_analysis {}
     rename sdc_set_case_analysis set_case_analysis

@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set ::clock_tree_built 1
-read_constraints flow/ifg_$mode.sdc
+read_constraints [expr {$mode eq "func" ? $func_sdc : "flow/ifg_shift.sdc"}]
 if {$mode eq "func"} { free_scan_enable }
 set_propagated_clock [all_clocks]
 set_parasitics

@@ -24,7 +24,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 set ::clock_tree_built 1
-read_sdc flow/ifg_func.sdc
+foreach file $func_sdc { read_sdc $file }
 free_scan_enable
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1

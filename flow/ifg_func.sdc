@@ -1,5 +1,10 @@
 # CORE CLOCK
-create_clock -name clk -period 941 [get_ports clk]
+# A speed grade's file (flow/grade_1250mhz.sdc or flow/grade_1062mhz.sdc) is read first and sets the
+# period. The port budgets below stay in ps at both grades.
+if {![info exists clk_period]} {
+    error "flow/ifg_func.sdc: clk_period is not set; read a speed grade's file (flow/grade_*.sdc) first"
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # AXI4-LITE CLOCK
 # The clock gate passes every second rising edge of clk, so clk_axil is high for half a clk period.
@@ -75,12 +80,12 @@ set_multicycle_path -hold -start 1 -from $port_hold -to $axil_outputs
 # makes the pins startpoints for the bound.
 set reset_inputs [get_ports {rst_n s_axil_aresetn}]
 set_input_delay {*}$core 0 $reset_inputs
-set_max_delay -ignore_clock_latency -from $reset_inputs 941
+set_max_delay -ignore_clock_latency -from $reset_inputs $clk_period
 set_false_path -hold -from $reset_inputs
 
 # SCAN PORTS
-# The chains are read only in shift, where the ports have a quarter of the period. Here they keep
-# the same share of the clk period so that no port is left unconstrained.
+# The chains are read only in shift. Here the ports keep 235 ps, a quarter of the 1.0625 GHz grade's
+# period, at both grades, so that no port is left unconstrained.
 set_input_delay {*}$core -max 235 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 235 [get_ports {scan_out[*]}]

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
 
-read_constraints flow/ifg_func.sdc
+read_constraints $func_sdc
 free_scan_enable
 set_parasitics
 set_flow_dont_use

@@ -8,7 +8,6 @@ file mkdir $reports
 set threads $::env(NUM_CORES)
 set_thread_count $threads
 
-set func_sdc flow/ifg_func.sdc
 set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_enable

@@ -33,7 +33,7 @@ foreach command $skipped {
     rename $command sdc_$command
     proc $command {args} {}
 }
-read_sdc flow/ifg_func.sdc
+foreach file $func_sdc { read_sdc $file }
 foreach command $skipped {
     rename $command {}
     rename sdc_$command $command

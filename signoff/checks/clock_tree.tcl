@@ -19,6 +19,8 @@ set block [ord::get_db_block]
 # CLOCKS
 # A pin's arrival is the mean of its early and late arrival with the SDC's derates, as in the
 # clock_skew_ns figure of sign-off, so the OCV margins cancel.
+# The clk period is the 1.25 GHz grade's, at which the flow builds the layout.
+read_sdc flow/grade_1250mhz.sdc
 read_sdc flow/ifg_func.sdc
 set_propagated_clock [all_clocks]
 if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} { error "time unit is [sta::unit_scale time] s, not 1 ps" }

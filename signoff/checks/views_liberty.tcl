@@ -76,6 +76,8 @@ foreach command {set_driving_cell set_input_delay set_output_delay} {
     rename $command sdc_$command
     proc $command {args} {}
 }
+# The clk period is the 1.25 GHz grade's, at which the flow builds the layout.
+read_sdc flow/grade_1250mhz.sdc
 read_sdc flow/ifg_func.sdc
 foreach command {set_driving_cell set_input_delay set_output_delay} {
     rename $command {}
