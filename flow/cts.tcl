@@ -488,6 +488,61 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_names] -buf_list $clock_buffers -root_buf [$root_master getName] \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
+# LEAVES ACROSS AN SRAM
+# Leaf nets route on M2 to M5, which the SRAMs block, so a load on the far side of an SRAM from its
+# leaf buffer is reached over or around the macro, which the placement estimate does not see. In run
+# S11 u_noise_floor/g_stage[12].value[15], across the bank 0 high SRAM from its leaf, arrived 2.9 ps
+# after the leaf in the tree and 15.8 ps after it at sign-off, and set the insertion delay of clk.
+# Such loads get a leaf buffer of their own beside them, on the net of the buffer they leave.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc blocking_macro {x0 y0 x1 y1} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        set across_x [expr {min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax] &&
+            min($y0, $y1) > [$box yMin] && max($y0, $y1) < [$box yMax]}]
+        set across_y [expr {min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax] &&
+            min($x0, $x1) > [$box xMin] && max($x0, $x1) < [$box xMax]}]
+        if {$across_x || $across_y} { return $box }
+    }
+    return ""
+}
+
+set macro_leaves 0
+set macro_loads 0
+foreach driver [$block getInsts] {
+    if {![regexp {^(clkbuf_|clock_)} [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set net [output_net $driver]
+    if {$net eq "NULL"} continue
+    lassign [[$driver findITerm Y] getAvgXY] found x0 y0
+    set sides {}
+    foreach iterm [loads_of $net] {
+        set master [[$iterm getInst] getMaster]
+        if {!([$master isSequential] || [string match ICG* [$master getName]])} continue
+        lassign [$iterm getAvgXY] found x1 y1
+        set box [blocking_macro $x0 $y0 $x1 $y1]
+        if {$box eq ""} continue
+        dict lappend sides [list $box [expr {$x1 > $x0}] [expr {$y1 > $y0}]] $iterm
+    }
+    dict for {side pins} $sides {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set leaf [add_buffer clock_split_leaf_$macro_leaves $leaf_master [to_um [expr {$sum_x / [llength $pins]}]] \
+            [to_um [expr {$sum_y / [llength $pins]}]] [[$driver findITerm A] getNet]]
+        move_pins $pins [output_net $leaf]
+        incr macro_leaves
+        incr macro_loads [llength $pins]
+    }
+}
+puts "CTS $macro_loads loads across an SRAM from their leaf moved to $macro_leaves leaf buffers of their own"
+
 # BALANCE
 # Every root and unit is brought to the mean arrival of the ungated registers at the slow corner,
 # less its lead. A root that is early by a stage gets a delay buffer at its input. A unit that is
@@ -542,7 +597,10 @@ proc add_delay {iterm} {
 }
 
 set step 24.0
-set pad_delay 18.0
+# A BUFx4 pad in front of a gate gives 22 to 23 ps at the slow corner (the two in front of
+# u_chirp_detector/u_chirp_gate in run K4). At the 18 ps assumed before, a unit 27 ps early took two
+# pads and could end 18 ps late.
+set pad_delay 22.0
 set feed_net [output_net $root]
 set east_end [to_um [lindex [[lindex $trunk 1] getLocation] 0]]
 set feeds 0
@@ -587,6 +645,22 @@ for {set round 0} {$round < 8} {incr round} {
                     [[$pin getInst] getName] [expr {$mean - $target + $lead}] [distance [$parent getFirstOutput] $pin]]
                 incr moved
             } elseif {$mean > $target - $lead + 0.5 * $step && $movable && $near} {
+                move_pins [list $pin] $parent
+                if {![llength [loads_of [output_net $driver]]]} {
+                    set net [output_net $driver]
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $net
+                }
+                incr moved
+            } elseif {$mean > $target - $lead + 0.5 * $step && [string match clock_delay_* [$driver getName]] &&
+                      $mean - [late_arrival [$driver findITerm Y]] + [late_arrival [$driver findITerm A]] >=
+                      $target - $lead - 0.5 * $step} {
+                # A padded unit that has come out late loses one pad, unless that would leave it early,
+                # because a unit whose pad spans the whole window would then swing from round to round
+                # (run K5). Neither a move nor a feed applies behind a pad, so such a unit used to stay
+                # late: u_chirp_detector/u_chirp_gate kept two pads and set the insertion delay (run K4).
+                puts [format "CTS %s is %.1f ps late behind %s: pad removed" [[$pin getInst] getName] \
+                    [expr {$mean - $target + $lead}] [$driver getName]]
                 move_pins [list $pin] $parent
                 if {![llength [loads_of [output_net $driver]]]} {
                     set net [output_net $driver]
