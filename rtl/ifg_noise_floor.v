@@ -164,30 +164,62 @@ module ifg_noise_floor (
         end
     end
 
-    // UPDATE CANDIDATE
-    // The candidate of each sub-band is staged and only reaches the memory if the pixel finishes.
+    // DIFFERENCE
+    // The candidate of each sub-band is staged and only reaches the memory if the pixel finishes. A
+    // seeding pixel takes the floor operand as 0 and a shift of 0, so the candidate is the mean and the
+    // unknown floor of a channel that was never written stays out of the arithmetic.
+    wire        subband_done = stage3_valid & (stage3_number[1:0] == 2'd3);
     wire [15:0] mean = stage3_sum[21:6];
-    wire [16:0] difference = {1'b0, mean} - {1'b0, stage3_floor};
+    wire [15:0] known_floor = stage3_floor & {16{~pixel_seeding}};
+    reg         difference_valid;
+    reg  [5:0]  difference_index;
+    reg  [16:0] difference;
+    reg  [15:0] difference_floor;
+    reg  [2:0]  difference_shift;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            difference_valid <= 1'b0;
+        end else begin
+            difference_valid <= subband_done;
+        end
+    end
+
+    wire difference_clock;
+
+    ifg_clock_gate u_difference_gate (
+        .clk         (clk),
+        .enable      (subband_done),
+        .test_enable (scan_en),
+        .gated_clk   (difference_clock)
+    );
+
+    always @(posedge difference_clock) begin
+        difference_index <= stage3_number[7:2];
+        difference <= {1'b0, mean} - {1'b0, known_floor};
+        difference_floor <= known_floor;
+        difference_shift <= pixel_seeding ? 3'd0 : pixel_floor_shift;
+    end
+
+    // UPDATE CANDIDATE
     reg         candidate_valid;
     reg  [5:0]  candidate_index;
     reg  [16:0] candidate_step;
-    reg  [15:0] candidate_mean;
     reg  [15:0] candidate_floor;
 
     always @(posedge clk) begin
         if (core_reset) begin
             candidate_valid <= 1'b0;
         end else begin
-            candidate_valid <= stage3_valid & (stage3_number[1:0] == 2'd3);
+            candidate_valid <= difference_valid;
         end
     end
 
     always @(posedge clk) begin
-        if (stage3_valid) begin
-            candidate_index <= stage3_number[7:2];
-            candidate_step <= $signed(difference) >>> pixel_floor_shift;
-            candidate_mean <= mean;
-            candidate_floor <= stage3_floor;
+        if (difference_valid) begin
+            candidate_index <= difference_index;
+            candidate_step <= $signed(difference) >>> difference_shift;
+            candidate_floor <= difference_floor;
         end
     end
 
@@ -218,7 +250,7 @@ module ifg_noise_floor (
 
     always @(posedge staging_clock) begin
         staging_index <= candidate_index;
-        staging_floor <= pixel_seeding ? candidate_mean : moved_clamped;
+        staging_floor <= moved_clamped;
     end
 
     wire [1023:0] staged_floor;
