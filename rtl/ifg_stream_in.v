@@ -40,6 +40,10 @@ module ifg_stream_in (
     reg       ready;
     reg       discard;
     reg [7:0] count;                        // number of the next beat in the pixel
+    reg       expect_start;                 // next beat opens a pixel
+    reg       expect_last;                  // next beat must carry tlast
+    reg       expect_final;                 // next beat is beat 255
+    reg       final_accepted;               // beat 255 accepted in the previous cycle
     reg [4:0] holdoff;
     reg       sweep_pending;
 
@@ -47,30 +51,38 @@ module ifg_stream_in (
     assign s_axis_tready = ready & ~core_reset;
 
     // FRAMING CHECK AT THE PINS
+    // The expectations of the next beat are registered with count, so the check is a compare of the
+    // pins with flops. Beat 0 expects direction and tlast low like the body of an up chirp, and skips
+    // the channel.
     wire accept = s_axis_tvalid & s_axis_tready;
-    wire expect_start = ~discard & (count == 8'd0);
-    wire expect_last = (count[6:0] == 7'd127);
     wire direction = s_axis_tuser[6];
-    wire channel_match = (s_axis_tuser[5:0] == pixel_channel);
-    wire start_error = direction | s_axis_tlast;
-    wire body_error = ~channel_match | (direction != count[7]) | (s_axis_tlast != expect_last);
-    wire beat_error = expect_start ? start_error : body_error;
+    wire channel_error = ~expect_start & (s_axis_tuser[5:0] != pixel_channel);
+    wire beat_error = channel_error | (direction != count[7]) | (s_axis_tlast != expect_last);
     wire terminal = s_axis_tlast & direction;
     wire good = accept & ~discard & ~beat_error;
     wire error = accept & ~discard & beat_error;
-    wire good_final = good & (count == 8'd255);
-    wire next_start = accept ? ((discard | beat_error) ? terminal : (count == 8'd255)) : expect_start;
+    wire good_final = good & expect_final;
+    wire next_start = accept ? ((discard | beat_error) ? terminal : expect_final) : expect_start;
 
     always @(posedge clk) begin
         if (core_reset) begin
             discard <= 1'b0;
             count <= 8'd0;
+            expect_start <= 1'b1;
+            expect_last <= 1'b0;
+            expect_final <= 1'b0;
         end else if (accept) begin
             if (discard | beat_error) begin
                 discard <= ~terminal;
                 count <= 8'd0;
+                expect_start <= terminal;
+                expect_last <= 1'b0;
+                expect_final <= 1'b0;
             end else begin
                 count <= count + 8'd1;
+                expect_start <= expect_final;
+                expect_last <= (count[6:0] == 7'd126);
+                expect_final <= (count == 8'd254);
             end
         end
     end
@@ -82,11 +94,21 @@ module ifg_stream_in (
     end
 
     // HOLD-OFF AFTER A FINISHED PIXEL
+    // The hold-off is loaded a cycle after beat 255 from a registered flag, which holds ready low in
+    // the cycle between, so the port still shows 32 low cycles.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            final_accepted <= 1'b0;
+        end else begin
+            final_accepted <= good_final;
+        end
+    end
+
     always @(posedge clk) begin
         if (core_reset) begin
             holdoff <= 5'd0;
-        end else if (good_final) begin
-            holdoff <= 5'd31;
+        end else if (final_accepted) begin
+            holdoff <= 5'd30;
         end else if (holdoff != 5'd0) begin
             holdoff <= holdoff - 5'd1;
         end
@@ -131,7 +153,7 @@ module ifg_stream_in (
     // that also ends the discard keeps the port open.
     wire sweep_blocks = sweep_pending | (sweep_active & ~sweep_last);
     wire bank_blocks = next_start & ~bank_available & ~error;
-    wire ready_next = ~sweep_blocks & (holdoff == 5'd0) & ~good_final & ~bank_blocks;
+    wire ready_next = ~sweep_blocks & (holdoff == 5'd0) & ~final_accepted & ~good_final & ~bank_blocks;
 
     always @(posedge clk) begin
         if (core_reset) begin
