@@ -165,7 +165,7 @@ module ifg #(
     wire [7:0]   pixel_guard;
     wire [10:0]  pixel_doppler_window;
     wire         bank_available;
-    wire [15:0]  floor_limit;
+    wire [15:0]  subband_floor;
     wire         pixel_seeding;
     wire [63:0]  subband_plateau;
     wire         chirp_valid;
@@ -223,34 +223,34 @@ module ifg #(
         .beat_number         (stream_number),
         .beat_data           (stream_data),
         .pixel_channel       (pixel_channel),
-        .pixel_det_threshold (pixel_det_threshold),
         .pixel_floor_shift   (pixel_floor_shift),
         .subband_plateau     (subband_plateau),
         .learning_valid      (learning_valid),
         .learning_up         (learning_up),
         .learning_down       (learning_down),
-        .floor_limit         (floor_limit),
+        .subband_floor       (subband_floor),
         .pixel_seeding       (pixel_seeding)
     );
 
     ifg_chirp_detector u_chirp_detector (
-        .clk             (clk),
-        .core_reset      (core_reset),
-        .scan_en         (scan_en),
-        .beat_valid      (stream_valid),
-        .beat_drop       (stream_drop),
-        .beat_number     (stream_number),
-        .beat_data       (stream_data),
-        .floor_limit     (floor_limit),
-        .pixel_seeding   (pixel_seeding),
-        .pixel_window    (pixel_window),
-        .subband_plateau (subband_plateau),
-        .chirp_valid     (chirp_valid),
-        .chirp_down      (chirp_down),
-        .chirp_any       (chirp_any),
-        .chirp_wide      (chirp_wide),
-        .chirp_start     (chirp_start),
-        .chirp_end       (chirp_end)
+        .clk                 (clk),
+        .core_reset          (core_reset),
+        .scan_en             (scan_en),
+        .beat_valid          (stream_valid),
+        .beat_drop           (stream_drop),
+        .beat_number         (stream_number),
+        .beat_data           (stream_data),
+        .subband_floor       (subband_floor),
+        .pixel_det_threshold (pixel_det_threshold),
+        .pixel_seeding       (pixel_seeding),
+        .pixel_window        (pixel_window),
+        .subband_plateau     (subband_plateau),
+        .chirp_valid         (chirp_valid),
+        .chirp_down          (chirp_down),
+        .chirp_any           (chirp_any),
+        .chirp_wide          (chirp_wide),
+        .chirp_start         (chirp_start),
+        .chirp_end           (chirp_end)
     );
 
     ifg_track_update u_track_update (

@@ -8,7 +8,8 @@ module ifg_chirp_detector (
     input  wire         beat_drop,
     input  wire [7:0]   beat_number,
     input  wire [255:0] beat_data,
-    input  wire [15:0]  floor_limit,
+    input  wire [15:0]  subband_floor,
+    input  wire [15:0]  pixel_det_threshold,
     input  wire         pixel_seeding,
     input  wire [4:0]   pixel_window,
 
@@ -22,7 +23,10 @@ module ifg_chirp_detector (
 );
 
     // DATA DELAY
-    // Beat data waits three cycles for the limit of its sub-band, which comes from the floor memory.
+    // Beat data waits three cycles for the floor of its sub-band, which comes from the floor memory. On
+    // the way each bin's excess over the detection threshold is formed, the low byte in the second
+    // cycle and the high byte with the borrow in the third, so that neither half holds a 17-bit
+    // subtract behind the threshold's fanout to 16 lanes.
     reg         delay1_valid;
     reg         delay2_valid;
     reg         delay3_valid;
@@ -32,9 +36,12 @@ module ifg_chirp_detector (
     reg [7:0]   delay1_number;
     reg [7:0]   delay2_number;
     reg [7:0]   delay3_number;
+    reg [15:0]  threshold;                  // detection threshold of the pixel in the delay
     reg [255:0] delay1_data;
-    reg [255:0] delay2_data;
-    reg [255:0] delay3_data;
+    reg [255:0] delay2_data;                // high byte of the bin, low byte of its excess
+    reg [15:0]  delay2_borrow;
+    reg [255:0] delay3_data;                // excess of the bin over the threshold
+    reg [15:0]  delay3_negative;
     wire        delay1_clock;
     wire        delay2_clock;
     wire        delay3_clock;
@@ -63,6 +70,13 @@ module ifg_chirp_detector (
         delay3_number <= delay2_number;
     end
 
+    // The threshold is taken with beat 0, so every beat of a pixel sees the same one in both halves.
+    always @(posedge clk) begin
+        if (beat_valid & (beat_number == 8'd0)) begin
+            threshold <= pixel_det_threshold;
+        end
+    end
+
     ifg_clock_gate u_delay1_gate (
         .clk         (clk),
         .enable      (beat_valid),
@@ -88,25 +102,36 @@ module ifg_chirp_detector (
         delay1_data <= beat_data;
     end
 
-    always @(posedge delay2_clock) begin
-        delay2_data <= delay1_data;
-    end
+    genvar lane;
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_excess
+            wire [8:0] low = {1'b0, delay1_data[16*lane +: 8]} - {1'b0, threshold[7:0]};
+            wire [8:0] high = {1'b0, delay2_data[16*lane + 8 +: 8]} - {1'b0, threshold[15:8]} - {8'd0, delay2_borrow[lane]};
 
-    always @(posedge delay3_clock) begin
-        delay3_data <= delay2_data;
-    end
+            always @(posedge delay2_clock) begin
+                delay2_data[16*lane +: 16] <= {delay1_data[16*lane + 8 +: 8], low[7:0]};
+                delay2_borrow[lane] <= low[8];
+            end
+
+            always @(posedge delay3_clock) begin
+                delay3_data[16*lane +: 16] <= {high[7:0], delay2_data[16*lane +: 8]};
+                delay3_negative[lane] <= high[8];
+            end
+        end
+    endgenerate
 
     // HOT BINS
+    // A bin is hot when its excess is above the floor, which equals a value above the floor plus the
+    // threshold saturated at 0xFFFF. A negative excess is never hot.
     reg         hot_valid;
     reg         hot_drop;
     reg  [7:0]  hot_number;
     reg  [15:0] hot_bits;
     wire [15:0] hot;
 
-    genvar lane;
     generate
         for (lane = 0; lane < 16; lane = lane + 1) begin : g_hot
-            assign hot[lane] = ~pixel_seeding & (delay3_data[16*lane +: 16] > floor_limit);
+            assign hot[lane] = ~pixel_seeding & ~delay3_negative[lane] & (delay3_data[16*lane +: 16] > subband_floor);
         end
     endgenerate
 

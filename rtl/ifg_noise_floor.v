@@ -8,7 +8,6 @@ module ifg_noise_floor (
     input  wire [7:0]   beat_number,
     input  wire [255:0] beat_data,
     input  wire [5:0]   pixel_channel,
-    input  wire [15:0]  pixel_det_threshold,
     input  wire [2:0]   pixel_floor_shift,
 
     input  wire [63:0]  subband_plateau,
@@ -16,7 +15,7 @@ module ifg_noise_floor (
     input  wire         learning_up,
     input  wire         learning_down,
 
-    output wire [15:0]  floor_limit,        // limit of the beat three cycles behind beat_data
+    output reg  [15:0]  subband_floor,      // floor of the beat three cycles behind beat_data
     output reg          pixel_seeding
 );
 
@@ -96,10 +95,7 @@ module ifg_noise_floor (
         stage3_number <= stage2_number;
     end
 
-    // LIMIT
-    // The sum of floor and threshold is registered as a carry-select pair of half sums, and the
-    // halves are joined in front of the lane compares. Floor word 0 arrives just in time for beat 0,
-    // so the full 16-bit sum does not fit in the cycle after the sub-band select.
+    // FLOOR OF THE BEAT
     reg  [15:0] stage2_subband;
     reg  [15:0] floor_selected;
     integer     select_index;
@@ -115,28 +111,11 @@ module ifg_noise_floor (
         end
     end
 
-    wire [8:0]  low_sum = {1'b0, floor_selected[7:0]} + {1'b0, pixel_det_threshold[7:0]};
-    wire [8:0]  high_sum = {1'b0, floor_selected[15:8]} + {1'b0, pixel_det_threshold[15:8]};
-    wire [8:0]  high_carried_sum = {1'b0, floor_selected[15:8]} + {1'b0, pixel_det_threshold[15:8]} + 9'd1;
-    reg  [7:0]  limit_low;
-    reg         limit_carry;
-    reg  [8:0]  limit_high;
-    reg  [8:0]  limit_high_carried;
-    reg  [15:0] stage3_floor;
-
     always @(posedge clk) begin
         if (stage2_valid) begin
-            limit_low <= low_sum[7:0];
-            limit_carry <= low_sum[8];
-            limit_high <= high_sum;
-            limit_high_carried <= high_carried_sum;
-            stage3_floor <= floor_selected;
+            subband_floor <= floor_selected;
         end
     end
-
-    wire [8:0] limit_joined = limit_carry ? limit_high_carried : limit_high;
-
-    assign floor_limit = limit_joined[8] ? 16'hFFFF : {limit_joined[7:0], limit_low};
 
     // SUB-BAND SUMS
     reg  [17:0] stage1_partial [0:3];
@@ -170,7 +149,7 @@ module ifg_noise_floor (
     // unknown floor of a channel that was never written stays out of the arithmetic.
     wire        subband_done = stage3_valid & (stage3_number[1:0] == 2'd3);
     wire [15:0] mean = stage3_sum[21:6];
-    wire [15:0] known_floor = stage3_floor & {16{~pixel_seeding}};
+    wire [15:0] known_floor = subband_floor & {16{~pixel_seeding}};
     reg         difference_valid;
     reg  [5:0]  difference_index;
     reg  [16:0] difference;
