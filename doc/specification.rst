@@ -17,9 +17,10 @@ A pixel is 256 beats of 16 bins for one channel, the up-chirp in beats 0 to 127 
 beats 128 to 255. We process each pixel in two passes over one bank of the spectrum buffer, so that a
 pixel is masked with the tracks that it has just updated.
 
-- Stream pass (256 cycles). Each accepted beat is written to the pixel's bank, compared with its
-  sub-band floor plus the detection threshold, and fed to the 17-bin window count and the plateau edge
-  finder. The sub-band sums for the floor update are accumulated at the same time.
+- Stream pass (256 cycles). Each accepted beat is written to the pixel's bank, its excess over the
+  detection threshold is compared with its sub-band floor, and the hot bits are fed to the 17-bin
+  window count and the plateau edge finder. The sub-band sums for the floor update are accumulated at
+  the same time.
 - Track window (32 cycles). After beat 255, ``s_axis_tready`` is low for exactly 32 cycles. The
   detector is flushed, the learning bits and sub-band flags are settled, the floors and both tracks of
   the channel are updated and written, and the pixel's mask bands are written into its bank context.
@@ -144,13 +145,14 @@ Each unit is one module in one file.
    * - ``ifg``
      - top level, wiring only
    * - ``ifg_stream_in``
-     - input skid buffer, pixel framing and ``tuser`` checks, drop after a framing error, hold-off
+     - input register, pixel framing with ``tuser`` checks against registered expectations, drop after
+       a framing error, hold-off
    * - ``ifg_noise_floor``
      - floor SRAM, seeded bits, sub-band sums, floor update with truncation and saturation, skip for
        flagged sub-bands
    * - ``ifg_chirp_detector``
-     - floor plus threshold compare, 17-bin window count across lane and beat boundaries and stopped at
-       the chirp edges, plateau edges, widest plateau, sub-band flags
+     - compare of each bin's excess over the threshold with the floor, 17-bin window count across lane
+       and beat boundaries and stopped at the chirp edges, plateau edges, widest plateau, sub-band flags
    * - ``ifg_track_update``
      - track SRAM, learning bits, alpha-beta update with gains 1/2 and 1/4, mask bands
    * - ``ifg_spectrum_buffer``
@@ -304,8 +306,8 @@ requires.
 After the core reset the block clears the track and history SRAMs in a 256-cycle sweep (addresses 0 to
 255 in the history, 0 to 127 in the track) with ``s_axis_tready`` low, and clears the 64 seeded bits.
 The floors are never reset. Their words are unknown after power-up, so the detector forces every hot
-bit to 0 in a seeding pixel, and the floor update selects the mean without using the old floor. No
-unknown value then reaches the window count or a floor write.
+bit to 0 in a seeding pixel, and the floor update takes the old floor as 0 and the shift as 0, which
+gives the mean. No unknown value then reaches the window count or a floor write (``make seeding``).
 
 The Liberty views of the macros are typical only, with 218 ps from clock to output and 50 ps setup and
 hold. Sign-off adds a 10% derate to them, so timing through a macro is an estimate until real corner
@@ -395,9 +397,10 @@ and balanced in length. The RTL declares the scan ports and ties ``scan_out`` lo
 Ports
 -----
 
-Every interface is registered at the pins on both sides of its handshake, with skid buffers on
-``s_axis_`` and ``det_``. Signal detail is in *Interface of the spectral interference gate*, section
-"Clocks and ports".
+Every interface is registered at the pins on both sides of its handshake, with a skid buffer on
+``det_``. On ``s_axis_`` the payload is registered as it is accepted and ``s_axis_tready`` comes from a
+register. Signal detail is in *Interface of the spectral interference gate*, section "Clocks and
+ports".
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +500,7 @@ by query. ``R0`` keeps the pins on the west edge and ``MY`` mirrors them to the 
   keeps other logic out of the rest of it.
 - The register file and the clock divider are kept in the gap between the banks by a placement region,
   with the ``clk_axil`` gate and the ``axil_clk`` buffer beside them.
-- The logic band below the macros runs west to east in data-flow order: input skid buffer and detector
+- The logic band below the macros runs west to east in data-flow order: input register and detector
   under the floor SRAM, floor and track update, mask and ranking network under the banks, pairing and
   the detection FIFO at the east edge. The track SRAM is the one macro far from its logic. Its read is
   made 256 cycles before it is used, and its writes have spare cycles in the track window, so the wire
@@ -594,14 +597,20 @@ Timing budgets
 
 A stage has about 730 ps of logic at the slow corner, and we aim at 650 ps after placement (roughly 18 to
 22 simple gate levels, or a 16-bit add with a compare and a mux). Flops on the loops and at the ports are
-LVT or SLVT, and SLVT stays within 32% of cells. Three structures go into the RTL from the start.
+LVT or SLVT, and SLVT stays within 32% of cells. These structures are built into the RTL.
 
 - The running strongest list is a loop that closes every cycle. Each cycle merges at most ``PEAKS``
   presorted candidates into it with one level of parallel compares and a select, and the sorting of the
   16 lanes is pipelined ahead of the loop.
 - The window count sums 17 bits per lane from three beats, with the previous beat's tail and the next
   beat's head in registers.
-- The floor plus threshold sum is registered once per sub-band, before the 16 lane compares.
+- The floor of each sub-band is registered once, before the 16 lane compares. Each bin's excess over
+  the threshold is formed on the way there, the low byte in one cycle and the high byte with the borrow
+  in the next. A bin is hot when the excess is not negative and its low 16 bits exceed the floor, which
+  equals a value above the floor plus the threshold saturated at 0xFFFF.
+- The floor update registers the mean less the floor before the shift by ``FLOOR_SHIFT``.
+- The ``s_axis_`` framing check compares the pins with registered expectations of the next beat, and
+  the hold-off after beat 255 is loaded a cycle later from a registered flag.
 
 SRAM paths are registered on both sides beside the macro. The read path then holds the macro's clock to
 output (240 ps after the derate, an estimate) and a short wire, and the request path a flop, the channel
@@ -619,14 +628,17 @@ Derived sizes and margins
 Throughput
    A pixel takes 256 beats and 32 cycles of hold-off, so one is accepted every 288 cycles. At
    1.0625 GHz that is 1.0625e9 / 288 = 3.69 M pixels/s. The requirements give this instance's need as
-   1.28 M pixels/s, one pixel every 1.0625e9 / 1.28e6 = 830 cycles, so the margin is 2.88 times.
+   1.28 M pixels/s, one pixel every 1.0625e9 / 1.28e6 = 830 cycles, so the margin is 2.88 times. At
+   the 1.25 GHz grade it is 1.25e9 / 288 = 4.34 M pixels/s.
 
 Latency
    Beat 255 is accepted at cycle 255 and the last word must be on ``det_data`` by 255 + 320 = 575. The
    track window (32 cycles) and the mask pass (256) end at cycle 543, which leaves 32 cycles for the
    back end. Its budget above uses 29 of them with ``PEAKS`` at 6, so three are spare. The mask pass
    may start before cycle 288 once its bands are written and the previous back end is done, which adds
-   the track window's spare cycles to the margin.
+   the track window's spare cycles to the margin. The bench measures 296 cycles from the acceptance of
+   beat 255 to the last word of the pixel, against at most 320. The registered floor difference adds a
+   cycle to the floor staging only, which still ends before the first floor write at cycle 272.
 
 Stage budget
    941 ps less 28 ps uncertainty and 30 ps skew is 883 ps. Divided by 1.05 for the derate it is 841 ps.
@@ -634,9 +646,14 @@ Stage budget
    841 - 112 = 730 ps remain for logic. We aim at 650 ps after placement, which leaves about 80 ps for
    routing.
 
+   At the 1.25 GHz grade, 800 ps less the same 58 ps is 742 ps, or 707 ps after the derate, and about
+   707 - 112 = 595 ps remain for logic. We aim at 520 ps after placement. The layout is built at this
+   grade and signs off at both.
+
 Port budgets
    Port budgets count from the mean clock arrival at the port registers, so the tree's insertion delay
-   does not enter them.
+   does not enter them. The external delays stay the same in ps at both grades, so the 1.25 GHz grade
+   has less room inside the block (second table).
 
    .. list-table::
       :header-rows: 1
@@ -663,8 +680,33 @@ Port budgets
         - 10,000 - 2,500 - 28 = 7,472 ps
         - room for the ``scan_en`` buffer tree
 
+   .. list-table::
+      :header-rows: 1
+
+      * - Port at 800 ps
+        - Inside the block
+        - After derate and flop
+      * - ``s_axis_`` inputs
+        - 800 - 376 - 28 = 396 ps, pin to register
+        - 396 / 1.05 - 28 = 349 ps of wire, buffer and framing check
+      * - ``s_axis_tready``
+        - 396 ps, register to pin
+        - 396 / 1.05 - 84 = 293 ps
+      * - ``det_ready``
+        - 800 - 423 - 28 = 349 ps, pin to register
+        - 349 / 1.05 - 28 = 304 ps
+      * - ``det_data``, ``det_valid``
+        - 349 ps, register to pin
+        - 349 / 1.05 - 84 = 248 ps
+      * - ``s_axil_``, ``irq``
+        - 1600 - 941 - 28 = 631 ps
+        - room for the port hold gate and the read mux
+
    The ``s_axis_`` and ``det_`` budgets leave room for a flop and a wire only, which is why both sides
-   of each handshake are registered at the pins.
+   of each handshake are registered at the pins. ``s_axis_tready`` must still see the framing check of
+   the beat on the pins, because a well-formed beat 255 closes the port at once and discarded beats
+   are taken at full rate. The check therefore compares each pin with a registered expectation and
+   needs no select behind it.
 
 Macro area
    2,793.0 (floor) + 4 x 1,404.5 (banks) + 361.2 (track) + 351.1 (history) = 9,123 um2.
