@@ -92,7 +92,7 @@ clean:
 # wires otherwise.
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 SPEF_DIR ?=
-.PHONY: model-test function four-state seeding bench-1.0.1 check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
+.PHONY: model-test function four-state seeding threshold bench-1.0.1 check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
 
 # The model's self-test, then the cases written again by the generator, which must equal tests/cases.
 CASES_OUT ?= build/cases
@@ -112,7 +112,11 @@ four-state:
 # Two pixels of one channel from power-up, with unknown floors: no floor write and no detection word
 # may be unknown.
 seeding:
-	tests/seeding.sh
+	tests/icarus.sh seeding
+
+# Pixels at several detection thresholds, each hot bit checked against the floor plus the threshold.
+threshold:
+	tests/icarus.sh threshold
 
 # RELEASE 1.0.1 ON THE MAINLINE'S BENCH
 # The RTL of release 1.0.1, taken from its release commit, under the mainline's bench and cases. The

@@ -155,11 +155,13 @@ was built and the test that covers it.
        words with the model. No directed test of gaps at beats 63/64, 127/128 and 191/192.
    * - M3, signedness of the compare
      - ``~delay3_negative & (excess > subband_floor)``
-     - bench run ``registers`` (a faint skirt below an interferer at several ``DET_THRESHOLD`` values),
-       which fails on a copy without the sign term
+     - bench run ``registers`` (a faint skirt below an interferer at several ``DET_THRESHOLD`` values)
+       and ``make threshold`` (every hot bit of five pixels at thresholds from 0x0003 to 0xFC40). Both
+       fail on a copy without the sign term.
    * - M4, subtract and broadcast in one stage
      - subtract split by bytes over two stages, threshold registered in the detector
-     - as M3
+     - as M3. ``make threshold`` changes the low byte of the threshold between pixels and has gaps
+       in ``s_axis_tvalid``.
    * - M5, loading of the shift
      - taken with each difference from the pixel's registers, which hold from beat 0 on
      - bench run ``registers`` (``FLOOR_SHIFT`` written during a pixel), runs ``floor`` and ``learning``
@@ -215,6 +217,7 @@ Each change was checked with ``make model-test``, ``make four-state`` and ``make
 coverage and mutants on ``signoff/ifg.toml``), then synthesized at 800 ps with ``make synth``. The
 model's self-test and the regenerated cases passed, and ``make four-state`` passed, after every change.
 ``make seeding`` was written after the second change and passed on the second and the third.
+``make threshold`` was written after the third and passes on it.
 
 .. list-table::
    :header-rows: 1
@@ -236,18 +239,20 @@ model's self-test and the regenerated cases passed, and ``make four-state`` pass
      - 1107 of 1109, 422 of 433
      - 30 of 30, 18 of 20
 
-Two control mutants survive, and we have no test for either.
+Two control mutants survive in ``make function``.
 
 - ``difference_valid`` inverted. The candidate stage then loads in every cycle without a new difference
   and stages the held difference again, so every floor is still staged, some one cycle later, before
   the first floor write. No bench run can see it, and we found no test that would.
 - The detector's threshold loaded at every beat but beat 0. Beat 0 of a pixel then takes the low byte of
   the previous pixel's threshold. This shows at the outputs only for a pixel whose ``DET_THRESHOLD``
-  differs from the previous pixel's and whose beat 0 holds a bin that is hot under one threshold and not
-  under the other. No case has such a pixel, and none was written.
+  differs from the previous pixel's in the low byte, and no case has such a pixel. ``make threshold``
+  (Icarus, tests/threshold_tb.v) has one and checks every hot bit against the floor plus the threshold
+  beside the compare. It fails on this mutant with 2 mismatches, both on beat 0. It is not a bench run,
+  so the mutant still counts as a survivor there.
 
 A copy of the design without the sign term in the hot bit (the compare that M3 warns of) fails bench run
-``registers``, and ``make seeding`` fails with 8 unknown events on a copy whose seeding pixel does not
+``registers`` and ``make threshold`` (648 mismatches), and ``make seeding`` fails with 8 unknown events on a copy whose seeding pixel does not
 force the floor operand to 0.
 
 The equivalence check of ``signoff/ifg_1250mhz.toml`` reads the final layout, which does not exist for

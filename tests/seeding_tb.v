@@ -135,17 +135,17 @@ module seeding_tb;
 
         $display("floor writes %0d, detection words %0d, unknown events %0d", floor_writes, words, errors);
         if (errors == 0 && floor_writes == 8 && words > 0) begin
-            $display("SEEDING PASS");
+            $display("TEST PASS");
             $finish(0);
         end else begin
-            $display("SEEDING FAIL");
+            $display("TEST FAIL");
             $fatal(1);
         end
     end
 
     initial begin
         repeat (WATCHDOG_CYCLES) @(posedge clk);
-        $display("SEEDING FAIL: watchdog");
+        $display("TEST FAIL: watchdog");
         $fatal(1);
     end
 
