@@ -92,7 +92,7 @@ clean:
 # wires otherwise.
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 SPEF_DIR ?=
-.PHONY: model-test function four-state seeding threshold bench-1.0.1 check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
+.PHONY: model-test function four-state seeding threshold framing bench-1.0.1 check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
 
 # The model's self-test, then the cases written again by the generator, which must equal tests/cases.
 CASES_OUT ?= build/cases
@@ -113,6 +113,16 @@ four-state:
 # may be unknown.
 seeding:
 	tests/icarus.sh seeding
+
+# ifg_stream_in against release 1.2's copy under random traffic, framing errors and resets: every
+# output must match in every cycle.
+FRAMING_RELEASE ?= 3b96b47
+framing:
+	mkdir -p build/framing
+	git show $(FRAMING_RELEASE):rtl/ifg_stream_in.v | sed 's/^module ifg_stream_in (/module ifg_stream_in_release (/' \
+		> build/framing/ifg_stream_in_release.v
+	grep -q '^module ifg_stream_in_release (' build/framing/ifg_stream_in_release.v
+	TEST_EXTRA=build/framing/ifg_stream_in_release.v tests/icarus.sh framing
 
 # Pixels at several detection thresholds, each hot bit checked against the floor plus the threshold.
 threshold:

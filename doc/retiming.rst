@@ -169,8 +169,11 @@ was built and the test that covers it.
      - same selects as ``count``, flag of a well-formed beat 255 with reset
      - bench run ``framing`` (errors at beats 37, 60, 64, 127 and 255, three single-beat drops on
        consecutive cycles followed by a pixel, a down beat 127 with ``tlast``), and the bench's check of
-       32 low cycles after every beat 255 in every run. Gaps at beats 254 to 256 come only from random
-       gaps.
+       32 low cycles after every beat 255 in every run. ``make framing`` runs ``ifg_stream_in`` beside
+       release 1.2's copy for 400,000 cycles of random traffic and compares every output in every cycle.
+       It counts 885 well-formed and 41 broken beats 255, 126 beats 0 in the cycle after a drop and 977
+       gaps at beats 254 to 256, with no mismatch. It fails on a copy whose expectations take the next
+       beat's tlast on an error (154 mismatches) and on one that loads the hold-off with 31.
    * - M7, margin after the plan
      - open. The next endpoints were not read, because no layout was built from this RTL
      -
@@ -217,7 +220,7 @@ Each change was checked with ``make model-test``, ``make four-state`` and ``make
 coverage and mutants on ``signoff/ifg.toml``), then synthesized at 800 ps with ``make synth``. The
 model's self-test and the regenerated cases passed, and ``make four-state`` passed, after every change.
 ``make seeding`` was written after the second change and passed on the second and the third.
-``make threshold`` was written after the third and passes on it.
+``make threshold`` and ``make framing`` were written after the third and pass on it.
 
 .. list-table::
    :header-rows: 1

@@ -49,9 +49,11 @@ awk '/^module ICGx1_ASAP7_75t_R / {keep = 1; print "`timescale 1ns/10ps"} keep {
 grep -q "module ICGx1_ASAP7_75t_L" "$OUT/icg_cell.v" || { echo "TEST FAIL: no ICG model in $CELLS"; exit 1; }
 
 # SIMULATION
+# TEST_EXTRA names more Verilog files that the test needs, such as a reference copy of a unit.
+extra=(${TEST_EXTRA:-})
 [ -f "tests/${TEST}_tb.v" ] || { echo "TEST FAIL: missing tests/${TEST}_tb.v"; exit 1; }
 iverilog -g2012 -s "${TEST}_tb" -o "$OUT/$TEST.vvp" \
-    "tests/${TEST}_tb.v" "${rtl[@]}" "${models[@]}" "$OUT/icg_cell.v" 2> "$OUT/compile.log" \
+    "tests/${TEST}_tb.v" "${rtl[@]}" "${extra[@]}" "${models[@]}" "$OUT/icg_cell.v" 2> "$OUT/compile.log" \
     || { grep -v "Timing checks are not supported" "$OUT/compile.log"; echo "TEST FAIL: compile"; exit 1; }
 
 status=0
