@@ -152,7 +152,9 @@ was built and the test that covers it.
    * - M2, floor and data alignment with ``s_axis_tvalid`` gaps
      - same per-cycle valid chains, shown above
      - every bench run but ``workload`` has random gaps in ``s_axis_tvalid`` and compares the detection
-       words with the model. No directed test of gaps at beats 63/64, 127/128 and 191/192.
+       words with the model. ``make threshold`` has gaps after beats 63, 127, 191 and 255 and checks that
+       the floor beside each compare is the sub-band's word in the floor memory. It fails on a copy that
+       loads ``subband_floor`` one stage early (8 mismatches).
    * - M3, signedness of the compare
      - ``~delay3_negative & (excess > subband_floor)``
      - bench run ``registers`` (a faint skirt below an interferer at several ``DET_THRESHOLD`` values)

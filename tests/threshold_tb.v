@@ -75,10 +75,12 @@ module threshold_tb;
 
     // REFERENCE
     // Every beat that enters the detector is queued with the threshold and seeding of its pixel. When
-    // it reaches the compare, each lane must be hot exactly when its bin is above the floor plus the
-    // threshold, saturated at 0xFFFF. The floor is the design's own, read beside the compare.
+    // it reaches the compare, the floor beside it must be its sub-band's word in the floor memory, which
+    // no write changes during a stream pass, and each lane must be hot exactly when its bin is above that
+    // floor plus the threshold, saturated at 0xFFFF.
     reg  [255:0] queue_data [0:15];
     reg  [15:0]  queue_threshold [0:15];
+    reg  [7:0]   queue_number [0:15];
     reg          queue_seeding [0:15];
     integer      queue_in = 0;
     integer      queue_out = 0;
@@ -92,11 +94,20 @@ module threshold_tb;
     reg  [16:0]  limit;
     reg  [15:0]  expected;
     reg  [15:0]  floor;
+    reg  [7:0]   number;
+    reg  [255:0] floor_word;
 
     always @(negedge clk) begin
         if (checking) begin
             if (u_ifg.u_chirp_detector.delay3_valid === 1'b1) begin
-                floor = u_ifg.u_noise_floor.subband_floor;
+                number = queue_number[queue_out % 16];
+                floor_word = u_ifg.u_noise_floor.u_floor.u_ram.mem[{CHANNEL[5:0], number[7:6]}];
+                floor = floor_word[16*number[5:2] +: 16];
+                if (!queue_seeding[queue_out % 16] && u_ifg.u_noise_floor.subband_floor !== floor) begin
+                    errors = errors + 1;
+                    if (errors <= 10) $display("floor %h beside beat %0d, memory holds %h at %0t ps",
+                        u_ifg.u_noise_floor.subband_floor, number, floor, $realtime);
+                end
                 limit = {1'b0, floor} + {1'b0, queue_threshold[queue_out % 16]};
                 if (limit[16]) limit = 17'h0FFFF;
                 for (lane = 0; lane < 16; lane = lane + 1) begin
@@ -105,7 +116,7 @@ module threshold_tb;
                 if (u_ifg.u_chirp_detector.hot !== expected) begin
                     errors = errors + 1;
                     if (errors <= 10) $display("hot bits %h, expected %h, beat %0d, threshold %h, floor %h at %0t ps",
-                        u_ifg.u_chirp_detector.hot, expected, u_ifg.u_chirp_detector.delay3_number,
+                        u_ifg.u_chirp_detector.hot, expected, number,
                         queue_threshold[queue_out % 16], floor, $realtime);
                 end
                 compared = compared + 1;
@@ -115,6 +126,7 @@ module threshold_tb;
             if (u_ifg.stream_valid === 1'b1) begin
                 queue_data[queue_in % 16] = u_ifg.stream_data;
                 queue_threshold[queue_in % 16] = threshold;
+                queue_number[queue_in % 16] = u_ifg.stream_number;
                 queue_seeding[queue_in % 16] = seeding;
                 queue_in = queue_in + 1;
             end
@@ -142,9 +154,12 @@ module threshold_tb;
     endtask
 
     // STREAM
-    // Kind 0 gives every bin 0x0400, so that the floors become 0x0400. Kind 1 puts the bins of beat 0
-    // between the limits that a threshold of 0x0155 and one of 0x0100 give on that floor, and the other
-    // beats around the limit and below the threshold. Kind 2 spreads the bins over the full range.
+    // Kind 0 gives the bins of sub-band N the value 0x0400 + 16 N, which become the floors. Kind 1 puts
+    // the bins of beat 0 between the limits that a threshold of 0x0155 and one of 0x0100 give on
+    // sub-band 0's floor, and the other beats around the limit and below the threshold. Kind 2 spreads
+    // the bins over the full range.
+    // Gaps of one to three cycles follow beat 36 and every 37th beat after it, and the last beat of
+    // every floor word (63, 127, 191, 255).
     integer beat;
     integer seed = 11;
     reg     ready_sample = 1'b0;
@@ -156,7 +171,7 @@ module threshold_tb;
             for (beat = 0; beat < 256; beat = beat + 1) begin
                 for (lane = 0; lane < 16; lane = lane + 1) begin
                     case (kind)
-                        0: s_axis_tdata[16*lane +: 16] = 16'h0400;
+                        0: s_axis_tdata[16*lane +: 16] = 16'h0400 + 16 * (beat / 4);
                         1: s_axis_tdata[16*lane +: 16] = (beat == 0) ? 16'h0520 + lane : 16'h0080 + ($random(seed) & 16'h07FF);
                         default: s_axis_tdata[16*lane +: 16] = $random(seed);
                     endcase
@@ -167,9 +182,9 @@ module threshold_tb;
                 @(posedge clk);
                 while (ready_sample !== 1'b1) @(posedge clk);
                 #(HALF_PERIOD / 2);
-                if (beat % 37 == 36) begin
+                if (beat % 37 == 36 || beat % 64 == 63) begin
                     s_axis_tvalid = 1'b0;
-                    repeat (beat % 3) @(posedge clk);
+                    repeat (1 + beat % 3) @(posedge clk);
                     #(HALF_PERIOD / 2);
                 end
             end
