@@ -93,7 +93,9 @@ beat when ``delay3_valid`` is set, whatever the gaps. This is the alignment that
 registers had, with the same load.
 
 Registers: 32 added (16 borrow, 16 sign), 16 added for ``threshold``, 27 removed. No cycle is added, and
-the result is the same bit for bit.
+every beat of a pixel that is not dropped gets the same hot bits as before. The one difference is the
+last beat before a framing error that is followed at once by a new beat 0. Release 1.2 compared it
+with the new pixel's threshold, and it now takes its own pixel's. The pixel is dropped either way.
 
 ``s_axis_`` inputs
 ------------------
@@ -250,18 +252,19 @@ Two control mutants survive in ``make function``.
   and stages the held difference again, so every floor is still staged, some one cycle later, before
   the first floor write. No bench run can see it, and we found no test that would.
 - The detector's threshold loaded at every beat but beat 0. Beat 0 of a pixel then takes the low byte of
-  the previous pixel's threshold. This shows at the outputs only for a pixel whose ``DET_THRESHOLD``
-  differs from the previous pixel's in the low byte, and no case has such a pixel. ``make threshold``
-  (Icarus, tests/threshold_tb.v) has one and checks every hot bit against the floor plus the threshold
-  beside the compare. It fails on this mutant with 2 mismatches, both on beat 0. It is not a bench run,
-  so the mutant still counts as a survivor there.
+  the previous pixel's threshold. It can reach the outputs only through a pixel whose
+  ``DET_THRESHOLD`` differs from the previous pixel's in the low byte, and no case has such a pixel.
+  ``make threshold`` (Icarus) has one and checks every hot bit against the floor plus the threshold
+  beside the compare. It fails on this mutant with 2 mismatches, both on beat 0. It is not a bench
+  run, so the mutant still counts as a survivor there.
 
 A copy of the design without the sign term in the hot bit (the compare that M3 warns of) fails bench run
-``registers`` and ``make threshold`` (648 mismatches), and ``make seeding`` fails with 8 unknown events on a copy whose seeding pixel does not
-force the floor operand to 0.
+``registers`` and ``make threshold`` (648 mismatches). ``make seeding`` fails with 8 unknown events on
+a copy whose seeding pixel does not force the floor operand to 0.
 
 The equivalence check of ``signoff/ifg_1250mhz.toml`` reads the final layout, which does not exist for
-this RTL, and failed for that reason when run as written after the first change. Run with ``-D stage=1_synth`` it passed after
-every change (6 of 6 items, with ``scan_en`` at 0), but it then compares the synthesis database with the
-synthesized netlist, which says little about the RTL. Placement, the tree, routing, timing, power and
-IR drop were not run, so no slack of the changed paths is known.
+this RTL, and failed for that reason when run as written after the first change. Run with
+``-D stage=1_synth`` it passed after every change (6 of 6 items, with ``scan_en`` at 0), but it then
+compares the synthesis database with the synthesized netlist, which says little about the RTL.
+Placement, the tree, routing, timing, power and IR drop were not run, so no slack of the changed paths
+is known.
