@@ -386,6 +386,119 @@ findings, each fixed in the plan or the flow.
      - Units, clock tree and power sections updated.
      - this document set
 
+Review of the retiming for 1.25 GHz
+-----------------------------------
+
+The retiming plan of release 2.0 (*Retiming for the 1.25 GHz grade*) was reviewed before its RTL by a
+reviewer who had no part in it and read only the requirements, the specification and the plan. The
+reviewer worked the track update against the pixel gap, the bank swap, latency and interval, a reset of
+each domain in traffic, the first access after each reset, capture and shift, the arithmetic of each
+change and back-pressure. Rows T1 to T14 are the findings. The track window, the bank swap, latency,
+interval, ``det_ready`` back-pressure and scan were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A seeding pixel is handled as a shift of 0, so the difference uses the floor word. The floors
+       are never reset, and in four-state simulation mean less an unknown floor stays unknown, so
+       the seeding pixel writes unknown floors that reach the hot bits, tracks, fallback and
+       ``det_valid``.
+     - high
+     - The floor operand and the shift are forced to 0 in a seeding pixel.
+     - ``make seeding`` (Icarus from power-up with the floor memory unknown; fails with 8 unknown
+       events without the fix)
+   * - T2
+     - A valid bit behind its own data clock gate can only load 1, and its synchronous reset never
+       acts once the gate is closed, so a stale set could re-enter the back end after ``rst_n`` in
+       traffic.
+     - high
+     - Every new valid bit and flag is on ``clk`` with reset, and only payload is gated.
+     - bench runs reset_core and reset_joint. No directed test of ``rst_n`` in the cycle after a
+       mask pass's last beat
+   * - T3
+     - After a clear of the running list, compares made a cycle ahead are picked against the old
+       chirp's list, so a small candidate is lost.
+     - medium
+     - Not applicable in this release. The running list is unchanged, because run A1 shows the rank
+       network above +60 ps after a synthesis at 800 ps.
+     - none needed
+   * - T4
+     - The detector's floor and data could drift apart with gaps in ``s_axis_tvalid`` if one
+       pipeline advanced per cycle and the other per beat.
+     - medium
+     - Both delay chains advance every cycle from ``beat_valid``, so ``stage2_valid`` equals
+       ``delay2_valid``.
+     - bench runs with random gaps, ``make threshold`` (gaps after beats 63, 127, 191 and 255; fails
+       when the floor is loaded one stage early)
+   * - T5
+     - The compare of the signed excess with an unsigned floor turns unsigned in Verilog, so a bin
+       below the threshold reads hot.
+     - medium
+     - ``~delay3_negative & (excess > subband_floor)``.
+     - bench run registers, ``make threshold`` (both fail without the sign term)
+   * - T6
+     - A 17-bit subtract and the threshold's broadcast to 16 lanes in one stage exceed the 595 ps of
+       logic at 800 ps.
+     - medium
+     - The subtract is split by bytes over two existing delay stages, from a threshold register
+       taken with beat 0.
+     - ``make threshold``, and the timing of the 2.0 layout
+   * - T7
+     - The shift register loaded at beat 0 from registers that are themselves loaded at beat 0 takes
+       the previous pixel's seeding and shift.
+     - medium
+     - The shift is taken with each difference from the pixel's registers, which hold from beat 0.
+     - bench runs registers, floor and learning
+   * - T8
+     - The framing expectations were not defined on an error, a discard or a gap, so the beat after
+       an error could be checked against the wrong expectations.
+     - medium
+     - The expectations take the same selects as ``count``, and the flag of beat 255 is qualified by
+       a well-formed, kept beat and reset.
+     - bench run framing and the 32 low cycles check in every run, ``make framing`` (400,000 cycles
+       beside release 1.2's ``ifg_stream_in``)
+   * - T9
+     - The plan's own goal of +25 ps for every class is not shown on paper.
+     - medium
+     - Judged on the layout of release 2.0 at the tree stage and at sign-off.
+     - runs of release 2.0 in ``runs/``
+   * - T10
+     - Power and IR drop at 1.25 GHz were not assessed.
+     - medium
+     - The 1.25 GHz configuration has its own power goal (*Power* in the specification), and sign-
+       off measures power and drop at that grade.
+     - sign-off of ``signoff/ifg_1250mhz.toml``
+   * - T11
+     - A contingency split of ``stage1_partial`` would leave the floor a cycle ahead of the late
+       sum.
+     - low
+     - Not applicable, the split was not made.
+     - none needed
+   * - T12
+     - A local reset register in ``u_noise_floor`` buys no needed slack and changes the reset order.
+     - low
+     - Not added.
+     - none needed
+   * - T13
+     - The chirp-end marker must travel through any new back-end stage.
+     - low
+     - Not applicable, the back end is unchanged.
+     - none needed
+   * - T14
+     - Documents missing from the plan: throughput at 1.25 GHz, clock and mode tables, AXI4-Lite
+       budget, the interface's clock figures.
+     - low
+     - Throughput and the budgets at 800 ps are in the specification. The clock and mode tables are
+       brought to both grades with the release notes.
+     - reading of the specification
+
 Known weaknesses
 ----------------
 

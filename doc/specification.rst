@@ -776,6 +776,13 @@ request removes most of the second part, and gating the rarely loaded register g
 1.7 mW more. The expected figure is about 37 mW, and the power recovery record in ``runs/`` gives the
 breakdown. Every SRAM figure rests on the kit's typical-only views and is an estimate.
 
+The 1.25 GHz grade must draw at most 46.0 mW at TT on the workload run at 800 ps, which sign-off holds
+as the goal ``power_mw`` of ``signoff/ifg_1250mhz.toml``. Release 1.2 drew 37.49 mW at 1.0625 GHz (run
+S11). Its dynamic part scales with the clock, and the fixed macro power of the limits scales with the
+access rate by 1.25/1.0625 as well, so the same energy per pixel gives 37.49 x 1.25/1.0625 = 44.1 mW.
+The goal allows 5% more than that, so that the energy per pixel stays within 5% of release 1.2's. The
+1.0625 GHz grade keeps its goal of 42.0 mW on the same layout.
+
 Sign-off level
 --------------
 
