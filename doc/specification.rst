@@ -780,7 +780,7 @@ The 1.25 GHz grade must draw at most 46.0 mW at TT on the workload run at 800 ps
 as the goal ``power_mw`` of ``signoff/ifg_1250mhz.toml``. Release 1.2 drew 37.49 mW at 1.0625 GHz (run
 S11). Its dynamic part scales with the clock, and the fixed macro power of the limits scales with the
 access rate by 1.25/1.0625 as well, so the same energy per pixel gives 37.49 x 1.25/1.0625 = 44.1 mW.
-The goal allows 5% more than that, so that the energy per pixel stays within 5% of release 1.2's. The
+The goal is 4.3% above that, so the energy per pixel stays within 5% of release 1.2's. The
 1.0625 GHz grade keeps its goal of 42.0 mW on the same layout.
 
 Sign-off level
