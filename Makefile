@@ -252,8 +252,8 @@ gds: $(RESULTS)/8_hold.gds
 
 # VIEWS
 # The hand-off views of the final layout: Liberty at SS, TT and FF, each written in a session of its
-# own, the abstract LEF, the netlist, the SPEF of each corner, the SDC of each mode, the GDS and the
-# order of the scan chains.
+# own, the abstract LEF, the netlist, the SPEF of each corner, the SDC of each mode (func once for each
+# speed grade), the GDS and the order of the scan chains.
 # FINAL names the layout whose views are written (8_hold by default) and FINAL_TAG the folders of its
 # extraction and logs.
 FINAL ?= $(RESULTS)/8_hold
@@ -272,10 +272,10 @@ views: $(FINAL_SPEF) $(FINAL).gds
 		$(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOG)-views-$$corner.log; \
 	done
 	cp $(FINAL).gds $(VIEWS)/ifg.gds
-	for mode in func shift; do \
-		export MODE=$$mode ODB=$(FINAL).odb VIEWS=$(VIEWS) SPEF_DIR=$(FINAL_SPEF_DIR) \
+	for sdc in func:1250mhz func:1062mhz shift:; do \
+		export MODE=$${sdc%:*} GRADE=$${sdc#*:} ODB=$(FINAL).odb VIEWS=$(VIEWS) SPEF_DIR=$(FINAL_SPEF_DIR) \
 			HANDOFF_WORK=$(VIEWS_LOG)-handoff-sdc; $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
-			| tee $(VIEWS_LOG)-handoff-$$mode.log; \
+			| tee $(VIEWS_LOG)-handoff-$$MODE$${GRADE:+-$$GRADE}.log; \
 	done
 	mkdir -p $(VIEWS_LOG)-views-chains
 	ODB=$(FINAL).odb SCAN_OUT=$(VIEWS_LOG)-views-chains $(CHECK_OPENROAD) signoff/checks/scan_chains.tcl \
@@ -286,8 +286,9 @@ views: $(FINAL_SPEF) $(FINAL).gds
 # VIEW CHECKS
 # The hand-off views against the final layout: Liberty at SS, TT and FF against flat timing of the final
 # netlist with its SPEF, the abstract against the DEF and the pin order, the netlist against the
-# layout and the chain file, and the hand-off SDC against sign-off's worst slacks (runs/views.rst).
-# The self-tests damage each view once.
+# layout and the chain file, and each grade's hand-off SDC against the worst slacks of sign-off at that
+# grade (runs/views.rst).
+# The self-tests damage each view once, and the hand-off SDCs twice.
 .PHONY: check-views check-views-selftest check-handoff
 check-views:
 	status=0; for corner in slow typical fast; do \
@@ -299,9 +300,10 @@ check-views:
 		$(CHECK_OPENROAD) signoff/checks/views_netlist.tcl || status=1; \
 	exit $$status
 check-views-selftest:
-	VIEWS=$(VIEWS) FINAL=$(FINAL) SPEF_DIR=$(FINAL_SPEF_DIR) signoff/checks/views_selftest.sh
+	VIEWS=$(VIEWS) FINAL=$(FINAL) SPEF_DIR=$(FINAL_SPEF_DIR) SIGNOFF_1062MHZ=$(SIGNOFF_OUT) \
+		SIGNOFF_1250MHZ=$(SIGNOFF_1250MHZ_OUT) signoff/checks/views_selftest.sh
 check-handoff:
-	signoff/checks/handoff_sdc.sh $(VIEWS) $(SIGNOFF_OUT)
+	signoff/checks/handoff_sdc.sh $(VIEWS) 1062mhz=$(SIGNOFF_OUT) 1250mhz=$(SIGNOFF_1250MHZ_OUT)
 
 # The abstract's outline and pins against those of an earlier release's abstract, REFERENCE_LEF,
 # which make views writes in a clean checkout of that release's commit.
@@ -325,6 +327,7 @@ picture: $(FINAL).odb
 # The sign-off run has a target of its own, because make -n executes every recipe line that names
 # $(MAKE), and would otherwise start the run.
 SIGNOFF_OUT = $(BUILD)/signoff-whole
+SIGNOFF_1250MHZ_OUT = $(BUILD)/signoff-1250mhz
 .PHONY: signoff signoff-run
 signoff:
 	failed=""; \

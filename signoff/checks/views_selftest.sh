@@ -5,6 +5,8 @@ cd "$(dirname "$0")/../.."
 VIEWS="${VIEWS:-build/flow/views/base}"
 FINAL="${FINAL:-build/flow/results/asap7/ifg/base/8_hold}"
 SPEF_DIR="${SPEF_DIR:-build/flow/base-final-parasitics/parasitics}"
+SIGNOFF_1062MHZ="${SIGNOFF_1062MHZ:-build/flow/signoff-whole}"
+SIGNOFF_1250MHZ="${SIGNOFF_1250MHZ:-build/flow/signoff-1250mhz}"
 OUT="${SELFTEST_OUT:-build/checks/views_selftest}"
 PYTHON="${PYTHON_EXE:-python3}"
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
@@ -16,14 +18,21 @@ cases=0
 
 # VERDICT
 # A case counts only when the check exits non-zero and prints its own miss line, because a crash
-# or a missing file also exits non-zero.
+# or a missing file also exits non-zero. Where the pattern has several lines, each must match.
 expect() {
     local name=$1 damage=$2 pattern=$3
     shift 3
-    local status=0 line
+    local status=0 line="" each found
     cases=$((cases + 1))
     "$@" > "$OUT/$name.log" 2>&1 || status=$?
-    line=$(grep -E -m1 "$pattern" "$OUT/$name.log" || true)
+    while IFS= read -r each; do
+        found=$(grep -E -m1 "$each" "$OUT/$name.log" || true)
+        if [ -z "$found" ]; then
+            line=""
+            break
+        fi
+        line=${line:-$found}
+    done <<< "$pattern"
     if [ "$status" != 0 ] && [ -n "$line" ]; then
         echo "SELFTEST $name: fails on $damage as expected: $line"
         caught=$((caught + 1))
@@ -140,6 +149,19 @@ expect netlist-chain "$first and $second swapped" '^NETLIST FAIL: chain [0-7]: .
 views=$(views_copy netlist-file)
 sed -i '3s/.*/3 many 1/' "$views/ifg_scan_chains.txt"
 expect netlist-file "a chain file line that is not a chain" '^NETLIST FAIL: .* unparsed line' netlist "$views"
+
+# HAND-OFF SDC
+# Each grade's func constraints with the spectrum input's hold budget 20 ps lower, and the two grades'
+# func constraints swapped.
+handoff() {
+    HANDOFF_OUT="$OUT/$1" signoff/checks/handoff_sdc.sh "$VIEWS" 1062mhz="$SIGNOFF_1062MHZ" 1250mhz="$SIGNOFF_1250MHZ" \
+        --damage "${1#handoff-}"
+}
+expect handoff-hold "a spectrum hold budget of -20 ps at both grades" \
+    $'^HANDOFF SDC FAIL 1062mhz func FF hold: .* difference -\n^HANDOFF SDC FAIL 1250mhz func FF hold: .* difference -' handoff handoff-hold
+expect handoff-grade "the two grades' func constraints swapped" \
+    $'^HANDOFF SDC FAIL 1062mhz clk period: 800(\\.0+)? ps in ifg_func_1062mhz\\.sdc\n^HANDOFF SDC FAIL 1250mhz clk period: 941(\\.0+)? ps in ifg_func_1250mhz\\.sdc' \
+    handoff handoff-grade
 
 echo "$caught of $cases cases fail as expected"
 [ "$caught" = "$cases" ]
