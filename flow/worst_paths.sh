@@ -32,10 +32,14 @@ for corner in SS FF; do
 done
 
 # The paths are timed again here, so the database and the checkout's SDC files must be those
-# that the sign-off run judged.
+# that the sign-off run judged, the speed grade's file among them. Either grade's run will do.
 database_hash=$(sha256sum "$database" | cut -d' ' -f1)
 grep -q "\.odb\": \"$database_hash\"" "$report" || fail "$database is not the database that $report judged"
-for sdc in flow/ifg_func.sdc flow/ifg_shift.sdc; do
+grade_files=$({ grep -o '"flow/grade_[0-9a-z]*\.sdc":' "$report" || true; } | tr -d '":' | sort -u)
+[ "$(echo "$grade_files" | grep -c .)" -eq 1 ] \
+    || fail "$report names $(echo "$grade_files" | grep -c .) speed grade files (flow/grade_*.sdc), one expected"
+for sdc in "$grade_files" flow/ifg_func.sdc flow/ifg_shift.sdc; do
+    [ -f "$root/$sdc" ] || fail "$report judged $sdc, which this checkout lacks"
     sdc_hash=$(sha256sum "$root/$sdc" | cut -d' ' -f1)
     grep -q "\"$sdc\": \"$sdc_hash\"" "$report" || fail "$sdc is not the file that $report judged"
 done
@@ -52,7 +56,7 @@ done
 
 # EXCERPTS
 {
-    echo "Sign-off run $signoff ($verdict), database $database"
+    echo "Sign-off run $signoff ($verdict) at the speed grade of $grade_files, database $database"
     echo
     for session in func-SS func-FF shift-SS shift-FF; do
         cat "$work/$session/excerpts.txt"
