@@ -21,7 +21,7 @@ OPENROAD = cd $(ROOT) && QT_QPA_PLATFORM=offscreen RESULTS=$(RESULTS) VARIANT=$(
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: synth floorplan place check-placed early bench clean
+.PHONY: synth floorplan place check-placed early bench bench-1250mhz clean
 .DELETE_ON_ERROR:
 
 # A stamp holds the hash of a stage's inputs, and its target reruns only when that changes.
@@ -75,12 +75,21 @@ place: $(RESULTS)/4_place.odb
 check-placed: $(RESULTS)/4_place.odb
 	$(OPENROAD) flow/check_placed.tcl
 
+# Both speed grades on the one placed database, each run in full.
 early: $(RESULTS)/4_place.odb
-	signoff run signoff/ifg.toml --early $(RESULTS)/4_place.odb --out $(BUILD)/signoff-early
+	status=0; \
+	signoff run signoff/ifg.toml -j $(NUM_CORES) --early $(RESULTS)/4_place.odb --out $(BUILD)/signoff-early || status=1; \
+	signoff run signoff/ifg_1250mhz.toml -j $(NUM_CORES) --early $(RESULTS)/4_place.odb \
+		--out $(BUILD)/signoff-early-1250mhz || status=1; \
+	exit $$status
 
 BENCH_OUT ?= $(BUILD)/signoff-bench
 bench:
 	signoff run signoff/ifg.toml -j $(NUM_CORES) --only lock,design,bench --out $(BENCH_OUT)
+
+BENCH_1250MHZ_OUT ?= $(BUILD)/signoff-bench-1250mhz
+bench-1250mhz:
+	signoff run signoff/ifg_1250mhz.toml -j $(NUM_CORES) --only lock,design,bench --out $(BENCH_1250MHZ_OUT)
 
 clean:
 	rm -rf $(BUILD)/results/asap7/ifg/$(VARIANT) $(BUILD)/logs/asap7/ifg/$(VARIANT) \
@@ -174,8 +183,8 @@ check-selftest:
 		FINAL_SPEF_DIR=$(SPEF_DIR) signoff/checks/selftest.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow through placement, with the placed design held to its floorplan,
-# scan and constraint targets.
+# The function checks, the bench at the 1.25 GHz grade, and the flow through placement, with the placed
+# design held to its floorplan, scan and constraint targets at both grades.
 # Each step runs in full; a step whose miss signoff/pending lists counts as a listed miss only with
 # exactly its listed miss lines (flow/ci.sh).
 ci:
@@ -321,20 +330,25 @@ picture: $(FINAL).odb
 .PHONY: cts route eco gds picture views
 
 # SIGN-OFF
-# Every stage to the GDS, the whole sign-off with its figures recorded in runs/signoff.csv, and the
-# project's own checks of what sign-off does not measure. Every step runs; the target fails if any did,
-# except for a check that fails with exactly a miss that signoff/pending lists (flow/ci.sh).
-# The sign-off run has a target of its own, because make -n executes every recipe line that names
+# Every stage to the GDS, the whole sign-off at both speed grades with their figures recorded in
+# runs/signoff.csv, and the project's own checks of what sign-off does not measure. Every step runs; the
+# target fails if any did, except for a check that fails with exactly a miss that signoff/pending lists
+# (flow/ci.sh).
+# Each sign-off run has a target of its own, because make -n executes every recipe line that names
 # $(MAKE), and would otherwise start the run.
 SIGNOFF_OUT = $(BUILD)/signoff-whole
 SIGNOFF_1250MHZ_OUT = $(BUILD)/signoff-1250mhz
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-run-1250mhz
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory gds || failed="$$failed gds"; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-run-1250mhz || failed="$$failed signoff-1250mhz"; \
 	STEP_ARGS="SPEF_DIR=$(SIGNOFF_OUT)/parasitics" bash flow/ci.sh check-utilization check-slvt check-congestion \
 		check-clock check-scan four-state check-selftest || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed, but for the listed misses above"
 signoff-run:
 	signoff run signoff/ifg.toml -D variant=$(VARIANT) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/$(VARIANT)-signoff.log
+signoff-run-1250mhz:
+	signoff run signoff/ifg_1250mhz.toml -D variant=$(VARIANT) --record --out $(SIGNOFF_1250MHZ_OUT) 2>&1 \
+		| tee $(BUILD)/$(VARIANT)-signoff-1250mhz.log
