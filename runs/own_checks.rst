@@ -136,3 +136,103 @@ status) in a scratch folder, on four inputs:
 
 A failing step without a listing (``early``, made to print ``SIGNOFF FAIL`` and exit 1) gave
 ``FAILED: early``. The real steps ran in CI from a fresh clone (the release record gives that run).
+
+Two speed grades
+----------------
+
+Release 2.0 signs off one layout at two grades, so every check that compares with sign-off now
+takes the run of each grade. ``make signoff`` runs ``signoff/ifg.toml`` (1.0625 GHz) into
+``build/flow/signoff-whole`` and ``signoff/ifg_1250mhz.toml`` (1.25 GHz) into
+``build/flow/signoff-1250mhz``, both with ``--record``, and a failure of either fails the target after
+both have run. ``make ci`` gains the step ``bench-1250mhz`` (lock, design and bench of the 1.25 GHz
+configuration), and ``make early`` runs ``--early`` of both configurations on the one placed database.
+The changed checks are these:
+
+- ``flow/handoff_sdc.tcl`` writes the func SDC once for each grade (``ifg_func_1250mhz.sdc`` and
+  ``ifg_func_1062mhz.sdc``) and stops when the grade is not given.
+- ``signoff/checks/handoff_sdc.sh`` takes ``GRADE=SIGNOFF_DIR`` for every ``flow/grade_*.sdc``. Each
+  grade's func SDC is compared with the worst slacks of that grade's run, and the shift SDC, timed
+  once, with those of both runs. The clk period of the func SDC must equal the grade file's and the
+  run's ``period_clk_ns``, so a folder of the other grade is caught even where the slacks would pass.
+  That makes 16 slack comparisons and two period checks.
+- ``flow/worst_paths.sh`` takes a sign-off folder of either grade. The run's report must name exactly
+  one grade file, and its hash must equal the checkout's, as for the func and shift files.
+  ``flow/worst_paths.tcl`` reads only those files, and compares its effective constraints with
+  sign-off's as sorted lines.
+- ``signoff/checks/views_selftest.sh`` gains two hand-off cases, and a case may now ask for several
+  miss lines.
+
+Runs on release 1.2's layout
+----------------------------
+
+No routed layout of release 2.0 existed yet, so the checks ran on the final database of release 1.2
+(run S11) with its extraction and views. Timing-only sign-off runs of that database gave the
+references: ``signoff run signoff/ifg.toml --only timing`` (SIGNOFF PARTIAL, setup +118.3 ps at SS,
+404 s on four threads) and ``signoff run signoff/ifg_1250mhz.toml --only timing`` (SIGNOFF FAIL on
+slack, setup -22.7 ps at SS with 16 endpoints missing). ``flow/handoff_sdc.tcl`` wrote the three
+hand-off SDCs in 210 s each. The 1.0625 GHz file equals release 1.2's ``ifg_func.sdc`` but for its
+header and the order of two derate lines, and the 1.25 GHz file differs from it in the period alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Input
+     - Result
+   * - ``handoff_sdc.sh`` with the timing run of each grade
+     - ``HANDOFF SDC PASS: 16 of 16 worst slacks within 1 ps``, largest difference +0.162 ps (func FF
+       setup, both grades), 145 s
+   * - the same with release 1.2's whole sign-off run as the 1.0625 GHz folder
+     - 16 of 16, 133 s
+   * - the two folders given the wrong way round
+     - ``HANDOFF SDC FAIL 1062mhz clk period: 941.000 ps in ifg_func_1062mhz.sdc, 941 ps in
+       flow/grade_1062mhz.sdc, 800.0 ps in the sign-off run``, setup at SS and FF off by 141 ps at
+       both grades, 6 misses, exit 1
+   * - ``worst_paths.sh`` on the 1.25 GHz run
+     - ``WORST PATHS PASS: 20 excerpts``, worst path -22.7 ps at SS, 187 s
+   * - ``worst_paths.sh`` on release 1.2's run, which read no grade file
+     - ``WORST PATHS FAIL: ... names 0 speed grade files (flow/grade_*.sdc), one expected``
+   * - ``worst_paths.sh`` from a copy of the checkout whose ``grade_1062mhz.sdc`` gained a line
+     - ``WORST PATHS FAIL: flow/grade_1062mhz.sdc is not the file that ... report.json judged``
+   * - ``worst_paths.sh`` on the 1.0625 GHz run, before the sorted comparison
+     - the func SS session stopped with ``the constraints of this session differ from
+       .../effective.sdc``: the two SRAM derate lines of fakeram7_256x256 stood six lines later than in
+       sign-off's file, and nothing else differed
+   * - the same after it
+     - ``WORST PATHS PASS: 20 excerpts``, worst path +118.3 ps at SS, 186 s (the 1.25 GHz run again
+       20 of 20, 202 s)
+   * - a copy of that run's folder whose func FF ``effective.sdc`` has one SRAM derate at 0.91
+     - ``the constraints of this session differ from .../timing/func/FF/effective.sdc``, ``WORST PATHS
+       FAIL: the func-FF session failed``
+   * - ``views_selftest.sh`` on release 1.2's views with the SDCs above and both timing runs
+     - ``18 of 18 cases fail as expected`` in 1206 s. With ``hold`` each grade missed at SS
+       (-4.888 ps) and FF (``HANDOFF SDC FAIL 1062mhz func FF hold: -9.093 ps, sign-off 6.015 ps``),
+       and with ``grade`` both period checks and the setup at SS and FF missed
+   * - ``expect`` of the self-test given two miss lines and a log with one of them
+     - ``MISSED, exit status 1 without the miss line``
+
+The make targets were tried with a stand-in ``signoff`` that failed for one configuration.
+``make signoff`` (with ``gds`` and ``flow/ci.sh`` standing in as well) ran both sign-off runs and the
+checks of our own every time, and ended in ``make signoff: failed: signoff`` or ``failed:
+signoff-1250mhz``, exit 2. ``make early`` ran both runs and failed with either. The real ``make early``
+on the 800 ps placement passed both configurations in 161 s (69 s and 89 s), and ``make bench-1250mhz``
+passed in 21 s (``bench 15 of 15``), so CI grows by about two minutes. ``flow/ci.sh`` with the new step
+list gave the four results of the table in "Listed misses in CI" again, with 7 passes in place of 6.
+
+``make views`` itself ran in a scratch checkout holding copies of release 1.2's final database, GDS and
+extraction (25 min on four threads). It wrote the three SDCs with the logs
+``base-handoff-func-1250mhz.log``, ``base-handoff-func-1062mhz.log`` and ``base-handoff-shift.log``.
+The LEF, netlist, SPEF, GDS and chain file equal release 1.2's byte for byte. The Liberty views, which
+``flow/views.tcl`` now writes with the 1.25 GHz grade's file, differ from release 1.2's in the fifth
+decimal of a few values (319.72588 against 319.72592 ps), and the SDCs in their headers and the order
+of the SRAM derate lines. ``make check-handoff`` on those views, with ``SIGNOFF_OUT`` and
+``SIGNOFF_1250MHZ_OUT`` set to the two timing runs, gave 16 of 16 in 166 s.
+
+Not checked
+~~~~~~~~~~~
+
+- ``make signoff`` has not run with a routed layout of release 2.0, so neither whole sign-off run nor
+  ``--record`` of the 1.25 GHz configuration has been seen.
+- ``make ci`` has not run from a fresh clone with the new step.
+- Release 1.2's whole sign-off run was made with the former ``flow/ifg_func.sdc``, so ``worst_paths.sh``
+  rejects it. It still serves ``handoff_sdc.sh``, which compares slacks and the clk period alone.
