@@ -4,7 +4,6 @@ set corner $::env(CORNER)
 set timing $signoff/timing/$mode/$corner
 set root [file dirname [file dirname [file normalize [info script]]]]
 set work [pwd]
-
 # SIGN-OFF SETTINGS
 # The Liberty files (sign-off's own copies of the sequential views among them), the SDC helper,
 # the SDC files and the mode variables are read from sign-off's session script, so that this
@@ -36,8 +35,17 @@ read_parasitics $spef
 source $setting(helper)
 set ::clock_tree_built 1
 dict for {name value} $setting(vars) { set ::$name $value; set ::env($name) $value }
+
+# Only the files whose hashes flow/worst_paths.sh compared with report.json are read, from this
+# checkout.
 cd $root
-foreach file $setting(sdc) { source [string map [list $setting(root)/ {}] $file] }
+foreach file $setting(sdc) {
+    set relative [string map [list $setting(root)/ {}] $file]
+    if {![regexp {^flow/(grade_[0-9a-z]+|ifg_func|ifg_shift)\.sdc$} $relative]} {
+        error "sign-off read $file, whose hash flow/worst_paths.sh does not compare"
+    }
+    source $relative
+}
 cd $work
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
@@ -48,17 +56,17 @@ sta::set_gated_clk_checks_enabled 1
 # nets. Sign-off reads the SPEF a second time here, and so does this session.
 read_parasitics $spef
 
-# Sign-off's constraints as written back by the timer must match this session's. The timer may
-# write the derates of library cells in another order, so the lines are compared sorted.
+# Sign-off's constraints as written back by the timer must match this session's. The timer writes
+# the SRAM derates in the order in which it meets the libraries, which differs between sessions, so
+# the lines are compared as sorted lists.
 set_cmd_units -time ns -capacitance fF -resistance kohm
 write_sdc -no_timestamp -digits 6 $work/effective.sdc
-proc sorted_lines {path} {
-    set file [open $path]
-    set lines [lsort [split [read $file] \n]]
-    close $file
-    return $lines
+set constraints {}
+foreach file [list $timing/effective.sdc $work/effective.sdc] {
+    set channel [open $file]
+    lappend constraints [lsort [split [read $channel] \n]]
+    close $channel
 }
-if {[sorted_lines $timing/effective.sdc] ne [sorted_lines $work/effective.sdc]} {
+if {[lindex $constraints 0] ne [lindex $constraints 1]} {
     error "the constraints of this session differ from $timing/effective.sdc"
 }
-set_cmd_units -time ps -capacitance fF -resistance kohm

@@ -3,6 +3,7 @@
 # estimate of a stage at the slow corner: the clock tree as built and wires from placement.
 if {[info exists ::env(SIGNOFF_DIR)]} {
     source [file join [file dirname [file normalize [info script]]] signoff_session.tcl]
+    set_cmd_units -time ps -capacitance fF -resistance kohm
 } else {
     set mode func
     set corner SS
