@@ -4,7 +4,9 @@ Runs
 One row a run that decided something. Placement figures are at the slow corner in ``func`` with ideal
 clocks; every figure that crosses an SRAM rests on its typical-only view and is an estimate. Overflow and
 DRC counts are from routed databases. The records are ``function.rst``, ``placement.rst``, ``closure.rst``,
-``clock_tree.rst``, ``signoff.rst``, ``release_1_1.rst``, ``power_recovery.rst`` and ``release_1_2.rst``. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
+``clock_tree.rst``, ``signoff.rst``, ``release_1_1.rst``, ``power_recovery.rst``, ``release_1_2.rst``,
+``clock_tree_2_0.rst`` and ``release_2_0.rst``. From release 2.0 on, WNS is at the 1.25 GHz grade (800 ps)
+unless a row says otherwise. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
 committed later, in their state of the time, and P4 ran on the committed flow of its commit.
 
 Area is the standard-cell area without the SRAMs. The seven SRAMs (one ``fakeram7_256x256``, four
@@ -377,3 +379,33 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,011
      - SIGNOFF PASS, 28 passed, record unchanged; views equal to S11's byte for byte; release run SIGNOFF PASS, 29 passed; CI 6 passed, 2 listed misses (``release_1_2.rst``)
+   * - B1 release 1.2's layout at 800 ps
+     - df331b3 on S11's ``8_hold`` (sign-off timing only)
+     - sign-off timing
+     - -22.7 (SS)
+     - -164.6
+     - +6.0 (FF, both modes)
+     -
+     -
+     - 7,011
+     - 16 endpoints miss: ``u_noise_floor`` candidate step (8) and ``s_axis_`` inputs (8); TT and FF pass (``release_2_0.rst``)
+   * - A1 release 1.2's RTL built at 800 ps
+     - ee91892 (stages from df331b3)
+     - global route
+     - +6.5 (tree stage), +3.6 (global route)
+     - 0
+     - -1.4 (FF, tree stage, clock pairs)
+     - 0
+     -
+     -
+     - worst classes ``s_axis_`` inputs and ``u_noise_floor``; SLVT 12.96%, ranking region 0.22% (``release_2_0.rst``)
+   * - K1 to K9 tree-stage runs
+     - 8bd0fb6, df331b3, 1ab03a1
+     - tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - cause of the skew growth from S7 to S11 and the fix in ``flow/cts.tcl`` (``clock_tree_2_0.rst``)
