@@ -65,6 +65,30 @@ from the flop's output to the last carry) and the arithmetic shift by ``FLOOR_SH
 Registers: 43 added, 16 removed (``candidate_mean``). The floors are staged one cycle later than in
 release 1.2 and still ahead of the first floor write at cycle 272, whose sequence is unchanged.
 
+Sub-band sums
+-------------
+
+The first layout of this RTL (run C1) missed setup by 23.1 ps at the tree stage, on the four-way add of
+a beat's bins into ``stage1_partial``. The add takes about 650 ps of logic after synthesis at 800 ps,
+and the input registers that launch it (``beat_data``) sit behind ``u_data_gate`` in the gated part of
+the tree, whose path shares only the trunk with the capturing registers, so the on-chip variation of
+about 40 ps is not removed as pessimism. The next two stages had +10.8 ps (``stage2_sum``) and +21.4 ps
+(``stage3_sum``), so no shift of clock edges between them could help, and repair found no faster
+cells.
+
+- The bins are added in pairs into ``stage1_pair`` (eight 17-bit sums), the pairs into
+  ``stage2_partial``, the four partial sums into ``stage3_sum`` and the sub-band's beats into
+  ``stage4_sum``. Each stage holds one 16-bit add, or the four-way add of the partial sums.
+- The sums end one cycle after the floor of their beat. ``subband_floor`` still loads with
+  ``stage2_valid`` and goes to the detector unchanged, and a copy (``stage3_floor``) loads with
+  ``stage3_valid`` for the difference, which is taken when ``stage4_valid`` marks the fourth beat of a
+  sub-band. The copy holds the floor of the beat whose sum ends in that cycle, with or without gaps,
+  because all the valid bits advance every cycle from ``beat_valid``.
+
+Registers: 136 added (``stage1_pair``, ``stage3_floor``, the fourth valid bit and number). The floors are
+staged one more cycle later, the last at about cycle 265, still ahead of the first floor write at 272.
+The latency and the interval do not change.
+
 Detection limit and hot bits
 ----------------------------
 

@@ -595,8 +595,8 @@ drop target with margin.
 Timing budgets
 --------------
 
-A stage has about 730 ps of logic at the slow corner, and we aim at 650 ps after placement (roughly 18 to
-22 simple gate levels, or a 16-bit add with a compare and a mux). Flops on the loops and at the ports are
+At 1.25 GHz a stage has about 595 ps of logic at the slow corner, and we aim at 520 ps after placement
+(roughly 15 to 17 simple gate levels, or a 16-bit add with a mux). At 1.0625 GHz it has about 730 ps. Flops on the loops and at the ports are
 LVT or SLVT, and SLVT stays within 32% of cells. These structures are built into the RTL.
 
 - The running strongest list is a loop that closes every cycle. Each cycle merges at most ``PEAKS``
@@ -608,6 +608,8 @@ LVT or SLVT, and SLVT stays within 32% of cells. These structures are built into
   the threshold is formed on the way there, the low byte in one cycle and the high byte with the borrow
   in the next. A bin is hot when the excess is not negative and its low 16 bits exceed the floor, which
   equals a value above the floor plus the threshold saturated at 0xFFFF.
+- The sub-band sums add a beat's bins in pairs, the pairs, the four partial sums and the beats of the
+  sub-band in four stages. The floor for the update is delayed a cycle to meet them.
 - The floor update registers the mean less the floor before the shift by ``FLOOR_SHIFT``.
 - The ``s_axis_`` framing check compares the pins with registered expectations of the next beat, and
   the hold-off after beat 255 is loaded a cycle later from a registered flag.

@@ -73,19 +73,23 @@ module ifg_noise_floor (
     reg        stage1_valid;
     reg        stage2_valid;
     reg        stage3_valid;
+    reg        stage4_valid;
     reg  [7:0] stage1_number;
     reg  [7:0] stage2_number;
     reg  [7:0] stage3_number;
+    reg  [7:0] stage4_number;
 
     always @(posedge clk) begin
         if (core_reset) begin
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
+            stage4_valid <= 1'b0;
         end else begin
             stage1_valid <= beat_valid;
             stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid;
+            stage4_valid <= stage3_valid;
         end
     end
 
@@ -93,6 +97,7 @@ module ifg_noise_floor (
         stage1_number <= beat_number;
         stage2_number <= stage1_number;
         stage3_number <= stage2_number;
+        stage4_number <= stage3_number;
     end
 
     // FLOOR OF THE BEAT
@@ -117,29 +122,45 @@ module ifg_noise_floor (
         end
     end
 
+    // The sums end a cycle after the floor, so the difference takes the floor a cycle later too.
+    reg  [15:0] stage3_floor;
+
+    always @(posedge clk) begin
+        if (stage3_valid) begin
+            stage3_floor <= subband_floor;
+        end
+    end
+
     // SUB-BAND SUMS
-    reg  [17:0] stage1_partial [0:3];
-    reg  [19:0] stage2_sum;
-    reg  [21:0] stage3_sum;
+    // A four-way add of the beat's bins did not fit 800 ps behind the input registers' gated clock,
+    // so the bins are added in pairs first and the sums end one stage later than the floor.
+    reg  [16:0] stage1_pair [0:7];
+    reg  [17:0] stage2_partial [0:3];
+    reg  [19:0] stage3_sum;
+    reg  [21:0] stage4_sum;
+    integer pair;
     integer quarter;
 
     always @(posedge clk) begin
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
-            stage1_partial[quarter] <= {2'b00, beat_data[64*quarter +: 16]}
-                                     + {2'b00, beat_data[64*quarter + 16 +: 16]}
-                                     + {2'b00, beat_data[64*quarter + 32 +: 16]}
-                                     + {2'b00, beat_data[64*quarter + 48 +: 16]};
+        for (pair = 0; pair < 8; pair = pair + 1) begin
+            stage1_pair[pair] <= {1'b0, beat_data[32*pair +: 16]} + {1'b0, beat_data[32*pair + 16 +: 16]};
         end
     end
 
     always @(posedge clk) begin
-        stage2_sum <= {2'b00, stage1_partial[0]} + {2'b00, stage1_partial[1]}
-                    + {2'b00, stage1_partial[2]} + {2'b00, stage1_partial[3]};
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+            stage2_partial[quarter] <= {1'b0, stage1_pair[2*quarter]} + {1'b0, stage1_pair[2*quarter + 1]};
+        end
     end
 
     always @(posedge clk) begin
-        if (stage2_valid) begin
-            stage3_sum <= ((stage2_number[1:0] == 2'd0) ? 22'd0 : stage3_sum) + {2'b00, stage2_sum};
+        stage3_sum <= {2'b00, stage2_partial[0]} + {2'b00, stage2_partial[1]}
+                    + {2'b00, stage2_partial[2]} + {2'b00, stage2_partial[3]};
+    end
+
+    always @(posedge clk) begin
+        if (stage3_valid) begin
+            stage4_sum <= ((stage3_number[1:0] == 2'd0) ? 22'd0 : stage4_sum) + {2'b00, stage3_sum};
         end
     end
 
@@ -147,9 +168,9 @@ module ifg_noise_floor (
     // The candidate of each sub-band is staged and only reaches the memory if the pixel finishes. A
     // seeding pixel takes the floor operand as 0 and a shift of 0, so the candidate is the mean and the
     // unknown floor of a channel that was never written stays out of the arithmetic.
-    wire        subband_done = stage3_valid & (stage3_number[1:0] == 2'd3);
-    wire [15:0] mean = stage3_sum[21:6];
-    wire [15:0] known_floor = subband_floor & {16{~pixel_seeding}};
+    wire        subband_done = stage4_valid & (stage4_number[1:0] == 2'd3);
+    wire [15:0] mean = stage4_sum[21:6];
+    wire [15:0] known_floor = stage3_floor & {16{~pixel_seeding}};
     reg         difference_valid;
     reg  [5:0]  difference_index;
     reg  [16:0] difference;
@@ -174,7 +195,7 @@ module ifg_noise_floor (
     );
 
     always @(posedge difference_clock) begin
-        difference_index <= stage3_number[7:2];
+        difference_index <= stage4_number[7:2];
         difference <= {1'b0, mean} - {1'b0, known_floor};
         difference_floor <= known_floor;
         difference_shift <= pixel_seeding ? 3'd0 : pixel_floor_shift;

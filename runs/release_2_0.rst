@@ -160,3 +160,46 @@ placement, setup was +6.5 ps. The worst classes were the ``s_axis_`` inputs (+6.
 50 ps), ``u_noise_floor`` (+20.7 ps, now from ``candidate_floor`` to ``staging_floor``) and
 ``u_track_update`` (+37.1 ps). Every other class had more than 50 ps. The flow alone therefore meets
 800 ps at the tree stage with release 1.2's RTL, with too little margin for routing.
+
+Retiming plan, review and RTL
+-----------------------------
+
+The plan (*Retiming for the 1.25 GHz grade*) was written from runs B1 and A1 and reviewed before its
+RTL by a reviewer who read only the requirements, the specification and the plan. The findings are
+rows T1 to T14 of the design review. The RTL of this round changes the noise floor update (difference
+registered before the shift), the detector's compare (each bin's excess over the threshold against the
+floor, which removes the limit registers) and the ``s_axis_`` framing check (registered expectations).
+The rank network and the running list were left, because A1 shows them above +60 ps after a synthesis at
+800 ps. After each change the model's self-test, the four-state check and ``make function`` passed with
+an interval of 288 cycles and a latency of 296. Two control mutants of the 20 survive where release 1.2
+had none (the bar is 14): the inverted ``difference_valid``, which only stages the same floors a cycle
+later, and the detector's threshold loaded at every beat but beat 0, which ``make threshold`` kills but
+which is not a bench run that sign-off counts. Three directed tests were added (``make seeding``,
+``make threshold``, ``make framing``), each seen to fail on a broken copy.
+
+First layout of the new RTL (run C1)
+------------------------------------
+
+Run C1 built commit 7343607 at 800 ps on eight threads with the tree of ``runs/clock_tree_2_0.rst``.
+At the tree stage setup missed by 23.1 ps at SS (TNS -35.9 ps, 5 endpoints), and the stage's repair
+gained 0.2 ps::
+
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -23.317 |   -22277.6 |      -66.5 |      5 | u_noise_floor/stage1_partial\[0\]\[16\]$_DFF_P_/D
+    final |       0 |      14 |       25 |      0 |    20 |    +0.0% |  -23.092 |   -22120.8 |      -32.0 |      3 | u_noise_floor/stage1_partial\[0\]\[16\]$_DFF_P_/D
+
+Every failing endpoint was in the four-way add of a beat's bins (``stage1_partial``), launched by
+``u_stream_in/beat_data`` behind ``u_data_gate`` at 300.7 ps and captured at 253.6 ps, early arrival, by
+a register on the ungated tree. The two stages after it had +10.8 ps (``stage2_sum``) and +21.4 ps
+(``stage3_sum``), so the sub-band sum was short of about 50 ps over three stages, and a useful skew
+between them could not close it. The ``s_axis_`` inputs had +2.6 ps (``s_axis_tvalid`` to
+``u_stream_in/u_config_gate``), and no other class came within 40 ps. Skew over the registers was
+61.6 ps and insertion 300.1 ps by ``make check-clock``, which estimates every clock wire as M5.
+
+The fix, at that cause, splits the sum (*Retiming for the 1.25 GHz grade*, "Sub-band sums"): the bins
+are added in pairs, then the pairs, then the four partial sums, one add a stage, and the floor for the
+difference is delayed a cycle to meet the sums. After it, ``make function`` gave bench 15 of 15 with an
+interval of 288 and a latency of 296 cycles, lines 99.82% and branches 97.47%, mutants 29 of 30 and
+18 of 20, and the model's self-test, the four-state check and ``make seeding``, ``make threshold`` and
+``make framing`` passed. The new survivor of the general draw is bit 0 of a pair sum stuck at 1, which
+moves a sub-band's sum of 64 bins by at most 4 and its mean only when that crosses a multiple of 64, so no
+bench run sees it.
