@@ -104,8 +104,9 @@ if {[info exists ::env(PATHS)]} {
     foreach class [lsort [dict keys $worst]] {
         lassign [dict get $worst $class] slack skew start end
         set from [expr {[llength [get_ports -quiet $start]] ? [get_ports $start] : [get_pins $start]}]
+        set to [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
         sta::redirect_string_begin
-        report_checks -path_delay $side -from $from -to [get_pins $end] -format full_clock_expanded -digits 1
+        report_checks -path_delay $side -from $from -to $to -format full_clock_expanded -digits 1
         puts $paths "== $class\n[sta::redirect_string_end]"
     }
     close $paths

@@ -64,6 +64,10 @@ checkout, which built every stage; the views and their checks ran on S11's layou
 | 1.1 | 867d136 | layout ECO on 1.0.1: no track from a plateau seen while learning (one pin moved) | `make signoff` (builds 1.0.1, then the ECO), `make views`, the view checks, `signoff run signoff/ifg_eco.toml --release` |
 | 1.2 | 3b96b47 | 1.1's function in the RTL; SRAM and register clock gating; 37.49 mW; same outline and pins | `make signoff`, `make views`, `make check-views check-views-selftest check-handoff`, `make check-lef-pins REFERENCE_LEF=` release 1.1's `ifg.lef`, `signoff run signoff/ifg.toml --release` |
 
+Sign-off's lock item also wants the limits of the 1.25 GHz grade (`signoff/ifg_1250mhz.limits.toml`),
+which commits before release 2.0 do not have: copy the locked files into such a checkout, uncommitted,
+before signing it off. Its configurations do not read the new file.
+
 `doc/release.rst` gives each release's figures and what an integrator sees change; `doc/integration.rst`
 is the integration note.
 
