@@ -1,19 +1,19 @@
 # SESSION
 # With SIGNOFF_DIR, the session of a sign-off run (flow/signoff_session.tcl). Without it, the flow's
-# estimate of a stage at the slow corner: the clock tree as built and wires from placement.
+# estimate of a stage at CORNER (SS by default): the clock tree as built and wires from placement.
 if {[info exists ::env(SIGNOFF_DIR)]} {
     source [file join [file dirname [file normalize [info script]]] signoff_session.tcl]
     set_cmd_units -time ps -capacitance fF -resistance kohm
 } else {
     set mode func
-    set corner SS
+    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
     set ::env(RESULTS) [file dirname $::env(ODB)]
     source flow/common.tcl
     source flow/checks.tcl
     source $platform/liberty_suppressions.tcl
     foreach flavor $threshold_flavors {
         set vt [expr {$flavor eq "L" ? "LVT" : "SLVT"}]
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] { read_liberty $lib }
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] { read_liberty $lib }
     }
     foreach macro $macro_masters { read_liberty $platform/lib/NLDM/$macro.lib }
     read_db $::env(ODB)
