@@ -203,3 +203,31 @@ interval of 288 and a latency of 296 cycles, lines 99.82% and branches 97.47%, m
 ``make framing`` passed. The new survivor of the general draw is bit 0 of a pair sum stuck at 1, which
 moves a sub-band's sum of 64 bins by at most 4 and its mean only when that crosses a multiple of 64, so no
 bench run sees it.
+
+Second layout (run C2)
+----------------------
+
+Run C2 built commit f11a0f7 (the sums in four stages) at 800 ps on eight threads. The tree stage's
+setup repair took the worst slack at SS from -11.9 to +1.1 ps, and the route stage's first part (global
+route and its repairs, run as far as ``5_2_grt`` by a scratch script that stops before the antenna step)
+reported::
+
+    ROUTE global route overflow markers: 0
+    tns max 0.0
+    worst slack max 1.3
+    worst slack min 10.0
+
+With wires from placement, ``flow/timing_classes.tcl`` found only the ``s_axis_`` inputs within 40 ps at
+SS (+7.8 ps, 15 endpoints, ``s_axis_tuser[3]`` to ``u_stream_in/expect_start``) and ``s_axis_tready``
+at +28.9 ps. Every register class had more than 40 ps. SLVT was 12.85% of 45,796 cells, overflow 0 and
+the ranking region 0.67%. Hold at FF had at least +2.9 ps everywhere before the route stage's last hold
+repair.
+
+The ``s_axis_`` inputs are still the thinnest class, for two reasons that the tree stage's path shows.
+The budget counts from the register nearest the mean arrival (``u_track_update/down_old[10]`` at
+316.8 ps, late, at SS), while the capturing registers of ``u_stream_in`` stand near the west pins and
+the clock pin and get the clock at 277 ps, late, so about 40 ps of the 396 ps go to skew. The first gate
+behind the input buffer (a NAND2 of the framing check) takes 108 ps with its load. The framing change
+took the logic from five levels to five shorter ones with the error as the last select, which moved the
+class from -10.6 ps (B1) to +7.8 ps. We let C2 go on to detailed routing, since the route stage's
+estimate was +1.3 ps before extraction and the ECO stage repairs setup on sign-off's extraction.
