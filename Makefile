@@ -103,12 +103,13 @@ CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NU
 SPEF_DIR ?=
 .PHONY: model-test function four-state seeding threshold framing bench-1.0.1 check-utilization check-slvt check-congestion check-clock check-scan check-selftest ci
 
-# The model's self-test, then the cases written again by the generator, which must equal tests/cases.
+# The model's self-test, then the cases written again by both generators, which must equal tests/cases.
 CASES_OUT ?= build/cases
 model-test:
 	python3 model/test_model.py
 	rm -rf $(CASES_OUT)
 	python3 model/gen_cases.py --out $(CASES_OUT)
+	python3 tests/gen_extra_cases.py --out $(CASES_OUT)
 	diff -r $(CASES_OUT) tests/cases
 
 FUNCTION_OUT ?= $(BUILD)/signoff-function

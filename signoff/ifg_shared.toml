@@ -55,3 +55,11 @@ names = ["s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wda
          "s_axil_wdata[21]", "s_axil_wdata[20]", "s_axil_wdata[19]", "s_axil_wdata[18]", "s_axil_wdata[17]",
          "s_axil_wdata[16]", "s_axil_wstrb[3]", "s_axil_wstrb[2]"]
 reason = "no register has a writable bit above bit 15, so the upper half of the write data and its byte strobes are ignored"
+
+# The main bench again, on the cases of tests/gen_extra_cases.py (exact floors after seeding pixels
+# whose sub-band sums lie next to a multiple of 64, and a detection threshold that changes between
+# pixels). Sign-off runs it for coverage and mutants only.
+[[extra_bench]]
+top = "ifg_tb"
+files = ["tb/ifg_tb.sv"]
+plusargs = ["+test=subband_mean", "+test=threshold_switch"]
