@@ -135,3 +135,144 @@ The first miss in each log:
 Gate-level simulation and equivalence were not run on the mainline's RTL in these runs, because they
 need a synthesis and a layout of it.
 
+
+Survivors of run C2 (T1)
+------------------------
+
+Run C2 (f11a0f7), after the sub-band sums were split into four stages, left three mutants::
+
+    3 (all): rtl/ifg_noise_floor.v:152: bit 0 of 'stage1_pair[2*quarter]' stuck at 1
+    93 (control): rtl/ifg_chirp_detector.v:75: 'beat_number == 8'd0' inverted, in the logic of u_chirp_detector.threshold
+    96 (control): rtl/ifg_noise_floor.v:180: u_noise_floor.difference_valid inverted
+
+Mutant 3 moves a sub-band sum by at most 4 per beat, so the mean changes only when the sum lies
+just below a multiple of 64. Every floor probe of the ``floor`` run seeds with flat bins, whose sums are
+exact multiples of 64, so none of them could see it. Mutant 93 lets beat 0 of a pixel take the previous
+pixel's detection threshold. The Icarus test ``make threshold`` catches it, but sign-off counts only
+bench runs.
+
+We added an ``[[extra_bench]]`` to ``signoff/ifg_shared.toml``. It is the main bench again, on two cases
+that ``tests/gen_extra_cases.py`` writes with the model (``make model-test`` writes them again and
+compares them with ``tests/cases``):
+
+- ``subband_mean`` seeds 32 channels. In half of the sub-bands every bin pair has an even sum and the
+  sub-band sum is 2 below a multiple of 64, and in the other half every pair sum is odd and the sum is
+  a multiple of 64. A probe pixel then checks one up and one down sub-band of each channel against its
+  exact floor, so that every one of the 64 sub-band positions is checked once. A pair sum one too high
+  or one too low moves a probed floor by one step and changes a word.
+- ``threshold_switch`` alternates the detection threshold between 0x0100 and 0x0155 from pixel to pixel,
+  with guard 0. The first 16 or 41 up bins lie between the two limits, and a peak at bin 8 is hidden
+  only by a plateau over beat 0.
+
+Each case was first seen failing on the mutant alone. In copies of the tree with the mutant written in
+by hand and only the two new runs in the bench, ``signoff run --only design,bench`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``subband_mean``
+     - ``threshold_switch``
+   * - unchanged RTL
+     - pass
+     - pass
+   * - mutant 3 by hand
+     - fail, 20 errors
+     - pass
+   * - mutant 93 by hand
+     - pass
+     - fail, 11 errors
+
+The first misses were::
+
+    mutant 3:  ERROR cycle 1215: detection word 1: expected 00010042f3d91d00 got 00000042f42b2140
+    mutant 93: ERROR cycle 1581: detection word 2: expected 0001287e40140e00 got 0000287e40140e00
+
+``make function FUNCTION_OUT=build/flow/signoff-function-T`` on 590c334 (run T1, four threads) then
+caught both, in the same runs and with the same first misses:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 57 s
+   PASS  coverage     3 of 3 items passed, 58 s
+   PASS  mutants      2 of 2 items passed, 208 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 96 (control): rtl/ifg_noise_floor.v:180: u_noise_floor.difference_valid inverted
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C2, f11a0f7
+     - T1, 590c334
+   * - mutants, all modules
+     - 29 of 30
+     - 30 of 30
+   * - mutants, control logic
+     - 18 of 20
+     - 19 of 20
+   * - lines, branches covered
+     - 99.82%, 97.47%
+     - 99.82%, 97.47%
+   * - pixel interval, latency
+     - 288, 296 cycles
+     - 288, 296 cycles
+
+An extra bench does not count at a release. There the bars are judged on the main bench alone, which
+still misses mutants 3 and 93 (29 of 30 and 18 of 20). The main bench already has twelve runs, the most
+that sign-off allows, so the two cases can join it only in place of a run or inside one.
+
+Mutant 96 survives. The register only times the candidate stage, and the candidate, step and floor it
+loads come from the difference registers, which change only with a finished sub-band, at least four
+cycles apart. Inverted, it loads the same values one cycle later and keeps the staging registers loading
+the same value in the cycles between. Right after a core reset it also stages the difference of the
+interrupted pixel. That value never reaches the floor memory, because a write-back follows only a
+finished pixel, which stages all 64 sub-bands again first. In a short Icarus run of six pixels the
+mutant staged the last sub-band of a pixel two cycles after the design did, and still 12 cycles before
+the write-back merged its group.
+
+We also ran the design and a copy with mutant 96 written in by hand side by side in Icarus, on one
+random stream: pixels on four channels with plateaus that set sub-band flags and learning bits, framing
+errors, writes of the floor shift and the detection threshold, and core resets at random points of a
+pixel and just after its last beat. Every output port and every write to the floor memory was compared
+in every cycle. The same comparison with mutant 3 written in instead was seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Pixels
+     - Core resets
+     - Floor writes
+     - Differing writes
+     - Differing port cycles
+   * - mutant 96, seed 96
+     - 200
+     - 34
+     - 610
+     - 0
+     - 0
+   * - mutant 96, seed 7
+     - 300
+     - 46
+     - 968
+     - 0
+     - 0
+   * - mutant 96, seed 8
+     - 300
+     - 53
+     - 946
+     - 0
+     - 0
+   * - mutant 3, seed 96
+     - 40
+     - 7
+     - 124
+     - 109
+     - 0
+
+The comparison reaches into both copies and is not part of the repository. We found no port-visible
+effect of mutant 96, and no test was added for it. Neither the reasoning nor the random runs are a
+proof, and sign-off's own proof did not finish within its limit. Note that mutant 3 changed no port in
+40 random pixels, which is why it needed the exact probes of ``subband_mean``.
