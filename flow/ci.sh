@@ -9,13 +9,11 @@ cd "$(dirname "$0")/.."
 # A step whose miss signoff/pending lists still runs in full. It counts as a listed miss only when it
 # fails with exactly the miss lines given here, and the row named here stands in signoff/pending; a
 # pass, or any other miss line, fails CI, so that neither a stale listing nor a new miss goes by.
-# The floorplan's utilization on the outline fixed at the RTL freeze of release 1.0 is 45.42%, below
-# the 46% starting utilization (row 'utilization').
+# The floorplan's utilization on the outline fixed at the RTL freeze of release 1.0 is 45.68%, below
+# the 46% starting utilization (row 'utilization'). The placed-design check allows 0.5 and passes.
 declare -A listed_row listed_lines
-listed_row[check-placed]=utilization
-listed_lines[check-placed]=$'CHECK-PLACED FAIL: 1 misses\nMISS utilization 45.42%, not 46% within 0.5'
 listed_row[check-utilization]=utilization
-listed_lines[check-utilization]='UTILIZATION FAIL: 45.42% against 46% +/- 0.25'
+listed_lines[check-utilization]='UTILIZATION FAIL: 45.68% against 46% +/- 0.25'
 
 # The miss lines of a step's output, sorted: MISS lines and 'NAME FAIL' verdicts.
 miss_lines() {

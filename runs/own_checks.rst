@@ -137,6 +137,12 @@ status) in a scratch folder, on four inputs:
 A failing step without a listing (``early``, made to print ``SIGNOFF FAIL`` and exit 1) gave
 ``FAILED: early``. The real steps ran in CI from a fresh clone (the release record gives that run).
 
+Release 2.0's RTL moved the figure. CI from a fresh clone of commit 13b1506 (four threads) ended in
+``7 passed, 0 listed misses, 2 failed``, with ``FAILED: check-placed passed, but its miss stands listed``
+and ``FAILED: check-utilization: its miss lines differ from the listed ones`` (45.68% in place of
+45.42%). The script's listing now names only the utilization check with 45.68%, and the row gives the
+new figure, since the placed-design check, which allows 0.5, passes.
+
 Two speed grades
 ----------------
 
