@@ -409,3 +409,33 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      -
      -
      - cause of the skew growth from S7 to S11 and the fix in ``flow/cts.tcl`` (``clock_tree_2_0.rst``)
+   * - S13 ``make signoff`` of release 1.2, clean checkout, empty build folder
+     - 3b96b47
+     - sign-off
+     - +118.3 (SS, 941 ps)
+     - 0
+     - +6.0 (FF, both modes)
+     - 0
+     - 0
+     - 7,011
+     - SIGNOFF PASS, 28 passed; record and databases equal to S11's (``release_2_0.rst``)
+   * - C1 release 2.0 RTL, first layout
+     - 7343607
+     - tree
+     - -23.1 (tree stage)
+     - -35.9
+     - +13.6 (SS, tree stage)
+     -
+     -
+     -
+     - four-way add of the sub-band sums behind the gated input registers misses (``release_2_0.rst``)
+   * - C2 sums in four stages
+     - f11a0f7
+     - global route, then ``make signoff``
+     - +1.3 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     -
+     -
+     - ``s_axis_`` inputs the thinnest class; SLVT 12.85%, ranking region 0.67% (``release_2_0.rst``)

@@ -151,6 +151,23 @@ The two failing classes:
   AO32, OA21, 289.7 ps) before it reaches the beat count ``count[7]``. The port is compared before it is
   registered.
 
+Release 1.2 rebuilt (run S13)
+-----------------------------
+
+Run S13 is ``make signoff`` from a clean checkout of release 1.2's commit 3b96b47 on an empty build folder
+of its own, four threads as in S11, started first and run beside the work below. The locked files were
+copied into the checkout, uncommitted, for sign-off's lock item. It ended in::
+
+    SIGNOFF PASS ifg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    7 of 7 checks fail on their damaged input
+    6 passed, 1 listed misses, 0 failed
+    make signoff: every step passed, but for the listed misses above
+
+``runs/signoff.csv`` came out unchanged, so S13's record equals S11's in every figure. The placed,
+routed, ECO and final databases (``4_place``, ``6_final``, ``7_eco``, ``8_hold``) and the final DEF and
+netlist are equal byte for byte to S11's. The synthesized netlist differs only in the source paths of its
+attributes, which name the checkout's folder.
+
 Release 1.2's RTL at 800 ps (run A1)
 ------------------------------------
 
