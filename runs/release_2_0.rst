@@ -168,6 +168,11 @@ routed, ECO and final databases (``4_place``, ``6_final``, ``7_eco``, ``8_hold``
 netlist are equal byte for byte to S11's. The synthesized netlist differs only in the source paths of its
 attributes, which name the checkout's folder.
 
+``make views`` in the same checkout then wrote the abstract, netlist, timing models, scan chain file and
+``func`` hand-off SDC equal byte for byte to S11's views. The SPEF files differ only in their ``*DATE``
+line, the GDS only in the time stamps of its header, and the ``shift`` hand-off SDC only in the order of
+four derate lines. This abstract of release 1.2's final layout is the reference for release 2.0's pins.
+
 Release 1.2's RTL at 800 ps (run A1)
 ------------------------------------
 
