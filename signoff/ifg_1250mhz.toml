@@ -21,3 +21,7 @@ sdc = ["flow/ifg_shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 46.0
+
+# The workload runs at the grade's period, which the power check holds it to.
+[power]
+workload = "test=workload +period_ns=0.800"
