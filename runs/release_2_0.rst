@@ -151,6 +151,13 @@ The two failing classes:
   AO32, OA21, 289.7 ps) before it reaches the beat count ``count[7]``. The port is compared before it is
   registered.
 
+Power and drop of the same layout at 1.25 GHz came from ``signoff run signoff/ifg_1250mhz.toml --only
+power,ir``. Its first attempt failed, ``fail period/clk: the workload test=workload runs clk at 0.941 ns,
+and the mode func signs it off at 0.8 ns``, and the configuration now runs the workload with
+``+period_ns=0.800``. Then release 1.2's layout drew 43.93 mW at TT (macros 25.82, clock network 5.50,
+sequential 8.58, combinational 4.03 mW; internal 23.03, switching 6.17, leakage 1.06 mW), against 44.1 mW
+from scaling its 37.49 mW at 1.0625 GHz, and the static drop was 1.22%.
+
 Release 1.2 rebuilt (run S13)
 -----------------------------
 
