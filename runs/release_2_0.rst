@@ -156,7 +156,7 @@ power,ir``. Its first attempt failed, ``fail period/clk: the workload test=workl
 and the mode func signs it off at 0.8 ns``, and the configuration now runs the workload with
 ``+period_ns=0.800``. Then release 1.2's layout drew 43.93 mW at TT (macros 25.82, clock network 5.50,
 sequential 8.58, combinational 4.03 mW; internal 23.03, switching 6.17, leakage 1.06 mW), against 44.1 mW
-from scaling its 37.49 mW at 1.0625 GHz, and the static drop was 1.22%.
+from scaling its 37.49 mW at 1.0625 GHz, and the static drop was 1.22% on ``VDD`` and 0.86% on ``VSS``.
 
 Release 1.2 rebuilt (run S13)
 -----------------------------
@@ -260,3 +260,104 @@ behind the input buffer (a NAND2 of the framing check) takes 108 ps with its loa
 took the logic from five levels to five shorter ones with the error as the last select, which moved the
 class from -10.6 ps (B1) to +7.8 ps. We let C2 go on to detailed routing, since the route stage's
 estimate was +1.3 ps before extraction and the ECO stage repairs setup on sign-off's extraction.
+
+Sign-off of C2 at both grades
+-----------------------------
+
+``make signoff`` then ran the route, ECO and hold stages of C2 on eight threads (detailed routing 33
+minutes, 0 violations after the fifth pass) and judged the final database at both grades. The ECO stage
+read sign-off's extraction (``ECO before: setup 11.7 ps, hold -19.7 ps``, 153 cells and 305 nets), and
+the hold stage added 14 cells on 28 nets. Both runs ended in a pass::
+
+    SIGNOFF PASS ifg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ifg_1250mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first run of ``signoff/ifg_1250mhz.toml`` without ``--record``, beside the other, passed every check
+but ``record``, which then had no rows of that name. Both runs wrote their figures to
+``runs/signoff.csv``. The checks of our own gave::
+
+    UTILIZATION FAIL: 45.68% against 46% +/- 0.25
+    SLVT PASS: 5885 of 45963 cells, 12.80% against at most 32%
+    OVERFLOW PASS: 0 tracks over capacity in 0 GCells against none
+    RANKING REGION PASS: 163 of 24304 GCells above 90% use, 0.67% against at most 2%, busiest 100.0%
+    CLOCK clk registers PASS at slow: insertion 276.0 ps against at most 350, skew 66.2 ps against at most 80, 9252 sinks (0 SRAMs)
+    CLOCK clk registers and SRAMs PASS at slow: insertion 276.0 ps against at most 350, skew 69.1 ps against at most 80, 9259 sinks (7 SRAMs)
+    CLOCK clk_axil registers PASS at slow: insertion 226.6 ps against at most 420, skew 16.8 ps against at most 80, 124 sinks (0 SRAMs)
+    CLOCK slew gates FAIL at typical: worst 65.4 ps at u_track_update/u_down_gate/u_icg/CLK against at most 60 at TT, 2 of 137 pins above
+    SCAN PASS
+    FOUR-STATE PASS
+
+The utilization miss is the listed one, at its new figure. The clock check found a new miss: the clock
+pins of ``u_track_update/u_down_gate`` and ``u_up_gate`` see 65.4 and 64.8 ps of slew at TT. The balancing
+rounds of ``flow/cts.tcl`` found both gates late at the top of their tree and gave each an early tap of its
+own on the trunk (``clock_feed_0``, ``clock_feed_1``, ``BUFx12f``), which stands 180 um from its gate and
+drives that wire alone. Sign-off's electrical and clocks checks passed. The miss is listed as
+``clock_gate_slew`` in ``signoff/pending``, and ``flow/ci.sh`` counts it as a listed miss only with its
+exact line. The fix belongs in the tree stage, a buffer at the far end of each feed or a feed placed
+toward its gate, and was not made in this session.
+
+The earliest register of ``clk`` at every corner is in the ``clk_axil`` branch
+(``u_axil_regs/write_address[6]``, 209.8 ps at SS), 22 ps ahead of the next, as ``runs/clock_tree_2_0.rst``
+found at the tree stage. The latest is ``u_noise_floor/update_word[225]`` at 276.0 ps.
+
+.. list-table:: Release 1.2 (runs S11 and B1) against release 2.0 (run C2)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 2.0
+   * - setup at SS at 800 ps, WNS and TNS (ps)
+     - -22.7, -164.6 (B1)
+     - +12.4, 0
+   * - setup at TT and FF at 800 ps (ps)
+     - +105.6, +166.8 (B1)
+     - +140.9, +179.1
+   * - setup at SS at 941 ps (ps)
+     - +118.3
+     - +153.4
+   * - hold at FF, ``func`` and ``shift`` (ps)
+     - +6.0, +6.0
+     - +5.6, +6.0
+   * - ``clk`` skew at SS, registers and with SRAMs (ps)
+     - 62.9, 71.5
+     - 66.2, 69.1
+   * - insertion at SS, ``clk`` and ``clk_axil`` (ps)
+     - 282.7, 237.1
+     - 276.0, 226.6
+   * - clock pin slew at TT, registers, gates, SRAMs (ps)
+     - 50.8, 53.7, 34.3
+     - 40.4, 65.4 (missed, listed), 33.8
+   * - power at TT, workload at 941 ps (mW)
+     - 37.49
+     - 38.12
+   * - power at TT, workload at 800 ps (mW)
+     - 43.93 (B1)
+     - 44.67
+   * - energy of the workload at 800 ps (nJ)
+     - 411.5 (B1)
+     - 418.4
+   * - cells placed, at synthesis
+     - 44,296, 41,945
+     - 45,963, 41,975
+   * - cell area without SRAMs (um2)
+     - 7,010.5
+     - 7,244.8
+   * - SLVT share
+     - 13.21%
+     - 12.80%
+   * - static IR drop at 941 ps, VDD and VSS
+     - 1.04%, 0.73%
+     - 0.80%, 0.90%
+   * - static IR drop at 800 ps, VDD and VSS
+     - 1.22%, 0.86% (B1)
+     - 0.94%, 1.06%
+   * - utilization at the floorplan
+     - 45.42%
+     - 45.68%
+   * - die area (um2)
+     - 35,213.97
+     - 35,213.97
+
+At 800 ps release 2.0 uses 1.7% more energy per pixel than release 1.2's layout at the same clock, and
+2.0 at 800 ps draws 44.67 mW against the 46.0 mW goal. The 35 ps of setup gained at 800 ps came from the
+RTL (noise floor, sums, framing check) and from a synthesis at the new period. Cell area grew by 3.3%.
