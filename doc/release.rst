@@ -1,6 +1,43 @@
 Releases of the spectral interference gate
 ==========================================
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 adds a 1.25 GHz grade. Its first full layout, run C2 at commit f11a0f7's RTL, ended in
+``SIGNOFF PASS`` at both grades: ``signoff/ifg_1250mhz.toml`` at 1.25 GHz and ``signoff/ifg.toml`` at
+1.0625 GHz judge the same final database (*Release 2.0* in ``runs/``). The release is not made yet:
+``make signoff`` and ``make views`` from a clean checkout at a release commit, the release runs and CI at
+that commit are still to run, and two checks of our own miss (below).
+
+For an integrator, release 2.0 replaces release 1.2 at either grade:
+
+- The function at the ports, the latency of 296 cycles and the interval of 288 cycles are release 1.2's.
+  The RTL adds pipeline stages inside the noise floor update and changes the detector's compare and
+  the framing check at ``s_axis_``, with the same results bit for bit but one case: the last beat before
+  a framing error that is followed at once by a new beat 0 is compared with its own pixel's threshold.
+  That pixel is dropped either way.
+- The outline is release 1.2's, and the pin positions and order come from the same ``flow/ifg.pins``.
+- The hand-off SDCs come in one file for each grade (``ifg_func_1250mhz.sdc``, ``ifg_func_1062mhz.sdc``)
+  beside ``ifg_shift.sdc``. The Liberty, LEF, netlist, SPEF and GDS are one set.
+- At 1.25 GHz setup is +12.4 ps at SS and power 44.67 mW at TT on the workload, against at most 46.0 mW.
+  At 1.0625 GHz setup is +153.4 ps (1.2: +118.3) and power 38.12 mW (1.2: 37.49), against at most 42.0.
+- Hold at FF is +5.6 ps in ``func`` and +6.0 ps in ``shift`` (1.2: +6.0 and +6.0).
+- ``clk`` insertion at SS is 276.0 ps (1.2: 282.7) and skew 66.2 ps over the registers and 69.1 ps with
+  the SRAMs (62.9 and 71.5).
+- The static drop is 0.94% on ``VDD`` and 1.06% on ``VSS`` at 1.25 GHz.
+
+Known weaknesses of the candidate:
+
+- Two clock gates of ``u_track_update`` see 65.4 and 64.8 ps of clock slew at TT against the 60 ps
+  target, behind trunk taps that stand 180 um away (row ``clock_gate_slew`` of ``signoff/pending``).
+- Utilization at the floorplan is 45.68% against 46% on the fixed outline (row ``utilization``).
+- Setup at 1.25 GHz has 12.4 ps at SS, on the noise floor's write-back merge (``g_merge`` to
+  ``update_word``), with the bank 0 clock gate enable at +16.5 ps and the SRAM inputs at +18.7 ps. The
+  ``s_axis_`` inputs have +61.9 ps.
+- One control mutant survives the bench (``difference_valid`` inverted), and two more are caught only by
+  the extra bench, which sign-off does not count at a release.
+
 Release 1.2
 -----------
 

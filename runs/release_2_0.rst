@@ -296,6 +296,40 @@ drives that wire alone. Sign-off's electrical and clocks checks passed. The miss
 exact line. The fix belongs in the tree stage, a buffer at the far end of each feed or a feed placed
 toward its gate, and was not made in this session.
 
+At 800 ps, sign-off's session at SS sorted by ``flow/timing_classes.tcl`` had four classes within 40 ps:
+``u_noise_floor`` +12.4 ps (the write-back merge, ``g_merge[12].merge_group`` to ``update_word``), the
+clock gate enables +16.5 ps (``u_stream_in/beat_valid`` to the enable of bank 0's high SRAM gate), the
+SRAM inputs +18.7 ps (the same register to that SRAM's address) and ``u_track_update`` +37.3 ps. The port
+slacks of ``flow/worst_paths.sh`` were, at SS for setup and at FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at 800 ps (ps)
+     - Setup at 941 ps (ps)
+     - Hold at FF (ps)
+   * - ``s_axis_`` inputs, outputs
+     - +61.9, +73.2
+     - +202.9, +214.2
+     - +5.6, +98.3
+   * - ``det_`` inputs, outputs
+     - +113.5, +180.4
+     - +254.5, +321.4
+     - +11.3, +37.8
+   * - ``s_axil_`` inputs, outputs
+     - +235.6, +307.4
+     - +517.6, +589.4
+     - +9.1, +46.3
+   * - ``irq``
+     - +359.4
+     - +641.4
+     - +52.2
+
+The framing change and the placement at 800 ps took the ``s_axis_`` inputs from -10.6 ps (B1) to
++61.9 ps. Their capturing registers still get the clock about 40 ps before the registers' mean arrival,
+from which the budget counts, which the tree could return in a later layout.
+
 The earliest register of ``clk`` at every corner is in the ``clk_axil`` branch
 (``u_axil_regs/write_address[6]``, 209.8 ps at SS), 22 ps ahead of the next, as ``runs/clock_tree_2_0.rst``
 found at the tree stage. The latest is ``u_noise_floor/update_word[225]`` at 276.0 ps.
