@@ -517,6 +517,15 @@ releases 1.0 and 1.0.1.
 
 These weaknesses of the layout remain, and no sign-off check fails them:
 
+- Release 2.0 candidate (run C2) only: two clock gates of ``u_track_update`` see 65.4 and 64.8 ps of
+  clock slew at TT against 60 ps, behind trunk taps 180 um away (listed as ``clock_gate_slew``).
+- Release 2.0 candidate only: setup at 1.25 GHz keeps 12.4 ps at SS, on the noise floor's write-back
+  merge, with the bank 0 SRAM gate enable and address at +16.5 and +18.7 ps.
+- Release 2.0 candidate only: the ``s_axis_`` capturing registers get the clock about 40 ps before the
+  registers' mean arrival, from which the port budget counts, and the ``clk_axil`` registers are the
+  earliest sinks of ``clk`` at every corner.
+- Release 2.0 candidate only: one control mutant (``difference_valid`` inverted) survives every bench,
+  and two more are caught only by the extra bench, which sign-off does not count at a release.
 - Releases 1.0.1 and 1.1 only: hold at FF keeps 5.8 ps of margin in ``func`` and 1.4 ps in ``shift``
   (run S5; 1.9 ps in release 1.1, run E1), under the 5 ps kept for flat timing at the parent, on the
   AXI4-Lite inputs, because the hold stage timed ``func`` alone; and setup at SS keeps 9.6 ps (run S5),

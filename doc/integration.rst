@@ -8,6 +8,84 @@ fallback median never reaches across instances, so channel 0 and channel 63 of a
 neighbour each. Behaviour at the ports and registers is specified in *Interface of the spectral
 interference gate*, and the design in *Specification of the spectral interference gate*.
 
+Release 2.0 candidate at two grades
+-----------------------------------
+
+Release 2.0 runs the same block at 1.25 GHz (``clk`` 800 ps, ``clk_axil`` 1.6 ns) or at 1.0625 GHz
+(941 ps, 1.882 ns) from one layout, on release 1.2's outline and pin file. Its first full layout (run C2)
+is signed off at both grades, but the release is not made yet (*Releases of the spectral interference
+gate*, "Release 2.0"), so the sections after this one still describe release 1.2. A parent at either
+grade reads the same Liberty, LEF, netlist, SPEF and GDS, and the hand-off SDC of its grade
+(``ifg_func_1250mhz.sdc`` or ``ifg_func_1062mhz.sdc``) with ``ifg_shift.sdc``. The port budgets are the
+same in ps at both grades (376 ps on ``s_axis_``, 423 ps on ``det_``, 941 ps on ``s_axil_`` and ``irq``).
+
+Clock figures of C2 by ``make check-clock`` with sign-off's extraction (they do not depend on the grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion
+     - 276.0
+     - 227.4
+     - 204.4
+   * - ``clk`` skew, registers
+     - 66.2
+     - 56.4
+     - 53.2
+   * - ``clk`` skew, registers and SRAMs
+     - 69.1
+     - 59.6
+     - 56.3
+   * - ``clk`` mean arrival at the registers (sign-off)
+     - 237.9
+     - 194.1
+     - 172.5
+   * - ``clk_axil`` insertion
+     - 226.6
+     - 184.3
+     - 163.0
+   * - ``clk_axil`` skew
+     - 16.8
+     - 13.4
+     - 11.8
+
+Port slacks of C2 (``flow/worst_paths.sh``), setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at 800 ps (ps)
+     - Setup at 941 ps (ps)
+     - Hold at FF (ps)
+   * - ``s_axis_`` inputs, outputs
+     - +61.9, +73.2
+     - +202.9, +214.2
+     - +5.6, +98.3
+   * - ``det_`` inputs, outputs
+     - +113.5, +180.4
+     - +254.5, +321.4
+     - +11.3, +37.8
+   * - ``s_axil_`` inputs, outputs
+     - +235.6, +307.4
+     - +517.6, +589.4
+     - +9.1, +46.3
+   * - ``irq``
+     - +359.4
+     - +641.4
+     - +52.2
+
+Power at TT on the workload run is 44.67 mW at 1.25 GHz and 38.12 mW at 1.0625 GHz (macros 25.78 and
+22.03 mW, clock network 5.75 and 4.89 mW). The static drop is 0.94% on ``VDD`` and 1.06% on ``VSS`` at
+1.25 GHz, and 0.80% and 0.90% at 1.0625 GHz. Every SRAM figure rests on the kit's typical-only views.
+
+Release 1.2
+-----------
+
 The outline is 216.648 by 162.540 um. The final layout of release 1.2 holds 44,296 placed standard
 cells (7,010.5 um2) and seven SRAM macros (9,123.192 um2). Every figure of the final layout in these
 notes comes from run S11 (``make signoff`` from a clean checkout of commit 1ab03a1) and the views that
