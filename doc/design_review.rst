@@ -518,7 +518,8 @@ releases 1.0 and 1.0.1.
 These weaknesses of the layout remain, and no sign-off check fails them:
 
 - Release 2.0 candidate (run C2) only: two clock gates of ``u_track_update`` see 65.4 and 64.8 ps of
-  clock slew at TT against 60 ps, behind trunk taps 180 um away (listed as ``clock_gate_slew``).
+  clock slew at TT against 60 ps, behind trunk taps 180 um away. Our clock check fails it, and it is
+  listed as ``clock_gate_slew``.
 - Release 2.0 candidate only: setup at 1.25 GHz keeps 12.4 ps at SS, on the noise floor's write-back
   merge, with the bank 0 SRAM gate enable and address at +16.5 and +18.7 ps.
 - Release 2.0 candidate only: the ``s_axis_`` capturing registers get the clock about 40 ps before the
