@@ -330,6 +330,21 @@ The framing change and the placement at 800 ps took the ``s_axis_`` inputs from 
 +61.9 ps. Their capturing registers still get the clock about 40 ps before the registers' mean arrival,
 from which the budget counts, which the tree could return in a later layout.
 
+``make signoff`` itself ended in ``make signoff: failed: checks``. The clock check was not listed yet
+when it ran, so ``flow/ci.sh`` counted it as failed, and the script was edited for the new listing while
+that step ran, which cut off its summary line (``flow/ci.sh: line 69: unexpected EOF``). The step of our
+own checks was then run again alone, as ``make signoff`` runs it, on the same database and extraction::
+
+    LISTED MISS: check-utilization (signoff/pending row 'utilization')
+    LISTED MISS: check-clock (signoff/pending row 'clock_gate_slew')
+    7 of 7 checks fail on their damaged input
+    5 passed, 2 listed misses, 0 failed
+
+The abstract that ``make views`` wrote from C2 has the outline and pins of release 1.2's final abstract
+(run S13)::
+
+    LEF PINS PASS: outline 216.648 x 162.54 um, 454 pins and 534 shapes equal
+
 The earliest register of ``clk`` at every corner is in the ``clk_axil`` branch
 (``u_axil_regs/write_address[6]``, 209.8 ps at SS), 22 ps ahead of the next, as ``runs/clock_tree_2_0.rst``
 found at the tree stage. The latest is ``u_noise_floor/update_word[225]`` at 276.0 ps.
