@@ -7,8 +7,11 @@ Release 2.0 (in progress)
 Release 2.0 adds a 1.25 GHz grade. Its first full layout, run C2 at commit f11a0f7's RTL, ended in
 ``SIGNOFF PASS`` at both grades: ``signoff/ifg_1250mhz.toml`` at 1.25 GHz and ``signoff/ifg.toml`` at
 1.0625 GHz judge the same final database (*Release 2.0* in ``runs/``). The release is not made yet:
-``make signoff`` and ``make views`` from a clean checkout at a release commit, the release runs and CI at
-that commit are still to run, and two checks of our own miss (below).
+``make signoff`` and ``make views`` from a clean checkout at a release commit and CI at that commit are
+still to run, and two checks of our own miss (below). On C2's database in the main checkout the view
+checks passed (81 lines, hand-off 16 of 16 at both grades), the abstract's outline and 454 pins equal
+release 1.2's final abstract, and the release runs of both configurations gave ``SIGNOFF PASS`` with 29
+passed.
 
 For an integrator, release 2.0 replaces release 1.2 at either grade:
 

@@ -410,3 +410,19 @@ found at the tree stage. The latest is ``u_noise_floor/update_word[225]`` at 276
 At 800 ps release 2.0 uses 1.7% more energy per pixel than release 1.2's layout at the same clock, and
 2.0 at 800 ps draws 44.67 mW against the 46.0 mW goal. The 35 ps of setup gained at 800 ps came from the
 RTL (noise floor, sums, framing check) and from a synthesis at the new period. Cell area grew by 3.3%.
+
+Views and release runs of C2
+----------------------------
+
+``make views`` wrote C2's views, with a ``func`` hand-off SDC for each grade. On them ``make check-views``
+gave 81 lines that pass and none that fails at SS, TT and FF, and ``make check-handoff`` ended in
+``HANDOFF SDC PASS: 16 of 16 worst slacks within 1 ps of sign-off's at 1062mhz 1250mhz, each grade with its
+own clk period, on the database that sign-off judged``. ``make check-views-selftest`` was not run on
+these views. With the record of C2 committed (b5dbd3b), the release runs of both configurations on the
+same database ended in::
+
+    SIGNOFF PASS ifg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ifg_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These ran in the main checkout. ``make signoff`` and ``make views`` from a clean checkout at a release
+commit, which release 2.0 needs, did not run in this session.

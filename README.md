@@ -20,8 +20,9 @@ stage built from the committed files on an empty build folder) ended in `SIGNOFF
 passed` at 1.25 GHz and `SIGNOFF PASS ifg: 28 passed` at 1.0625 GHz. Two checks of our own miss and are
 listed in `signoff/pending`: utilization at the floorplan is 45.68% against 46% on the fixed outline, and
 two clock gates see 65.4 ps of clock slew at TT against 60 ps. `make signoff` and `make views` from a
-clean checkout at a release commit, the release runs and CI at that commit have not run yet, so release
-2.0 is not released. `runs/release_2_0.rst` has the runs.
+clean checkout at a release commit and CI at that commit have not run yet, so release 2.0 is not
+released. On C2's database in the main checkout, the views pass their checks and the release runs of
+both configurations gave `SIGNOFF PASS` with 29 passed. `runs/release_2_0.rst` has the runs.
 
 **RTL freeze**: release 2.0's RTL is frozen at commit f11a0f7, the last change to `rtl/` and
 `design.json`, with the outline of release 1.0: die 216.648 x 162.540 um (35,213.97 um2), core
@@ -44,7 +45,7 @@ f11a0f7 with the extra bench. Where one figure serves both grades, the layout gi
 | Setup, `func` | at least 0 at every corner | +12.4 ps at SS, +140.9 at TT, +179.1 at FF | +153.4, +281.9, +320.1 |
 | Hold | at least 0 (5 ps kept for the parent) | `func` +26.2, +13.4, +5.6 ps; `shift` +26.2, +12.4, +6.0 (SS, TT, FF) | same |
 | Clock | `clk` 350 ps, `clk_axil` 420 ps, skew 80 ps, pin slew 60 ps at TT | `clk` 276.0 ps, skew 66.2 (69.1 with SRAMs); `clk_axil` 226.6 ps; slew 40.4 (registers), 65.4 (gates, missed, listed), 33.8 (SRAMs) | same layout |
-| Outline and pins | die area 35,213 to 35,215 um2; release 1.2's pins | 35,213.97 um2 | same layout |
+| Outline and pins | die area 35,213 to 35,215 um2; release 1.2's pins | 35,213.97 um2; outline and 454 pins equal release 1.2's final abstract | same layout |
 | Utilization at floorplan | 46% | 45.68% (missed, listed) | same layout |
 | Cells | about 50,000 | 45,963 placed (41,975 at synthesis), 7,244.8 um2 | same layout |
 | SLVT share | at most 32% | 12.80% | same layout |
@@ -52,6 +53,8 @@ f11a0f7 with the extra bench. Where one figure serves both grades, the layout gi
 | DRC, LVS, antenna | clean | clean | clean |
 | Static IR drop, VDD and VSS | at most 2% | 0.94%, 1.06% | 0.80%, 0.90% |
 | Scan shift, four-state | pass | pass | pass |
+| Views against the layout | pass | Liberty, abstract, netlist pass (81 lines); hand-off SDCs 16 of 16 at both grades | same views |
+| Release run | `SIGNOFF PASS` | 29 passed | 29 passed |
 
 ## Releases
 
