@@ -158,7 +158,8 @@ Hand-off views
        The kit provides one set of extraction rules.
    * - ``ifg_func.sdc``, ``ifg_shift.sdc``
      - SS, TT and FF together
-     - the constraints of each mode, written by ``flow/handoff_sdc.tcl`` from the final database and
+     - release 2.0 writes ``ifg_func_1250mhz.sdc`` and ``ifg_func_1062mhz.sdc`` in place of ``ifg_func.sdc``,
+       one for each grade. The constraints of each mode, written by ``flow/handoff_sdc.tcl`` from the final database and
        its SPEFs, one OpenROAD session a corner. The flow's own SDCs find their reference registers
        through a procedure of the sign-off installation, so the hand-off files give every port budget
        as a plain figure against a named reference pin. The header states the clock arrivals at SS,

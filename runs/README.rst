@@ -430,12 +430,12 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      -
      - four-way add of the sub-band sums behind the gated input registers misses (``release_2_0.rst``)
    * - C2 sums in four stages
-     - f11a0f7
-     - global route, then ``make signoff``
-     - +1.3 (global route)
+     - f11a0f7 (stages), sign-off with the configuration of de3135f
+     - sign-off at both grades, views
+     - +12.4 (SS, 800 ps); +153.4 (SS, 941 ps)
      - 0
-     - +10.0 (global route)
+     - +5.6 (FF, ``func``), +6.0 (``shift``)
      - 0
-     -
-     -
-     - ``s_axis_`` inputs the thinnest class; SLVT 12.85%, ranking region 0.67% (``release_2_0.rst``)
+     - 0
+     - 7,245
+     - SIGNOFF PASS at both grades, 28 passed each, release runs 29 passed each; own checks 5 passed, 2 listed misses (utilization, clock gate slew); views pass; pins equal release 1.2's (``release_2_0.rst``)

@@ -264,8 +264,11 @@ estimate was +1.3 ps before extraction and the ECO stage repairs setup on sign-o
 Sign-off of C2 at both grades
 -----------------------------
 
-``make signoff`` then ran the route, ECO and hold stages of C2 on eight threads (detailed routing 33
-minutes, 0 violations after the fifth pass) and judged the final database at both grades. The ECO stage
+``make signoff``, started at commit 12f2647 in the main checkout, then ran the route, ECO and hold
+stages of C2 on eight threads. No input of a stage changed after f11a0f7. The sign-off runs read the
+configuration of commit de3135f, which adds the extra bench and the power workload at 800 ps. Detailed
+routing took 33 minutes and ended with 0 violations after the fifth pass, and sign-off judged the final
+database at both grades. The ECO stage
 read sign-off's extraction (``ECO before: setup 11.7 ps, hold -19.7 ps``, 153 cells and 305 nets), and
 the hold stage added 14 cells on 28 nets. Both runs ended in a pass::
 
