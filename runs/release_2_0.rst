@@ -429,3 +429,8 @@ same database ended in::
 
 These ran in the main checkout. ``make signoff`` and ``make views`` from a clean checkout at a release
 commit, which release 2.0 needs, did not run in this session.
+
+The CI script from a fresh clone of commit 1cd931a with an empty ``HOME`` ended in ``8 passed, 1 listed
+misses, 0 failed`` and exit 0 in 1,232 s, while the release runs and view checks ran beside it. An earlier
+CI run from 13b1506 had failed both utilization steps on the figure of the new RTL, as
+``runs/own_checks.rst`` records.
