@@ -279,3 +279,46 @@ The ``signoff`` command judges the rest, configured for the single level ``ifg``
 
 Gate-level simulation, equivalence, crossings, timing in both modes at both corners, the layout checks,
 the grid, static drop, DRC and LVS are the command's, and we write no check of our own for them.
+
+Mutant 96
+---------
+
+One control mutant, ``u_noise_floor.difference_valid`` inverted (mutant 96 of run C2), survives every
+bench run. We hold it to be equivalent at the ports for every legal input with ``scan_en`` low,
+including a reset of either domain in any cycle, so no test is claimed to catch it and it stays a
+survivor in the count. The argument follows the floor update of ``ifg_noise_floor``.
+
+- ``difference_valid`` only times the candidate stage. It drives ``candidate_valid`` and the load of
+  ``candidate_index``, ``candidate_step`` and ``candidate_floor``, and through them ``staging_index``,
+  ``staging_floor`` and the 64 staged floors (``g_stage``). The staged floors reach nothing but
+  ``update_word``, which loads only at the four merges of a write-back and is the floor memory's write
+  data.
+- The candidate is a function of the difference registers alone (``difference_index``, ``difference``,
+  ``difference_floor`` and ``difference_shift``). They load only when ``subband_done`` marks the fourth
+  beat of a sub-band, so two loads are at least four cycles apart. Inverted, the candidate loads in
+  every cycle but the one after a difference load. Each floor it stages is still computed from one
+  difference and written into that difference's own sub-band. With the difference loaded at edge D, the
+  design loads the staged floor at D+3 and the mutant at D+4, and after that the mutant writes the same
+  value into the same sub-band again until the next difference.
+- After a core reset the mutant also stages the difference that was held when the reset came, which
+  belongs to the interrupted pixel, or is unknown after power-up. The design skips it when the reset
+  cut its staging short.
+- A write-back starts only from ``learning_valid``, which follows beat 255 of a pixel whose 256 beats
+  were all accepted after the last core reset, because that reset clears the framing count and every
+  valid bit of the noise floor, the detector and the track update. Each of the pixel's 64 sub-bands
+  loads the difference registers once, in order, so both designs overwrite every staged floor with this
+  pixel's value before the write-back. The last is sub-band 63. Its difference loads at edge D,
+  ``learning_valid`` is high in the cycle before D+8, and the merge of group 3 loads ``update_word`` at
+  D+17, 13 cycles after the mutant's late load. The sub-bands of groups 0 to 2 are staged at least 64
+  beats earlier.
+- A core reset during a write-back stops it at the same edge in both designs. ``s_axil_aresetn`` alone
+  changes only the configuration that the next pixel takes at its beat 0. The floor, the shift and the
+  sub-band index are taken with each difference, so a change of ``FLOOR_SHIFT`` or of channel between
+  pixels makes no difference either.
+
+Every floor write therefore carries the same word to the same address in the same cycle, and no other
+output depends on these registers. This is an argument from the RTL, not a proof. Sign-off's own proof
+of the mutant, from a start of zeros with the macros cut out, reported a difference in its first
+frame, and its analysis of the floor macro's pins did not finish within its limit. The side-by-side
+random runs in *Function runs*, section "Survivors of run C2 (T1)", found no differing floor write or
+port cycle.
