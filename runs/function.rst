@@ -228,9 +228,9 @@ loads come from the difference registers, which change only with a finished sub-
 cycles apart. Inverted, it loads the same values one cycle later and keeps the staging registers loading
 the same value in the cycles between. Right after a core reset it also stages the difference of the
 interrupted pixel. That value never reaches the floor memory, because a write-back follows only a
-finished pixel, which stages all 64 sub-bands again first. In a short Icarus run of six pixels the
-mutant staged the last sub-band of a pixel two cycles after the design did, and still 12 cycles before
-the write-back merged its group.
+finished pixel, which stages all 64 sub-bands again first. In Icarus traces of six pixels the mutant
+staged the last sub-band of each pixel one cycle after the design did, and 13 cycles before the
+write-back merged its group (*Verification plan of the spectral interference gate*, section "Mutant 96").
 
 We also ran the design and a copy with mutant 96 written in by hand side by side in Icarus, on one
 random stream: pixels on four channels with plateaus that set sub-band flags and learning bits, framing
