@@ -601,9 +601,8 @@ set step 24.0
 # u_chirp_detector/u_chirp_gate in run K4). At the 18 ps assumed before, a unit 27 ps early took two
 # pads and could end 18 ps late.
 set pad_delay 22.0
-set feed_net [output_net $root]
-set east_end [to_um [lindex [[lindex $trunk 1] getLocation] 0]]
 set feeds 0
+set feed_ends {}
 set nears 0
 for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
@@ -669,14 +668,26 @@ for {set round 0} {$round < 8} {incr round} {
                 }
                 incr moved
             } elseif {!$divided && $mean > $target - $lead + $step && ![regexp {^clock_(feed|near)_} [$driver getName]]} {
-                # A gate that stays late even at the top of its tree, such as the input gate at the
-                # west edge, takes its own early tap on the first trunk segment, and delay buffers
-                # then bring it back to the target.
-                lassign [$pin getAvgXY] found x y
-                set feed [add_buffer clock_feed_$feeds $root_master \
-                    [expr {min(max([to_um $x], $pin_x + 2), $east_end)}] $pin_y $feed_net]
-                incr feeds
-                move_pins [list $pin] [output_net $feed]
+                # A gate that stays late even at the top of its tree gets a root of its own beside
+                # the others, and delay buffers then bring it back to the target. The root drives a
+                # chain to the gate, buffered at most a trunk span apart, with its last buffer beside
+                # the gate. A single buffer 180 um from the gates of u_track_update, on the SRAMs'
+                # root, gave them 65 ps of slew at TT and the SRAMs 20 ps of delay in run C2.
+                # Gates within a leaf's span of a feed's end share it, since each root on the trunk's
+                # end delays every register.
+                set shared ""
+                foreach end $feed_ends {
+                    if {[distance [$end findITerm Y] $pin] <= $leaf_span} { set shared $end }
+                }
+                if {$shared eq ""} {
+                    lassign [$pin getAvgXY] found x y
+                    set feed [add_buffer clock_feed_$feeds $root_master $end_x $end_y $tap]
+                    set shared [lindex [add_chain clock_feed_$feeds $root_master [output_net $feed] $end_x $end_y \
+                        [to_um $x] [to_um $y] $span] end]
+                    lappend feed_ends $shared
+                    incr feeds
+                }
+                move_pins [list $pin] [output_net $shared]
                 incr moved
             } elseif {$mean < $target - $lead - 0.5 * $step} {
                 set count [expr {max(1, int(round(($target - $lead - $mean) / $pad_delay)))}]
