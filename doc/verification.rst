@@ -271,6 +271,7 @@ The ``signoff`` command judges the rest, configured for the single level ``ifg``
   Mutants and coverage passed in run F4 (*Function runs*, section "Surviving mutants (F3, F4)"), and
   with the run ``learning`` in run F5 (section "Release 1.1 in the mainline (F5, F6)").
   Surviving mutants get better tests.
+- CI runs the directed tests ``make seeding``, ``make threshold`` and ``make framing``.
 - CI also runs the flow through global placement, which fails on an unconstrained endpoint, a constraint
   that matches nothing, an illegal macro or an unconnected supply, and runs ``signoff run --early`` on
   the placed database.

@@ -32,7 +32,8 @@ missed=0
 log=$(mktemp)
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-    steps=(model-test function bench-1250mhz four-state place check-placed early check-utilization check-slvt-placed)
+    steps=(model-test function bench-1250mhz four-state seeding threshold framing place check-placed early check-utilization
+        check-slvt-placed)
 fi
 read -r -a step_args <<< "${STEP_ARGS:-}"
 for step in "${steps[@]}"; do

@@ -77,7 +77,8 @@ is the integration note.
 `signoff` (the installed sign-off command) is a required tool, with OpenROAD, OpenROAD-flow-scripts and
 its ASAP7 platform, Yosys, Verilator, Icarus Verilog and Python 3. `make ci` is the test command
 (`.ci/run` installs what is missing and runs it from a fresh clone): the model self-test, the bench with
-coverage and mutants, the four-state check, synthesis through placement, the placed-design check,
+coverage and mutants, the four-state check, the directed tests `make seeding`, `make threshold` and
+`make framing`, synthesis through placement, the placed-design check,
 `signoff run --early` and the utilization and SLVT checks. `make signoff` rebuilds every stage to the
 GDS, runs sign-off at both grades with `--record` and the checks of our own (about two and a half hours
 on eight threads from release 2.0 on; `NUM_CORES` is part of each stage's hash, and releases up to 1.2
