@@ -250,3 +250,57 @@ Not done
 - The SRAM pins still lead by about 31 ps in the global-route estimate of K8, against the 20 ps aimed
   at, because the SRAM root's long wire is still timed as M5.
 - ``flow/hold.tcl`` and the clock check keep their M5 estimate, and the fix does not touch them.
+
+Gate feeds (K10 to K12)
+-----------------------
+
+Run C2 missed the clock pin slew limit at two gates, ``u_track_update/u_down_gate`` (65.4 ps at TT on
+sign-off's SPEF) and ``u_up_gate`` (64.8 ps). The balancing rounds found both late at the top of their
+tree and gave each a feed, a ``BUFx12f`` meant to tap the first trunk segment. The feed's net was taken
+from the variable ``root`` after an earlier loop over the roots had left it at the SRAMs' root, and
+the buffer was placed on the trunk's south leg. Each feed therefore hung on ``clknet_clock_srams``
+86 um from that root and drove 181 um of wire alone to its gate. The extra load also made the SRAMs'
+root 20 ps late against its target in the last balancing round (``clock_srams 297.0 ps against
+277.0``), where the SRAMs are meant to lead the registers by 20 ps.
+
+The fix in ``flow/cts.tcl`` gives a late gate a root of its own beside the others on the trunk's end,
+with a chain of ``BUFx12f`` to the gate at most a trunk span (95 um) apart, the last beside the gate.
+Gates within a leaf's span of a feed's end share it. Each run below ran the tree stage alone
+(``flow/cts.tcl``, four threads) on C2's ``4_place.odb``, and the clock check was run on its
+``5_0_tree.odb`` with the placement estimate.
+
+- K10 started the chain on the roots' net without a root buffer, so the net carried the wire to the
+  gates. The registers' mean arrival rose from 297.0 to 329.5 ps in the second round, and the run was
+  stopped.
+- K11 gave each gate its own root and chain. Both gates took one delay buffer after it.
+- K12 is K11 with the shared feed, committed as the fix. The two gates share one root and one chain
+  buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage on C2's placement
+     - Insertion, skew at TT (ps)
+     - Insertion, skew at SS (ps)
+     - Worst gate clock pin slew at TT (ps)
+     - Setup, hold at SS after the stage (ps)
+   * - C2
+     - 275.4, 68.3
+     - 328.1, 77.8
+     - 149.2 (``u_up_gate``), 149.1 (``u_down_gate``)
+     - +3.1, +1.7
+   * - K11
+     - 282.3, 68.4
+     - 335.0, 77.8
+     - 32.8 (``u_rank_network/u_up_gate``)
+     - +1.3, +1.4
+   * - K12
+     - 278.9, 68.3
+     - 331.6, 77.8
+     - 32.8 (``u_rank_network/u_up_gate``)
+     - +2.4, +0.8
+
+The placement estimate puts the two gates' slew at 149 ps where sign-off's extraction gave 65 ps, so
+the estimate only ranks the pins. Each root on the trunk's end delays every register, about 3.5 ps in
+K12. The SRAMs' root ends 13.0 ps late in K12 (``clock_srams 293.9 ps against 280.9``) against 20.0 ps
+in C2, and the skew does not change. Run C3 builds the fix to sign-off (``release_2_0.rst``).
