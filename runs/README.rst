@@ -439,3 +439,13 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,245
      - SIGNOFF PASS at both grades, 28 passed each, release runs 29 passed each; own checks 5 passed, 2 listed misses (utilization, clock gate slew); views pass; pins equal release 1.2's (``release_2_0.rst``)
+   * - K10 to K12 tree stage on C2's placement
+     - f11a0f7 (placement), flow of 2f74eef
+     - tree
+     - +2.4 (SS, K12)
+     - 0
+     - +0.8 (SS, K12)
+     -
+     -
+     -
+     - cause of C2's gate slew miss (a feed on the SRAMs' root) and its fix; gate clock pins 149 to 33 ps in the placement estimate (``clock_tree_2_0.rst``)
