@@ -291,7 +291,7 @@ record is *Closure at the frozen outline* in ``runs/``.
        FF, so input hold and output setup read that much better through the model.
      - low
      - None in the model, which has no ``clk`` transition index. The integration notes give the
-       figures as a margin for the parent.
+       figures as a margin for the parent, 5.4, 3.6 and 2.7 ps on run C2's layout.
      - views run V1 (a probe of the driver), not the check
    * - L16
      - Plateaus measured while a chirp's learning bit was set formed tracks, which could mask targets for
@@ -544,7 +544,7 @@ These weaknesses of the layout remain, and no sign-off check fails them:
   to the 0.048 um track, and on the north edge a floating-point quotient just below four tracks gave
   three. The specification now gives the built pitch (0.240, 0.144 and 1.056 um). The pins route
   without violation.
-- The timing models hold the figures of an ideal ``clk`` edge, 5.0 ps early at SS against the SDC's
-  driver (row L15).
+- The timing models hold the figures of an ideal ``clk`` edge, 5.4 ps early at SS against the SDC's
+  driver on run C2's layout (row L15).
 - Paths through the SRAMs use their typical-only views at every corner, so their slack is an estimate.
 - Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 in run S1), not on the whole die.

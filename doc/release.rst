@@ -200,7 +200,7 @@ Release 1.0 is the layout of run S4, built by ``make signoff`` from a clean chec
 setup +32.2 ps at SS and hold +6.1 ps at FF in both modes, and every check of our own passed, seven of
 seven self-test cases included. ``signoff/pending`` is empty.
 
-The views are those of the integration notes, written from the final database ``8_hold`` by ``make
+The views of release 1.0 were written from the final database ``8_hold`` by ``make
 views`` in the same checkout. The hand-off SDCs of that folder were written by ``flow/handoff_sdc.tcl``
 at the commit that adds this note, with the arguments that ``make views`` now passes (*Hand-off views*
 in ``runs/``).
