@@ -537,8 +537,9 @@ These weaknesses of the layout remain, and no sign-off check fails them:
   since the gated SRAM clock pins are balanced behind their gates, and utilization at the floorplan is
   45.42% against the 46% starting figure, since the outline of release 1.1 is kept
   (``signoff/pending``).
-- The SRAM power of release 1.2 (22.07 mW of 37.49, run S11) rests on the kit's typical-only views,
-  which charge the clock pin on each edge. The saving of the SRAM clock gates exists in that model; a
+- The SRAM power rests partly on the kit's typical-only views, which charge the clock pin on each edge.
+  Of run C2's 22.03 mW for the macros at 1.0625 GHz, those views give 10.43 mW, and the rest is the
+  macro powers of the specification's limits, which sign-off adds to the SRAM instances. The saving of the SRAM clock gates exists in that model; a
   real macro may spend less on an unselected edge, and the saving would then be smaller.
 - The pins stand closer than first planned, since ``flow/floorplan.tcl`` rounds each edge's pitch down
   to the 0.048 um track, and on the north edge a floating-point quotient just below four tracks gave
