@@ -12,8 +12,9 @@ Release 2.0 runs the block at 1.25 GHz or at 1.0625 GHz from one layout, on rele
 file. The outline is 216.648 by 162.540 um. The final layout holds 45,963 placed standard cells
 (7,244.8 um2) and seven SRAM macros (9,123.192 um2). Every figure of the layout in these notes comes from
 run C2 (``make signoff`` on the RTL of commit f11a0f7, signed off at both grades) and the views that
-``make views`` wrote from it, unless the text names release 1.2. Release 2.0 is not made yet
-(*Releases of the spectral interference gate*, "Release 2.0").
+``make views`` wrote from it, unless the text names release 1.2. Release 2.0 (commit 5278695) was
+built again from a clean checkout in run S14, with databases equal to C2's and views equal but for time
+stamps (*Releases of the spectral interference gate*, "Release 2.0").
 
 For these notes we took the clock and port figures again from C2's final database and its two sign-off
 folders with ``make check-clock``, ``flow/worst_paths.sh``, ``flow/timing_classes.tcl`` and ``make

@@ -1,17 +1,19 @@
 Releases of the spectral interference gate
 ==========================================
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
-Release 2.0 adds a 1.25 GHz grade. Its first full layout, run C2 at commit f11a0f7's RTL, ended in
-``SIGNOFF PASS`` at both grades: ``signoff/ifg_1250mhz.toml`` at 1.25 GHz and ``signoff/ifg.toml`` at
-1.0625 GHz judge the same final database (*Release 2.0* in ``runs/``). The release is not made yet:
-``make signoff`` and ``make views`` from a clean checkout at a release commit and CI at that commit are
-still to run, and two checks of our own miss (below). On C2's database in the main checkout the view
-checks passed (81 lines, hand-off 16 of 16 at both grades), the abstract's outline and 454 pins equal
-release 1.2's final abstract, and the release runs of both configurations gave ``SIGNOFF PASS`` with 29
-passed.
+Release 2.0 adds a 1.25 GHz grade. The release commit is 5278695, and its layout is that of run C2 on
+the RTL of commit f11a0f7. ``signoff/ifg_1250mhz.toml`` at 1.25 GHz and ``signoff/ifg.toml`` at
+1.0625 GHz judge the same final database. In a clean checkout of 5278695 on an empty build folder (run
+S14, *Release 2.0* in ``runs/``, section "Release run (S14)"), ``make signoff`` gave ``SIGNOFF PASS`` with
+28 passed at both grades, with every check of our own passing but the two listed misses below, and with
+the record and the routed databases equal to C2's. ``make views`` wrote views equal to C2's but for time
+stamps, and the view checks passed on them (81 lines, hand-off 16 of 16 at both grades). The abstract's
+outline and 454 pins equal release 1.2's final abstract. ``signoff run --release`` gave ``SIGNOFF PASS``
+with 29 passed for both configurations, and the CI script passed from a fresh clone of 5278695 with an
+empty ``HOME`` (``8 passed, 1 listed misses, 0 failed``).
 
 For an integrator, release 2.0 replaces release 1.2 at either grade:
 
@@ -30,16 +32,19 @@ For an integrator, release 2.0 replaces release 1.2 at either grade:
   the SRAMs (62.9 and 71.5).
 - The static drop is 0.94% on ``VDD`` and 1.06% on ``VSS`` at 1.25 GHz.
 
-Known weaknesses of the candidate:
+Known weaknesses:
 
 - Two clock gates of ``u_track_update`` see 65.4 and 64.8 ps of clock slew at TT against the 60 ps
-  target, behind trunk taps that stand 180 um away (row ``clock_gate_slew`` of ``signoff/pending``).
+  target (row ``clock_gate_slew`` of ``signoff/pending``). Their feed buffers hang on the SRAMs' root and
+  stand 181 um away. The flow after the release gives such gates a root of their own and a buffered
+  chain (*Clock tree for release 2.0* in ``runs/``, section "Gate feeds (K10 to K12)").
 - Utilization at the floorplan is 45.68% against 46% on the fixed outline (row ``utilization``).
 - Setup at 1.25 GHz has 12.4 ps at SS, on the noise floor's write-back merge (``g_merge`` to
   ``update_word``), with the bank 0 clock gate enable at +16.5 ps and the SRAM inputs at +18.7 ps. The
   ``s_axis_`` inputs have +61.9 ps.
-- One control mutant survives the bench (``difference_valid`` inverted), and two more are caught only by
-  the extra bench, which sign-off does not count at a release.
+- One control mutant survives the bench (``difference_valid`` inverted). It is argued equivalent at the
+  ports, not proven (*Verification plan of the spectral interference gate*, "Mutant 96"). Two more are
+  caught only by the extra bench, which sign-off does not count at a release.
 
 Release 1.2
 -----------

@@ -449,3 +449,13 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      -
      -
      - cause of C2's gate slew miss (a feed on the SRAMs' root) and its fix; gate clock pins 149 to 33 ps in the placement estimate (``clock_tree_2_0.rst``)
+   * - S14 release 2.0, ``make signoff`` from a clean checkout, empty build folder
+     - 5278695
+     - sign-off at both grades, views
+     - +12.4 (SS, 800 ps); +153.4 (SS, 941 ps)
+     - 0
+     - +5.6 (FF, ``func``), +6.0 (``shift``)
+     - 0
+     - 0
+     - 7,245
+     - SIGNOFF PASS at both grades, 28 passed each; record and routed databases equal to C2's; own checks 5 passed, 2 listed misses; views pass; release runs and view self-test in ``release_2_0.rst``

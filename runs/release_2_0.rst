@@ -434,3 +434,47 @@ The CI script from a fresh clone of commit 1cd931a with an empty ``HOME`` ended 
 misses, 0 failed`` and exit 0 in 1,232 s, while the release runs and view checks ran beside it. An earlier
 CI run from 13b1506 had failed both utilization steps on the figure of the new RTL, as
 ``runs/own_checks.rst`` records.
+
+Release run (S14)
+-----------------
+
+Run S14 built release 2.0 from a clean checkout of commit 5278695 on an empty build folder, on eight
+threads: ``make signoff``, ``make views``, ``make check-views``, ``make check-handoff``, ``make
+check-lef-pins`` against release 1.2's final abstract (run S13), the release runs of both
+configurations and ``make check-views-selftest``. ``make signoff`` took 2 h 19 min, with detailed routing
+in the route stage done about 55 minutes after the start of that stage. It ended in::
+
+    SIGNOFF PASS ifg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ifg_1250mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    LISTED MISS: check-utilization (signoff/pending row 'utilization')
+    LISTED MISS: check-clock (signoff/pending row 'clock_gate_slew')
+    7 of 7 checks fail on their damaged input
+    5 passed, 2 listed misses, 0 failed
+    make signoff: every step passed, but for the listed misses above
+
+Both runs wrote their figures with ``--record``, and ``runs/signoff.csv`` came out equal to the one that
+C2 recorded, so the checkout stayed clean. The DEFs of the routed database (``6_final``) and of the final
+one (``8_hold``) are equal to C2's byte for byte. Of the views, the Liberty files, the abstract, the
+netlist, the three hand-off SDCs and the scan chain file are equal to C2's. The SPEF files differ only in
+their ``*DATE`` line and the GDS only in the time stamps of its library and structure records. The
+figures of C2 in this record therefore stand for release 2.0.
+
+On S14's views ``make check-views`` gave 81 lines that pass and none that fails, ``make check-handoff``
+ended in ``HANDOFF SDC PASS: 16 of 16 worst slacks within 1 ps of sign-off's at 1062mhz 1250mhz``, and the
+pin comparison in::
+
+    LEF PINS PASS: outline 216.648 x 162.54 um, 454 pins and 534 shapes equal
+
+With the record unchanged, the release runs of both configurations on S14's database ended in::
+
+    SIGNOFF PASS ifg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ifg_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make check-views-selftest``, which had not run on release 2.0's views before, ended in ``18 of 18 cases
+fail as expected``, the two grades' ``func`` constraints swapped among them.
+
+The CI script from a fresh clone of 5278695 with an empty ``HOME`` ended in ``8 passed, 1 listed misses,
+0 failed`` and exit 0 in 969 s, while S14 routed.
+
+The table of release 1.2 against release 2.0 in section "Sign-off of C2 at both grades" is the release's
+before-and-after table.

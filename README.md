@@ -15,14 +15,15 @@ shows its clock nets.
 
 ## Status
 
-**Release 2.0** is in progress. Its first full layout (run C2, `make signoff` in the main checkout, every
-stage built from the committed files on an empty build folder) ended in `SIGNOFF PASS ifg_1250mhz: 28
-passed` at 1.25 GHz and `SIGNOFF PASS ifg: 28 passed` at 1.0625 GHz. Two checks of our own miss and are
-listed in `signoff/pending`: utilization at the floorplan is 45.68% against 46% on the fixed outline, and
-two clock gates see 65.4 ps of clock slew at TT against 60 ps. `make signoff` and `make views` from a
-clean checkout at a release commit and CI at that commit have not run yet, so release 2.0 is not
-released. On C2's database in the main checkout, the views pass their checks and the release runs of
-both configurations gave `SIGNOFF PASS` with 29 passed. `runs/release_2_0.rst` has the runs.
+**Release 2.0** (commit 5278695) is released. One layout is signed off at 1.25 GHz and at 1.0625 GHz.
+Run S14 built it from a clean checkout of the release commit on an empty build folder. It ended in
+`SIGNOFF PASS ifg_1250mhz: 28 passed` and `SIGNOFF PASS ifg: 28 passed`, with the record and the routed
+databases equal to those of run C2. The views pass their checks and their self-test, and the release runs of both
+configurations gave `SIGNOFF PASS` with 29 passed. CI passed from a fresh clone of 5278695. Two checks of
+our own miss and are listed in `signoff/pending`. Utilization at the floorplan is 45.68% against 46% on
+the fixed outline, and two clock gates see 65.4 ps of clock slew at TT against 60 ps. The flow after the
+release fixes the gate slew at its cause in the tree (`runs/clock_tree_2_0.rst`, run C3).
+`runs/release_2_0.rst` has the runs.
 
 **RTL freeze**: release 2.0's RTL is frozen at commit f11a0f7, the last change to `rtl/` and
 `design.json`, with the outline of release 1.0: die 216.648 x 162.540 um (35,213.97 um2), core
@@ -34,7 +35,8 @@ databases equal to those of run S11.
 
 ## Targets
 
-Release 2.0's figures from run C2 (`runs/release_2_0.rst`); run F is `make function` on the RTL of
+Release 2.0's figures from run C2, which run S14 rebuilt from the release commit with equal databases
+(`runs/release_2_0.rst`); run F is `make function` on the RTL of
 f11a0f7 with the extra bench. Where one figure serves both grades, the layout gives it once.
 
 | Target | Specification | 1.25 GHz | 1.0625 GHz |
@@ -54,7 +56,7 @@ f11a0f7 with the extra bench. Where one figure serves both grades, the layout gi
 | Static IR drop, VDD and VSS | at most 2% | 0.94%, 1.06% | 0.80%, 0.90% |
 | Scan shift, four-state | pass | pass | pass |
 | Views against the layout | pass | Liberty, abstract, netlist pass (81 lines); hand-off SDCs 16 of 16 at both grades | same views |
-| Release run | `SIGNOFF PASS` | 29 passed | 29 passed |
+| Release run | `SIGNOFF PASS` | 29 passed (S14) | 29 passed (S14) |
 
 ## Releases
 
@@ -63,7 +65,7 @@ f11a0f7 with the extra bench. Where one figure serves both grades, the layout gi
 | 1.0.1 | c6d0793 | clock tree reworked, Liberty views fixed; RTL, outline and pins of 1.0 | `make signoff`, `make views`, `make check-views check-views-selftest check-handoff`, `signoff run signoff/ifg.toml --release` |
 | 1.1 | 867d136 | layout ECO on 1.0.1: no track from a plateau seen while learning (one pin moved) | `make signoff` (builds 1.0.1, then the ECO), `make views`, the view checks, `signoff run signoff/ifg_eco.toml --release` |
 | 1.2 | 3b96b47 | 1.1's function in the RTL; SRAM and register clock gating; 37.49 mW; same outline and pins | `make signoff`, `make views`, `make check-views check-views-selftest check-handoff`, `make check-lef-pins REFERENCE_LEF=` release 1.1's `ifg.lef`, `signoff run signoff/ifg.toml --release` |
-| 2.0 | not released | 1.25 GHz grade on 1.2's outline and pins; one layout signed off at both grades | `make signoff` (both grades), `make views`, the view checks, `make check-lef-pins REFERENCE_LEF=` release 1.2's `ifg.lef`, `signoff run --release` for `signoff/ifg_1250mhz.toml` and `signoff/ifg.toml` |
+| 2.0 | 5278695 | 1.25 GHz grade on 1.2's outline and pins; one layout signed off at both grades | `make signoff` (both grades), `make views`, the view checks, `make check-lef-pins REFERENCE_LEF=` release 1.2's `ifg.lef`, `signoff run --release` for `signoff/ifg_1250mhz.toml` and `signoff/ifg.toml` |
 
 Sign-off's lock item also wants the limits of the 1.25 GHz grade (`signoff/ifg_1250mhz.limits.toml`),
 which commits before release 2.0 do not have: copy the locked files into such a checkout, uncommitted,
