@@ -18,11 +18,11 @@ shows its clock nets.
 **Release 2.0** (commit 5278695) is released. One layout is signed off at 1.25 GHz and at 1.0625 GHz.
 Run S14 built it from a clean checkout of the release commit on an empty build folder. It ended in
 `SIGNOFF PASS ifg_1250mhz: 28 passed` and `SIGNOFF PASS ifg: 28 passed`, with the record and the routed
-databases equal to those of run C2. The views pass their checks and their self-test, and the release runs of both
-configurations gave `SIGNOFF PASS` with 29 passed. CI passed from a fresh clone of 5278695. Two checks of
-our own miss and are listed in `signoff/pending`. Utilization at the floorplan is 45.68% against 46% on
-the fixed outline, and two clock gates see 65.4 ps of clock slew at TT against 60 ps. The flow after the
-release fixes the gate slew at its cause in the tree (`runs/clock_tree_2_0.rst`, run C3).
+databases equal to those of run C2. The views pass their checks and their self-test, and the release
+runs of both configurations gave `SIGNOFF PASS` with 29 passed. CI passed from a fresh clone of 5278695.
+Two checks of our own miss and are listed in `signoff/pending`. Utilization at the floorplan is 45.68%
+against 46% on the fixed outline, and two clock gates see 65.4 ps of clock slew at TT against 60 ps. The
+flow after the release fixes the gate slew at its cause in the tree (`runs/clock_tree_2_0.rst`, run C3).
 `runs/release_2_0.rst` has the runs.
 
 **RTL freeze**: release 2.0's RTL is frozen at commit f11a0f7, the last change to `rtl/` and
