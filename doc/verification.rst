@@ -260,9 +260,6 @@ our own*). That run also showed these weaknesses of the checks:
 - The self-test does not exercise the clock check's structural misses (unclocked pins, sink count), the
   scan trace's errors or the congestion check's region override.
 
-On the placed database the scan shift check fails, because the stitch stage leaves the synthesized tie
-buffer driving each ``scan_out`` net beside the chain. That miss stands in ``signoff/pending``.
-
 Sign-off
 --------
 
