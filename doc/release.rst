@@ -37,7 +37,8 @@ Known weaknesses:
 - Two clock gates of ``u_track_update`` see 65.4 and 64.8 ps of clock slew at TT against the 60 ps
   target (row ``clock_gate_slew`` of ``signoff/pending``). Their feed buffers hang on the SRAMs' root and
   stand 181 um away. The flow after the release gives such gates a root of their own and a buffered
-  chain (*Clock tree for release 2.0* in ``runs/``, section "Gate feeds (K10 to K12)").
+  chain, and its layout (run C3, not a release) gives them 33.3 ps (*Clock tree for release 2.0* in
+  ``runs/``, sections "Gate feeds (K10 to K12)" and "Gate feeds at sign-off (run C3)").
 - Utilization at the floorplan is 45.68% against 46% on the fixed outline (row ``utilization``).
 - Setup at 1.25 GHz has 12.4 ps at SS, on the noise floor's write-back merge (``g_merge`` to
   ``update_word``), with the bank 0 clock gate enable at +16.5 ps and the SRAM inputs at +18.7 ps. The

@@ -11,13 +11,9 @@ cd "$(dirname "$0")/.."
 # pass, or any other miss line, fails CI, so that neither a stale listing nor a new miss goes by.
 # The floorplan's utilization on the outline fixed at the RTL freeze of release 1.0 is 45.68%, below
 # the 46% starting utilization (row 'utilization'). The placed-design check allows 0.5 and passes.
-# The clock check of make signoff finds two clock gates whose early taps drive 180 um of wire (row
-# 'clock_gate_slew').
 declare -A listed_row listed_lines
 listed_row[check-utilization]=utilization
 listed_lines[check-utilization]='UTILIZATION FAIL: 45.68% against 46% +/- 0.25'
-listed_row[check-clock]=clock_gate_slew
-listed_lines[check-clock]='CLOCK slew gates FAIL at typical: worst 65.4 ps at u_track_update/u_down_gate/u_icg/CLK against at most 60 at TT, 2 of 137 pins above'
 
 # The miss lines of a step's output, sorted: MISS lines, 'NAME FAIL' verdicts and the clock check's
 # failing lines.

@@ -459,3 +459,13 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,245
      - SIGNOFF PASS at both grades, 28 passed each; record and routed databases equal to C2's; own checks 5 passed, 2 listed misses; views pass; release runs and view self-test in ``release_2_0.rst``
+   * - C3 gate feeds fixed, stages through placement from C2
+     - cb5f272 (flow of 2f74eef)
+     - sign-off at both grades
+     - +26.5 (SS, 800 ps); +167.5 (SS, 941 ps)
+     - 0
+     - +6.2 (FF, ``func``), +5.2 (``shift``)
+     - 0
+     - 0
+     - 7,219
+     - SIGNOFF PASS at both grades, 28 passed each; gate clock pins 33.3 ps at TT; not a release (``clock_tree_2_0.rst``)

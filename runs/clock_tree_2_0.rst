@@ -303,4 +303,69 @@ Gates within a leaf's span of a feed's end share it. Each run below ran the tree
 The placement estimate puts the two gates' slew at 149 ps where sign-off's extraction gave 65 ps, so
 the estimate only ranks the pins. Each root on the trunk's end delays every register, about 3.5 ps in
 K12. The SRAMs' root ends 13.0 ps late in K12 (``clock_srams 293.9 ps against 280.9``) against 20.0 ps
-in C2, and the skew does not change. Run C3 builds the fix to sign-off (``release_2_0.rst``).
+in C2, and the skew does not change.
+
+Gate feeds at sign-off (run C3)
+-------------------------------
+
+Run C3 built the fix (commit cb5f272, equal in its stages to 2f74eef) in a checkout of its own on eight
+threads. The stages through placement were taken by content from C2's build folder, so C3 is C2 from
+the tree stage on. Routing waited for the release run S14 to leave its last routing stage. The first ECO
+stage was killed for memory while S14's release runs ran beside it, and it ran again alone. ``make
+signoff`` then gave::
+
+    SIGNOFF PASS ifg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ifg_1250mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CLOCK slew gates PASS at typical: worst 33.3 ps at u_noise_floor/g_stage[54].u_gate/u_icg/CLK against at most 60 at TT, 0 of 137 pins above
+    FAILED: check-clock passed, but its miss stands listed (signoff/pending row 'clock_gate_slew'): the listing is stale
+
+With the row and its listing in ``flow/ci.sh`` removed, the same step of our own checks on C3's database
+and sign-off's extraction gave::
+
+    LISTED MISS: check-utilization (signoff/pending row 'utilization')
+    7 of 7 checks fail on their damaged input
+    6 passed, 1 listed misses, 0 failed
+
+.. list-table:: Release 2.0 (run C2, equal to S14) against run C3
+   :header-rows: 1
+
+   * - Figure
+     - C2
+     - C3
+   * - setup at SS at 800 ps and 941 ps (ps)
+     - +12.4, +153.4
+     - +26.5, +167.5
+   * - setup at TT and FF at 800 ps (ps)
+     - +140.9, +179.1
+     - +136.2, +173.6
+   * - hold at FF, ``func`` and ``shift`` (ps)
+     - +5.6, +6.0
+     - +6.2, +5.2
+   * - ``clk`` skew at SS, registers and with SRAMs (ps)
+     - 66.2, 69.1
+     - 67.0, 67.0
+   * - insertion at SS, ``clk`` and ``clk_axil`` (ps)
+     - 276.0, 226.6
+     - 280.7, 230.9
+   * - clock pin slew at TT, registers, gates, SRAMs (ps)
+     - 40.4, 65.4, 33.8
+     - 41.4, 33.3, 33.8
+   * - power at TT, workload at 941 ps and 800 ps (mW)
+     - 38.12, 44.67
+     - 38.15, 44.71
+   * - static IR drop at 800 ps, VDD and VSS
+     - 0.94%, 1.06%
+     - 0.95%, 1.07%
+   * - cells placed, cell area without SRAMs (um2)
+     - 45,963, 7,244.8
+     - 45,613, 7,218.9
+   * - SLVT share, ranking region
+     - 12.80%, 0.67%
+     - 12.92%, 0.61%
+
+The worst setup path at 800 ps moved from the noise floor's write-back merge to
+``u_stream_in/beat_valid`` to the address of bank 0's low SRAM (+18.7 ps in C2). The write-back merge,
+C2's worst path at +12.4 ps, has more than +26.5 ps in C3, and we did not trace why.
+Hold in ``shift`` at FF is +5.2 ps on ``s_axil_wdata[9]``, above the 5 ps kept for the parent. C3 is
+not a release. Its stages through placement came from C2's build folder, and ``make views`` wrote its
+views, on which no view check ran.

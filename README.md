@@ -22,7 +22,9 @@ databases equal to those of run C2. The views pass their checks and their self-t
 runs of both configurations gave `SIGNOFF PASS` with 29 passed. CI passed from a fresh clone of 5278695.
 Two checks of our own miss and are listed in `signoff/pending`. Utilization at the floorplan is 45.68%
 against 46% on the fixed outline, and two clock gates see 65.4 ps of clock slew at TT against 60 ps. The
-flow after the release fixes the gate slew at its cause in the tree (`runs/clock_tree_2_0.rst`, run C3).
+flow after the release fixes the gate slew at its cause in the tree: run C3 signs off at both grades
+with 33.3 ps at the gates and +26.5 ps of setup at 800 ps (`runs/clock_tree_2_0.rst`). C3 is not a
+release, and `runs/signoff.csv` now holds its record.
 `runs/release_2_0.rst` has the runs.
 
 **RTL freeze**: release 2.0's RTL is frozen at commit f11a0f7, the last change to `rtl/` and
