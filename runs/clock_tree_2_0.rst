@@ -369,3 +369,6 @@ C2's worst path at +12.4 ps, has more than +26.5 ps in C3, and we did not trace 
 Hold in ``shift`` at FF is +5.2 ps on ``s_axil_wdata[9]``, above the 5 ps kept for the parent. C3 is
 not a release. Its stages through placement came from C2's build folder, and ``make views`` wrote its
 views, on which no view check ran.
+
+The CI script from a fresh clone of f3f9c7f, which removes the listing and runs the directed tests,
+ended in ``11 passed, 1 listed misses, 0 failed`` and exit 0 in 827 s.
