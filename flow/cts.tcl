@@ -815,23 +815,37 @@ set_propagated_clock [all_clocks]
 buffer_ports -inputs -outputs
 
 # FORWARDED CLOCK
-# The axil_clk edge should stay close to the register file's edges. Straight from the gate it left
-# 50 ps ahead of them after routing, and in shift, where the port is timed as data against the
-# mean arrival of clk, it missed hold by 57 ps at SS. Its port buffer therefore hangs on the leaf
-# of the register file's ungated registers, and delay buffers bring it 45 ps after the registers'
-# mean at SS, which covers the 8 ps of uncertainty and the derates. At 30 ps the port kept 2.9 ps of
-# hold at FF in shift after routing (run S7), under the 5 ps kept for the parent.
+# The fabric times the AXI4-Lite ports from the axil_clk edge at its pin, so that edge is kept at
+# the mean arrival of the clk_axil registers. Its port buffer hangs on the net behind the clk_axil
+# gate, a stage ahead of the registers, and delay buffers bring it to within half a delay buffer
+# of their mean at SS. Output hold at the fabric then keeps the registers' clock-to-output delay,
+# and input hold the input paths' own delay.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[is_gate $inst] || [string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[clock_sinks [output_net $inst]]
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
 set port_buffer [[[[$block findBTerm axil_clk] getNet] getFirstOutput] getInst]
 if {![string match BUF* [[$port_buffer getMaster] getName]]} { error "axil_clk has no port buffer" }
-move_pins [list [input_pin $port_buffer]] [output_net [$block findInst clock_axil_leaf_0]]
+set axil_pins [clock_sinks $axil_net]
+move_pins [list [input_pin $port_buffer]] $axil_net
 detailed_placement
 for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set target [mean_arrival $register_pins]
+    set target [mean_arrival $axil_pins]
     set arrival [late_arrival [$port_buffer findITerm Y]]
-    puts [format "CTS axil_clk port at %.1f ps against %.1f" $arrival [expr {$target + 45}]]
-    if {$arrival >= $target + 45} break
+    puts [format "CTS axil_clk port at %.1f ps against %.1f, the mean of %d clk_axil registers" $arrival $target \
+        [llength $axil_pins]]
+    if {$arrival >= $target - $step / 2} break
     add_delay [input_pin $port_buffer]
 }
 

@@ -39,8 +39,7 @@ set_propagated_clock [all_clocks]
 # same edge as one within clk. What shift adds for hold is the port budgets, so the session adds
 # them here as second minimum delays against clk, and the repair below meets both modes' port
 # budgets at FF. One session cannot read both SDCs, since the port-budget helper refuses a second
-# input delay with another reference clock. The forwarded axil_clk port is data in shift, and its
-# hold is set by its insertion target in the tree stage (flow/cts.tcl).
+# input delay with another reference clock.
 set shift_reference [at_mean_arrival clk]
 set shift_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
     s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]

@@ -40,7 +40,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set axil [at_mean_arrival clk_axil]
 
 # spectrum input
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
@@ -56,19 +55,20 @@ set_output_delay {*}$core -max 423 [get_ports {det_data[*] det_valid}]
 set_output_delay {*}$core -min 0 [get_ports {det_data[*] det_valid}]
 
 # AXI4-Lite and interrupt
+# The fabric clocks its master from axil_clk, so these budgets count from the axil_clk port.
 set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
     s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
     s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
-set_input_delay {*}$axil -max 941 $axil_inputs
-set_input_delay {*}$axil -min 0 $axil_inputs
-set_output_delay {*}$axil -max 941 $axil_outputs
-set_output_delay {*}$axil -min 0 $axil_outputs
+set_input_delay -clock axil_clk -max 941 $axil_inputs
+set_input_delay -clock axil_clk -min 0 $axil_inputs
+set_output_delay -clock axil_clk -max 941 $axil_outputs
+set_output_delay -clock axil_clk -min 0 $axil_outputs
 
 # The port hold register forces the slave's ready, valid and irq low from clk. Its enable is the
 # divider's phase, so it changes only on clk edges that are also clk_axil edges, and no clk_axil
 # edge comes while the phase is held in a joint reset. Its paths to these ports therefore have a
-# whole clk_axil period, as if launched by clk_axil. The testbench asserts at the ports, in every
+# whole axil_clk period, as if launched by clk_axil. The testbench asserts at the ports, in every
 # run, that no axil_clk edge follows a change of these outputs by one clk cycle.
 set port_hold [get_cells u_clock_divider/axil_port_hold*]
 set_multicycle_path -setup -start 2 -from $port_hold -to $axil_outputs

@@ -1,5 +1,10 @@
 # SHIFT CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
+
+# FORWARDED CLOCK
+# Every clock gate is open in shift, so axil_clk carries each clk edge to the fabric.
+create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 1 [get_ports axil_clk]
+
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -34,9 +39,9 @@ foreach port $reset_inputs {
 set_input_delay {*}$core -max 2500 $clocked_inputs
 set_input_delay {*}$core -min 0 $clocked_inputs
 
-# axil_clk carries clk through the open gate in shift and is timed as data like the other outputs.
-set_output_delay {*}$core -max 2500 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set data_outputs [lsearch -all -inline -not -exact [all_outputs] [get_ports axil_clk]]
+set_output_delay {*}$core -max 2500 $data_outputs
+set_output_delay {*}$core -min 0 $data_outputs
 
 # RESETS
 # Both reset pins are asynchronous and enter two-flop synchronizers on clk, so only their

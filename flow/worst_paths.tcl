@@ -112,17 +112,14 @@ foreach {name value} [list "this session" $session "$check.rpt" [tcl::mathfunc::
 }
 
 # PORT PATHS
-# axil_clk is a clock in func and is timed as data only in shift. Its data path is the clock
-# tree, so its excerpt shows the tree.
+# The AXI4-Lite budgets count from the axil_clk port, so their excerpts show the clock paths.
 if {$mode eq "func"} {
     excerpt "$mode $corner $check: s_axis_ inputs" full -from [ports s_axis_* input]
     excerpt "$mode $corner $check: s_axis_ outputs" full -to [ports s_axis_* output]
     excerpt "$mode $corner $check: det_ inputs" full -from [ports det_* input]
     excerpt "$mode $corner $check: det_ outputs" full -to [ports det_* output]
-    excerpt "$mode $corner $check: s_axil_ inputs" full -from [ports s_axil_* input]
-    excerpt "$mode $corner $check: s_axil_ outputs" full -to [ports s_axil_* output]
-    excerpt "$mode $corner $check: irq" full -to [ports irq output]
-} else {
-    excerpt "$mode $corner $check: axil_clk" full_clock_expanded -to [ports axil_clk output]
+    excerpt "$mode $corner $check: s_axil_ inputs" full_clock_expanded -from [ports s_axil_* input]
+    excerpt "$mode $corner $check: s_axil_ outputs" full_clock_expanded -to [ports s_axil_* output]
+    excerpt "$mode $corner $check: irq" full_clock_expanded -to [ports irq output]
 }
 close $excerpts
