@@ -120,9 +120,9 @@ interference gate*. The last column names the bench run, check or flow run that 
        as accepted while the slave, still in reset, drops it, and the fabric waits for a response that
        never comes. A stale ``bvalid`` or ``rvalid``, or random outputs at power-up, do the same.
      - high
-     - The slave's ready and valid outputs are forced low by a ``clk`` register from the second ``clk``
-       edge after ``s_axil_aresetn`` falls until the register file is out of reset. Fabric logic on
-       ``axil_clk`` takes ``s_axil_aresetn`` asynchronously.
+     - The slave's ready and valid outputs are forced low by a ``clk`` register from the third or
+       fourth ``clk`` edge after ``s_axil_aresetn`` falls until the register file is out of reset.
+       Fabric logic on ``axil_clk`` takes ``s_axil_aresetn`` asynchronously.
      - bench runs reset_joint and reset_axil (``awvalid`` held across the reset, no handshake until the
        slave is out of reset, then exactly one response)
    * - C2

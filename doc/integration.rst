@@ -641,7 +641,7 @@ constraints bound each pin's path to its first stage (one ``clk`` period in ``fu
   falls, and stay low through the sweep. A word shown on ``det_data`` is then withdrawn without a
   handshake, so the receiver of the detections must be reset with ``rst_n`` or accept the loss. A stream
   cut in mid-pixel realigns by itself through the framing rule.
-- The ``s_axil_`` ready and valid outputs are low no later than the fourth ``clk`` edge after
+- The ``s_axil_`` ready and valid outputs and ``irq`` are low no later than the fourth ``clk`` edge after
   ``s_axil_aresetn`` falls, until the register file is out of reset, even while ``axil_clk`` is stopped.
 
 What each reset does alone and together is given in *Interface of the spectral interference gate*,

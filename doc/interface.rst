@@ -147,14 +147,19 @@ the tracks of the pixel are updated. Beats that are discarded after a framing er
 rate with no hold-off. With ``s_axis_tvalid`` always high, ``det_ready`` always high and no framing
 error, a pixel is therefore accepted every 288 cycles.
 
-``s_axis_tready`` is also low while ``rst_n`` is asserted, during the clearing sweep after it, and while
-neither spectrum bank is free. A bank is free once the mask pass of the pixel that it holds has read it.
+``s_axis_tready`` is also low while the ``clk`` domain is in reset and until the clearing sweep after it
+ends. When the next beat is a beat 0, it is low while neither spectrum bank is free. A bank is free once
+the mask pass of the pixel that it holds has read it. After a framing error, while the other bank is
+busy, ``s_axis_tready`` can be low for one cycle at the next beat 0. At all other times
+``s_axis_tready`` is high.
+
 The mask pass of a pixel starts only when the detection FIFO has room for the largest number of words
 that one pixel can send (``max(PEAKS, 4)``), so back-pressure on ``det_ready`` reaches
-``s_axis_tready`` and no word is ever lost. Pixels leave in the order in which they were accepted.
+``s_axis_tready`` and no word is ever lost. Up to 18 words wait behind a low ``det_ready``: 16 in the
+detection FIFO and two in the output skid buffer. Pixels leave in the order in which they were accepted.
 
-With ``det_ready`` high, the last detection word of a pixel is presented on ``det_data`` no later than
-320 cycles after its beat 255 was accepted.
+With ``det_ready`` always high, the last detection word of a pixel is presented on ``det_data`` no later
+than 320 cycles after its beat 255 was accepted.
 
 Data formats
 ------------
@@ -433,12 +438,13 @@ any later edge is kept.
 sweep.
 
 ``DETECTION_COUNT`` rises within two cycles of a word's acceptance. ``FALLBACK_COUNT`` rises within the
-pixel's back end, before its first word leaves. A written register holds its new value by the ``clk``
-edge at which ``bvalid`` is first presented.
+pixel's back end, before its first word leaves. ``STATUS.fallback`` is set on the same ``clk`` edge. A
+written register holds its new value by the ``clk`` edge at which ``bvalid`` is first presented.
 
 The slave takes one write and one read at a time. When a read and a write of the same register are
 accepted on the same ``clk_axil`` edge, the read returns the value from before the write. A read of a
-counter or status bit returns its value on the ``clk`` edge at which the read address is accepted.
+counter or status bit returns the value that it held just before the ``clk`` edge at which the read
+address is accepted, so a change made on that edge is not seen.
 
 Resets
 ------
@@ -477,11 +483,11 @@ restarts, so the register file is reset however the two resets are released.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` and ``det_valid`` are
 low while the ``clk`` domain is in reset and during the sweep. ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are forced low by a ``clk`` register no later than the
-fourth ``clk`` edge after ``s_axil_aresetn`` falls until the register file is out of reset, so the fabric
-never sees a handshake that the slave does not complete, even while ``axil_clk`` is stopped. Fabric logic
-on ``axil_clk`` must take ``s_axil_aresetn`` asynchronously, because ``axil_clk`` may be stopped during a
-joint reset.
+``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are forced low by a ``clk`` register
+no later than the fourth ``clk`` edge after ``s_axil_aresetn`` falls until the register file is out of
+reset, so the fabric never sees a handshake that the slave does not complete, even while ``axil_clk`` is
+stopped. Fabric logic on ``axil_clk`` must take ``s_axil_aresetn`` asynchronously, because ``axil_clk``
+may be stopped during a joint reset.
 
 Scan
 ----

@@ -367,9 +367,11 @@ given in *Interface of the spectral interference gate*, section "Resets".
 - During a joint reset ``clk_axil`` and ``axil_clk`` stop. The register-file reset is therefore
   stretched by a counter on ``clk`` until at least two ``clk_axil`` edges after the phase register
   restarts, however the two pins are released.
-- A ``clk`` register (``axil_port_hold``) forces ``awready``, ``wready``, ``arready``, ``bvalid`` and
-  ``rvalid`` low from the second ``clk`` edge after ``s_axil_aresetn`` falls until the register file
-  is out of reset, so the fabric never sees a handshake while ``axil_clk`` is stopped.
+- A ``clk`` register (``axil_port_hold``) forces ``awready``, ``wready``, ``arready``, ``bvalid``,
+  ``rvalid`` and ``irq`` low from the third or fourth ``clk`` edge after ``s_axil_aresetn`` falls until
+  the register file is out of reset, so the fabric never sees a handshake while ``axil_clk`` is stopped.
+  The synchronizer gives the request after the second edge, and the register takes it on the next
+  ``clk_axil`` edge, or on the next ``clk`` edge in a joint reset.
 - Status counters and sticky bits live in the ``clk`` domain, because a one-cycle event on ``clk`` can
   fall between two ``clk_axil`` edges. The register file reads them over the synchronous path, and
   ``irq`` is registered on ``clk_axil`` from ``clk``-domain state.

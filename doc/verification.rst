@@ -183,13 +183,16 @@ These hold in every run and end it with ``BENCH FAIL``.
   ``rst_n`` cuts them.
 - ``s_axis_tready`` stays low for at least 32 cycles after beat 255 of a well formed pixel, and exactly
   32 when a bank is free and the FIFO has room.
-- With ``det_ready`` high, the last word of each pixel appears within 320 cycles of its beat 255, and
-  every pixel sends exactly one word with ``last`` set.
+- The last word of each pixel appears within 320 cycles of its beat 255 when ``det_ready`` has been
+  high since before that beat, and every pixel sends exactly one word with ``last`` set. The interface
+  promises the 320 cycles only with ``det_ready`` always high, because after a stall a pixel can still
+  wait for the mask passes of earlier pixels. The check can then fail on a correct design. This is a
+  weakness of the bench, and the random stalls of ``backpressure`` have not met that case.
 - ``bvalid`` and ``rvalid`` hold with their data until taken, at most one write and one read are
   outstanding, and every response is OKAY.
-- No ``s_axil_`` ready or valid output is high from the second ``clk`` edge after ``s_axil_aresetn``
+- No ``s_axil_`` ready or valid output is high from the fourth ``clk`` edge after ``s_axil_aresetn``
   falls until the register file is out of reset, and ``s_axis_tready`` and ``det_valid`` are low from
-  the second ``clk`` edge after ``rst_n`` falls until the sweep ends.
+  the third ``clk`` edge after ``rst_n`` falls until the sweep ends.
 - No port is unknown after the power-up reset.
 - No ``axil_clk`` edge follows a change of the slave's ready or valid outputs or of ``irq`` by one
   ``clk`` cycle. This is the condition of the port-hold multicycle in ``flow/ifg_func.sdc``.
