@@ -192,7 +192,9 @@ These hold in every run and end it with ``BENCH FAIL``.
   outstanding, and every response is OKAY.
 - No ``s_axil_`` ready or valid output is high from the fourth ``clk`` edge after ``s_axil_aresetn``
   falls until the register file is out of reset, and ``s_axis_tready`` and ``det_valid`` are low from
-  the third ``clk`` edge after ``rst_n`` falls until the sweep ends.
+  the third ``clk`` edge after ``rst_n`` falls until the sweep ends. ``irq`` is not among the outputs
+  that this assertion holds low, so no bench run checks that ``axil_port_hold`` forces it low, and
+  the four-state run only checks that it is known. This is a weakness of the bench.
 - No port is unknown after the power-up reset.
 - No ``axil_clk`` edge follows a change of the slave's ready or valid outputs or of ``irq`` by one
   ``clk`` cycle. This is the condition of the port-hold multicycle in ``flow/ifg_func.sdc``.
