@@ -357,6 +357,12 @@ puts $file "# A model without these registers (the Liberty views of this block) 
 puts $file "# above added to each maximum budget and the early arrival to each minimum budget. Sign-off"
 puts $file "# also times recovery, removal and clock gating checks, which are settings of the timer and"
 puts $file "# not of this file."
+if {$mode eq "func"} {
+    puts $file "#"
+    puts $file "# The AXI4-Lite budgets (the s_axil_ pins and irq) name no reference pin. They count from the"
+    puts $file "# generated clock axil_clk at its output pin, the edge with which the fabric launches and"
+    puts $file "# samples them, and a model without the clock tree takes that edge from its axil_clk arc."
+}
 lassign [dict get $arrivals SS moved] gate_pins held_pins
 if {$gate_pins} {
     puts $file "#"
