@@ -338,9 +338,10 @@ Clocks, resets and modes
 
 A phase register on ``clk`` toggles every cycle and enables the gate. ``clk_axil`` is a generated clock on
 the gate output with edges 1, 2 and 5 of ``clk``, so it is high for half a ``clk`` period. ``axil_clk``
-is a generated clock on its output port. The AXI4-Lite budgets are set in the ``clk_axil`` domain, and
-the ``axil_clk`` buffer sits beside the register file, so the forwarded edge stays close to the edges of
-the registers at those ports. The two
+is a generated clock on its output port. The fabric launches and samples the AXI4-Lite signals on
+``axil_clk``, so their budgets count from the ``axil_clk`` edge at its pin. The ``axil_clk`` buffer hangs
+on the register file's subtree and leaves with the mean edge of the ``clk_axil`` registers, so the
+outputs keep their clock-to-output delay as hold at the fabric. The two
 internal clocks are synchronous. Every path between them has one ``clk`` period, is timed as an
 ordinary path and needs no synchronizer or exception.
 
@@ -566,9 +567,10 @@ LEF's width table (0.16 um) or the default width at double spacing. The tree is 
 - The ``clk_axil`` gate is fed from an early tap of the trunk and drives its own subtree, balanced to land
   at the ``clk`` latency, so that ``clk_axil`` stays under its cap and paths between the clocks see
   little skew. The ``axil_clk`` buffer is on that subtree beside the register file, close to the north
-  pins, so the forwarded edge stays near the register file's edges.
+  pins, and is delayed to the mean arrival of the ``clk_axil`` registers at SS.
 - The port registers of each interface are placed at their edge and balanced within one subtree, because
-  port budgets count from the mean clock arrival at those registers.
+  port budgets count from the mean clock arrival at those registers, or for AXI4-Lite from the
+  ``axil_clk`` pin.
 
 The targets are 350 ps insertion on ``clk``, 420 ps on ``clk_axil`` and 80 ps skew. We plan 300 ps and
 60 ps, as derived below.
@@ -656,7 +658,8 @@ Stage budget
 
 Port budgets
    Port budgets count from the mean clock arrival at the port registers, so the tree's insertion delay
-   does not enter them. The external delays stay the same in ps at both grades, so the 1.25 GHz grade
+   does not enter them. The AXI4-Lite budgets count from the ``axil_clk`` pin, whose edge is kept at the
+   mean arrival of the ``clk_axil`` registers. The external delays stay the same in ps at both grades, so the 1.25 GHz grade
    has less room inside the block (second table).
 
    .. list-table::
