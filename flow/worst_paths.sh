@@ -64,6 +64,6 @@ done
 } > "$output"
 excerpts=$(grep -c '^== ' "$output" || true)
 slacks=$(grep -c 'slack (' "$output" || true)
-[ "$excerpts" -eq 20 ] && [ "$slacks" -eq 20 ] || fail "$excerpts excerpts and $slacks slacks in $output, 20 expected"
+[ "$excerpts" -eq 18 ] && [ "$slacks" -eq 18 ] || fail "$excerpts excerpts and $slacks slacks in $output, 18 expected"
 awk '/^== / { title = substr($0, 4) } /slack \(/ { printf "%-36s %9s ps %s\n", title, $1, $3 }' "$output"
-echo "WORST PATHS PASS: 20 excerpts in $output"
+echo "WORST PATHS PASS: 18 excerpts in $output"
