@@ -8,21 +8,29 @@ fallback median never reaches across instances, so channel 0 and channel 63 of a
 neighbour each. Behaviour at the ports and registers is specified in *Interface of the spectral
 interference gate*, and the design in *Specification of the spectral interference gate*.
 
-Release 2.0 runs the block at 1.25 GHz or at 1.0625 GHz from one layout, on release 1.2's outline and pin
-file. The outline is 216.648 by 162.540 um. The final layout holds 45,963 placed standard cells
-(7,244.8 um2) and seven SRAM macros (9,123.192 um2). Every figure of the layout in these notes comes from
-run C2 (``make signoff`` on the RTL of commit f11a0f7, signed off at both grades) and the views that
-``make views`` wrote from it, unless the text names release 1.2. Release 2.0 (commit 5278695) was
-built again from a clean checkout in run S14, with databases equal to C2's and views equal but for time
-stamps (*Releases of the spectral interference gate*, "Release 2.0").
+These notes describe the layout of run A1 on the mainline, which runs the block at 1.25 GHz or at
+1.0625 GHz from one layout and is signed off at both grades. It is not a release. The latest release is
+release 2.0 (commit 5278695, run C2), and what a parent sees change from it is listed under "Changes from
+release 2.0". A1 keeps release 2.0's RTL, outline and pin file, but ``make check-lef-pins`` has not been
+run on its abstract, so its pins have not been compared with those of release 2.0's abstract. The
+outline is 216.648 by 162.540 um. The final layout holds 45,610 placed standard cells (7,216.9 um2) and
+seven SRAM macros (9,123.192 um2).
 
-For these notes we took the clock and port figures again from C2's final database and its two sign-off
-folders with ``make check-clock``, ``flow/worst_paths.sh``, ``flow/timing_classes.tcl`` and ``make
-check-views``. They agree with the record of the run (*Release 2.0, the 1.25 GHz grade*) in every digit.
-Where a table needs a port group that those scripts do not separate (the reset pins, the scan ports in
-``func``, ``irq`` in ``shift``) or the effect of the edge at the ``clk`` pin, a probe session of ours, not
-committed, timed the same database and extraction with sign-off's settings (``flow/signoff_session.tcl``).
-No parent has been timed with the views, at either grade.
+Run A1 is ``make signoff`` on an empty build folder, with the layout stages of commit 475a757 and the
+scripts that write the views and the path excerpts of commit 0db29e0, which changed no layout stage
+since. It ended in ``SIGNOFF PASS`` at both grades (28 passed each), and our own checks gave 6 passed and
+one listed miss (utilization 45.68% at the floorplan). Every figure of the layout in these notes comes
+from A1 and the views that ``make views`` wrote from it, unless the text names release 2.0 (run C2) or an
+earlier release.
+
+The clock figures come from ``make check-clock`` in A1's ``make signoff`` and from sign-off's reports,
+and the port figures of the data interfaces from ``flow/worst_paths.sh`` on A1's two sign-off folders.
+Where a table needs a port group that the script does not separate (the reset pins, the scan ports, every
+port in ``shift``) or the effect of the edge at the ``clk`` pin, a probe session of ours, not committed,
+timed the final database and sign-off's extraction with sign-off's settings (``flow/signoff_session.tcl``,
+four threads). For the data ports it gave the same figures as ``flow/worst_paths.sh``. No parent has been
+timed with the views, at either grade, and no release run (``signoff run --release``) has been made on
+A1.
 
 Speed grades
 ------------
@@ -35,7 +43,7 @@ every setup path.
 .. list-table::
    :header-rows: 1
 
-   * - Run C2
+   * - Run A1
      - 1.25 GHz
      - 1.0625 GHz
    * - ``clk`` period
@@ -54,50 +62,55 @@ every setup path.
      - ``signoff/ifg_1250mhz.toml``
      - ``signoff/ifg.toml``
    * - setup in ``func`` at SS, TT and FF (ps)
-     - +12.4, +140.9, +179.1
-     - +153.4, +281.9, +320.1
+     - +14.8, +134.5, +172.5
+     - +155.8, +275.5, +313.5
    * - hold at FF in ``func`` and ``shift`` (ps)
-     - +5.6, +6.0
-     - +5.6, +6.0
+     - +6.0, +6.0
+     - +6.0, +6.0
    * - power at TT on the workload run
-     - 44.67 mW (at most 46.0)
-     - 38.12 mW (at most 42.0)
+     - 44.68 mW (at most 46.0)
+     - 38.13 mW (at most 42.0)
    * - static drop on the worse rail (``VSS``)
-     - 7.44 mV
-     - 6.33 mV
+     - 7.48 mV
+     - 6.36 mV
 
 The two ``func`` hand-off SDCs differ in two commands, the ``clk`` period and the bound on the reset
 pins, which is one ``clk`` period. A parent reads the file of the grade at which it runs the block,
 together with ``ifg_shift.sdc`` for scan.
 
-Changes from release 1.2
+Changes from release 2.0
 ------------------------
 
-A parent built for release 1.2 (run S11) takes release 2.0 at 1.0625 GHz with new views and no change to
-its floorplan, its routing to the pins or its supply grid. At 1.25 GHz it also needs its faster ``clk``
-and the grade's SDC.
+A parent built for release 2.0 takes A1's views with no change to its floorplan, its routing to the pins
+or its supply grid, but it must time the AXI4-Lite interface from the new ``axil_clk`` edge.
 
-- The function at the ports, the latency of 296 cycles and the interval of 288 cycles are release 1.2's,
-  with one exception in a pixel that is dropped either way (*Releases of the spectral interference gate*,
-  "Release 2.0").
-- The outline, the pin positions, the pin order and the supply pins are release 1.2's. ``make
-  check-lef-pins`` found the outline, all 454 pins and their 534 shapes in C2's abstract equal to those of
-  release 1.2's final abstract (run S13).
-- The netlist, GDS, SPEF, timing models, hand-off SDCs and scan chain file are new, because the layout
-  was built again from new RTL.
-- ``ifg_func.sdc`` gives way to one file for each grade, and the reference pins of the budgets are other
-  registers (see "Clocks").
-- In ``func`` the reset pins are bounded by one ``clk`` period, so 800 ps at 1.25 GHz (release 1.2:
-  941 ps).
-- ``clk`` insertion at SS is 276.0 ps (1.2: 282.7), and the skew is 66.2 ps over the registers and
-  69.1 ps with the SRAMs (62.9 and 71.5). ``clk_axil`` insertion is 226.6 ps (237.1), and ``axil_clk``
-  rises 278.5 to 291.4 ps after ``clk`` at SS (292.5 to 305.0).
-- Hold at FF is +5.6 ps in ``func`` and +6.0 ps in ``shift`` (+6.0 and +6.0), and setup at SS at 941 ps is
-  +153.4 ps (+118.3).
-- At 1.0625 GHz one instance draws 38.12 mW at TT on the workload run (37.49 mW) and drops 0.80% on
-  ``VDD`` and 0.90% on ``VSS`` (1.04% and 0.73%).
-- The scan chains hold 1,156 or 1,157 flops, and chains 0, 1, 3 and 5 invert (1.2: 1,129 to 1,131 flops,
-  every chain but 3, 5 and 7 inverting).
+- The AXI4-Lite budgets (the ``s_axil_`` pins and ``irq``, 941 ps maximum and 0 ps minimum each way) count
+  from the rising edge of ``axil_clk`` at the block's pin, with which the fabric launches and samples
+  them. In release 2.0 they counted from the mean ``clk_axil`` arrival at a reference register of the
+  register file, and no check related them to the ``axil_clk`` edge. The hand-off SDCs give these budgets
+  against the generated clock ``axil_clk`` and name no reference pin for them (see "Port budgets").
+- ``axil_clk`` leaves with the mean arrival at the ``clk_axil`` registers and rises 215.4 to 226.6 ps
+  after ``clk`` at SS (release 2.0: 278.5 to 291.4 ps, 45 ps after the mean of the ``clk`` registers).
+  A parent's generated clock on the pin takes the new source latency of the clock table.
+- In ``shift``, ``axil_clk`` is a generated clock of ``clk`` on its pin and is no longer timed as a data
+  output.
+- The function at the ports, the latency of 296 cycles and the interval of 288 cycles are release 2.0's,
+  since the RTL is the same.
+- The outline, the pin positions, the pin order and the supply pins come from release 2.0's floorplan
+  script and pin file, which have not changed.
+- The netlist, GDS, SPEF, timing models, hand-off SDCs and scan chain file are new, because the layout was
+  built again with a new clock tree stage (the forwarded clock above, and the feeds of late clock gates
+  first built in run C3). The clock gates see at most 34.0 ps of clock slew at TT (release 2.0: 65.4 ps,
+  a listed miss).
+- ``clk`` insertion at SS is 284.9 ps (2.0: 276.0), and the skew is 69.2 ps over the registers and
+  70.8 ps with the SRAMs (66.2 and 69.1). ``clk_axil`` insertion is 232.6 ps (226.6).
+- Setup at SS is +14.8 ps at 800 ps and +155.8 ps at 941 ps (+12.4 and +153.4), and hold at FF is +6.0 ps
+  in both modes (+5.6 in ``func`` and +6.0 in ``shift``). The AXI4-Lite ports keep +16.6 ps of hold at FF
+  on the inputs, +42.0 ps on the outputs and +46.5 ps on ``irq``, now against the ``axil_clk`` pin
+  (+9.1, +46.3 and +52.2 against the old reference).
+- At 1.0625 GHz one instance draws 38.13 mW at TT on the workload run (38.12 mW) and drops 0.79% on
+  ``VDD`` and 0.91% on ``VSS`` (0.80% and 0.90%).
+- The scan chains hold 1,156 or 1,157 flops, and chains 0, 1, 3 and 5 invert, as in release 2.0.
 
 What earlier releases changed, and how each release is built again, is in *Releases of the spectral
 interference gate*.
@@ -147,12 +160,13 @@ Hand-off views
      - the constraints of ``func`` at each grade and of ``shift``, written by ``flow/handoff_sdc.tcl``
        from the final database and its SPEFs, one OpenROAD session a corner. The flow's own SDCs find
        their reference registers through a procedure of the sign-off installation, so the hand-off
-       files give every port budget as a plain figure against a named reference pin. The header states
-       the clock arrivals at SS, TT and FF that those figures assume, and the file adds ``set_units``
-       (ps, fF) and on-chip variation. In ``shift`` the file holds the constant of ``scan_en`` on the
-       pins beyond its buffers, since the kit's clock-gate Liberty passes no rising edge with its test
-       enable high. Recovery, removal and clock gating checks are settings of the timer and are not in
-       the file.
+       files give every budget of a ``clk`` port as a plain figure against a named reference pin. The
+       AXI4-Lite budgets of ``func`` name the generated clock ``axil_clk`` and no reference pin. The
+       header states the clock arrivals at SS, TT and FF that the reference pins assume, and the file
+       adds ``set_units`` (ps, fF) and on-chip variation. In ``shift`` the file defines ``axil_clk`` as a
+       generated clock of ``clk`` and holds the constant of ``scan_en`` on the pins beyond its buffers,
+       since the kit's clock-gate Liberty passes no rising edge with its test enable high. Recovery,
+       removal and clock gating checks are settings of the timer and are not in the file.
    * - ``ifg_scan_chains.txt``
      -
      - one line per chain, written by ``signoff/checks/scan_chains.tcl`` from the final database: the
@@ -162,24 +176,22 @@ Hand-off views
      - kept in the repository: each pin's edge and its order along the edge, from which
        ``flow/floorplan.tcl`` places the pins
 
-The checks of the views against C2's layout pass:
+The checks of the views against A1's layout pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result on C2's views
+     - Result on A1's views
    * - ``make check-views``, Liberty against flat timing of the final netlist at SS, TT and FF
-     - pass, worst 0.10 ps (SS), 0.07 ps (TT), 0.04 ps (FF), run again for these notes
+     - pass, worst 0.06 ps (SS), 0.03 ps (TT), 0.02 ps (FF)
    * - ``make check-views``, abstract against the DEF and the pin order, netlist against the layout and
        the chain file
-     - pass, 452 signal pins, 45,970 instances and 47,155 nets, 8 chains, run again for these notes
+     - pass, 452 signal pins, 45,617 instances and 46,802 nets, 8 chains
    * - ``make check-handoff``, each grade's hand-off SDC against sign-off's worst slacks
-     - pass, 16 of 16 within 1 ps at both grades (C2's record, not run again)
-   * - ``make check-lef-pins`` against release 1.2's final abstract
-     - pass, outline, 454 pins and 534 shapes equal (C2's record)
+     - pass, 16 of 16 within 1 ps at both grades (worst 0.33 ps, setup at FF)
 
-``make check-views-selftest`` has not run on C2's views.
+``make check-views-selftest`` has not been run on A1's views.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -205,12 +217,13 @@ the same session:
 No table has a ``clk`` transition index. The constraint and clock tree arcs are scalars and the
 clock-to-output tables are indexed by load alone, and every table holds the figures of an ideal edge
 (0 ps) at ``clk``. A parent reads them the same at any edge. With the SDC's ``BUFx8_ASAP7_75t_L`` at the
-pin (an edge of 13.1 ps at SS, 9.3 ps at TT and 7.5 ps at FF at the input of the first trunk buffer,
-``clock_trunk_0``), every clock arrival inside the block is later than the model says, by 5.4 ps at SS,
-3.6 ps at TT and 2.7 ps at FF at that buffer's output. The outputs ``det_data[5]`` and ``s_axil_rdata[0]``
-move by the same amount within 0.05 ps (probe session on C2). Hold of the inputs and setup of the outputs
-therefore read that much better through the model than flat. A parent with a slower edge at the pin must
-allow more.
+pin (an edge of 13.0 ps at SS, 9.3 ps at TT and 7.4 ps at FF at the input of the first trunk buffer,
+``clock_trunk_0``), every clock arrival inside the block is later than the model says, by 5.1 ps at SS,
+3.4 ps at TT and 2.5 ps at FF at that buffer's output (late arrival, without derates, as the model's delay
+arcs). The late arrivals at ``det_data[5]``, ``s_axil_rdata[0]`` and ``axil_clk`` move by the same amount
+within 0.05 ps, and their early arrivals by 4.5, 3.0 and 2.3 ps (probe session on A1). Hold of the inputs
+and setup of the outputs therefore read that much better through the model than flat. A parent with a
+slower edge at the pin must allow more.
 
 The ``clk`` pin of the models carries these clock tree arcs (rising and falling ``clk``):
 
@@ -222,13 +235,13 @@ The ``clk`` pin of the models carries these clock tree arcs (rising and falling 
      - ``ifg_TT.lib``
      - ``ifg_FF.lib``
    * - ``min_clock_tree_path``
-     - 197.3, 204.7
-     - 160.6, 168.6
-     - 142.2, 150.0
+     - 203.7, 213.3
+     - 166.5, 174.9
+     - 147.7, 155.4
    * - ``max_clock_tree_path``
-     - 279.3, 295.9
-     - 230.6, 248.9
-     - 207.5, 225.6
+     - 288.4, 306.2
+     - 238.8, 258.7
+     - 215.4, 235.0
 
 The ports beyond the data interfaces are carried as follows.
 
@@ -238,7 +251,7 @@ The ports beyond the data interfaces are carried as follows.
 - ``scan_in`` and ``scan_out`` have the arcs of ``func``. In ``shift`` the parent uses the same arcs under
   its own shift constraints (``scan_en`` at 1, ``clk`` at 100 MHz). Flat timing in ``shift`` agreed with
   them within 0.02 ps on the layout of release 1.0 (views run V1), where 6 of the 16 arcs of each kind
-  had no path, so they only add checks. That comparison has not been made on C2. The model has no other
+  had no path, so they only add checks. That comparison has not been made on A1. The model has no other
   shift arcs.
 - ``scan_en`` has no arc. It is held at 0 in ``func`` and at 1 in ``shift``, and neither the block's
   sign-off nor the model times a change of it. The parent must set it by case analysis in each mode and
@@ -247,11 +260,13 @@ The ports beyond the data interfaces are carried as follows.
 ``axil_clk`` is an output of the model, not a clock. A parent that clocks the fabric from it defines a
 generated clock of ``clk`` with edges 1, 2 and 5 on the instance's ``axil_clk`` pin, with the source
 latency of the clock table below (``set_clock_latency -source -early`` and ``-late``), because the
-model's arc from ``clk`` is a clock-to-output arc and not a clock path. The model relates the
-AXI4-Lite arcs to every ``clk`` edge, while the block launches and captures them only on ``clk_axil``
-edges, so the parent gives its paths through the ``s_axil_`` pins and ``irq`` a multicycle of two ``clk``
-periods for setup and one for hold, at either grade. Without it, an output path of the fabric has one
-``clk`` period less the model's clock-to-output delay, far less than its 941 ps.
+model's arc from ``clk`` is a clock-to-output arc and not a clock path. The parent then times its
+AXI4-Lite paths from that clock at the pin, from which the block's budgets count, so the fabric's clock
+delay from the pin falls on the fabric's side of the 941 ps. The model relates the AXI4-Lite arcs to
+every ``clk`` edge, while the block launches and captures them only on ``clk_axil`` edges, so the parent
+gives its paths through the ``s_axil_`` pins and ``irq`` a multicycle of two ``clk`` periods for setup
+and one for hold, at either grade. Without it, an output path of the fabric has one ``clk`` period less
+the model's clock-to-output delay, far less than its 941 ps.
 
 Placing two instances
 ---------------------
@@ -333,11 +348,14 @@ weaker driver, or spine wire between the last SoC buffer and the pin, slows the 
 insertion delay.
 
 The block makes ``clk_axil`` with a clock gate that passes every second rising edge of ``clk``, so its
-period is two ``clk`` periods (1.6 or 1.882 ns) and it is high for half a ``clk`` period. A buffer on the
-register file's clock leaf copies it to the output ``axil_clk``. The clock tree stage delays that buffer
-until its edge leaves 45 ps after the mean arrival at the ungated ``clk`` registers, as estimated at SS
-after placement, because an earlier edge leaves little hold at FF on the ``axil_clk`` output in
-``shift``, which times it as data. Both clocks come from the one ``clk`` pin and are synchronous. The
+period is two ``clk`` periods (1.6 or 1.882 ns) and it is high for half a ``clk`` period. A port buffer
+on the net behind the ``clk_axil`` gate, a stage ahead of the register file's clock pins, copies it to the
+output ``axil_clk``. The clock tree stage adds delay buffers in front of the port buffer until its edge is
+within half a delay buffer of the mean arrival at the 124 ``clk_axil`` registers, as estimated at SS
+after placement, because the AXI4-Lite budgets count from the ``axil_clk`` edge at the pin. The outputs
+then keep their clock-to-output delay as hold margin at the fabric, and the inputs the delay of their own
+paths. In A1's final layout the pin's edge, with the SDC's driver at ``clk``, lies within 5 ps of that
+mean at every corner (probe session). Both clocks come from the one ``clk`` pin and are synchronous. The
 block has no asynchronous clock domain.
 
 - The fabric must clock its AXI4-Lite master from ``axil_clk`` and use only its rising edges, because
@@ -345,8 +363,8 @@ block has no asynchronous clock domain.
 - Which ``clk`` edges carry an ``axil_clk`` edge is set when the divider restarts after a joint reset,
   and is not defined at the pins. The two instances' ``axil_clk`` outputs may therefore be one ``clk``
   period apart, and each instance's fabric must be clocked from its own ``axil_clk``.
-- ``axil_clk`` stops during a joint reset. In ``shift`` it follows ``clk`` through the open gate and is
-  timed as a data output.
+- ``axil_clk`` stops during a joint reset. In ``shift`` it follows every ``clk`` edge through the open
+  gate, and the ``shift`` constraints define it as a generated clock of ``clk`` on its pin.
 
 Insertion is the latest arrival at a clock pin, and skew is the latest less the earliest, each pin's
 arrival being the mean of its early and late arrival with the SDC's derates, as ``make check-clock``
@@ -354,14 +372,15 @@ measures them with sign-off's extraction (*Specification of the spectral interfe
 "Clock tree and power grid"). The ``clk`` rows count every register, those behind the ``clk_axil`` gate
 included, and the skew is given again with the seven SRAMs, whose clock pins sit behind their own gates
 on a branch of their own. The mean arrivals are sign-off's, over the registers of each clock in
-``func``, and the port budgets count from them. The slew rows give the worst clock pin of each kind,
-which our clock check holds to 60 ps at TT and only reports at SS and FF. The ``axil_clk`` row is the
-delay from the ``clk`` pin to a rising edge at the ``axil_clk`` pin, early and late, without derates and
-with an ideal edge at ``clk``, in flat timing of the final netlist with sign-off's extraction, as ``make
-check-views`` prints it. The timing model of each corner carries the late figure within 0.05 ps
-(291.37 ps at SS, 233.00 ps at TT, 202.40 ps at FF). None of these figures depends on the grade.
+``func``. The budgets of the ``clk`` ports count from the ``clk`` mean, and the ``axil_clk`` edge is kept
+at the ``clk_axil`` mean. The slew rows give the worst clock pin of each kind, which our clock check
+holds to 60 ps at TT and only reports at SS and FF. The ``axil_clk`` row is the delay from the ``clk`` pin
+to a rising edge at the ``axil_clk`` pin, early and late, without derates and with an ideal edge at
+``clk``, in flat timing of the final netlist with sign-off's extraction, as ``make check-views`` prints
+it. The timing model of each corner carries the late figure within 0.05 ps (226.60 ps at SS, 183.82 ps
+at TT, 162.28 ps at FF, at 5 fF). None of these figures depends on the grade.
 
-.. list-table:: Clocks of run C2
+.. list-table:: Clocks of run A1
    :header-rows: 1
 
    * - Figure (ps)
@@ -369,59 +388,62 @@ check-views`` prints it. The timing model of each corner carries the late figure
      - TT
      - FF
    * - ``clk`` insertion
-     - 276.0
-     - 227.4
-     - 204.4
+     - 284.9
+     - 235.4
+     - 212.1
    * - ``clk`` skew, registers
-     - 66.2
-     - 56.4
-     - 53.2
+     - 69.2
+     - 58.9
+     - 55.1
    * - ``clk`` skew, registers and SRAMs
-     - 69.1
-     - 59.6
-     - 56.3
+     - 70.8
+     - 61.6
+     - 58.3
    * - ``clk`` mean arrival at the registers
-     - 237.9
-     - 194.1
-     - 172.5
+     - 241.3
+     - 197.3
+     - 175.7
    * - ``clk_axil`` insertion
-     - 226.6
-     - 184.3
-     - 163.0
+     - 232.6
+     - 190.1
+     - 169.1
    * - ``clk_axil`` skew
-     - 16.8
-     - 13.4
-     - 11.8
+     - 17.0
+     - 13.6
+     - 12.1
    * - ``clk_axil`` mean arrival at the registers
-     - 216.0
-     - 176.1
-     - 155.8
+     - 221.6
+     - 181.4
+     - 161.5
    * - clock pin slew, registers
-     - 51.8
-     - 40.4
-     - 35.7
+     - 52.3
+     - 41.2
+     - 36.7
    * - clock pin slew, clock gates
-     - 68.5
-     - 65.4
-     - 65.1
+     - 39.4
+     - 34.0
+     - 34.9
    * - clock pin slew, SRAMs
      - 47.4
      - 33.8
      - 26.6
    * - ``axil_clk`` pin, early and late
-     - 278.5, 291.4
-     - 223.1, 233.0
-     - 194.0, 202.4
+     - 215.4, 226.6
+     - 174.8, 183.8
+     - 154.4, 162.3
 
-The latest register is ``u_noise_floor/update_word[225]`` at every corner. The earliest is
-``u_axil_regs/write_address[6]`` of the ``clk_axil`` branch, and with the SRAMs the clock pin of
-``u_spectrum_buffer/u_bank1/u_ram_low``. The two clock gates above 60 ps are those of
-``u_track_update`` (``u_down_gate`` and ``u_up_gate``), 2 of the 137 gates at every corner (see "Known
-weaknesses"). The limits are 350 ps of insertion on ``clk``, 420 ps on ``clk_axil`` and 80 ps of skew at
-every corner.
+The latest register is ``u_noise_floor/update_word[225]`` at SS and ``u_noise_floor/update_word[248]`` at
+TT and FF. The earliest is ``u_axil_regs/write_address[6]`` of the ``clk_axil`` branch at every corner,
+and with the SRAMs the clock pin of ``u_spectrum_buffer/u_bank1/u_ram_high``. The worst clock pin slew
+is at ``u_axil_regs/s_axil_rdata[9]`` among the registers and at ``u_track_update/u_track/u_ram`` among
+the SRAMs, at every corner. Among the clock gates it is at ``u_noise_floor/g_stage[54].u_gate`` at SS and
+at ``u_rank_network/u_up_gate`` at TT and FF. The limits are 350 ps of insertion on ``clk``, 420 ps on
+``clk_axil`` and 80 ps of skew at every corner.
 
-The hand-off SDCs give each budget against a reference pin, the register clock pin whose arrivals come
-nearest those of the register nearest the mean at SS and FF. Both ``func`` files name the same pins:
+The hand-off SDCs give each budget of a ``clk`` port against a reference pin, the register clock pin
+whose arrivals come nearest those of the register nearest the mean at SS and FF. Both ``func`` files name
+the same pins. The AXI4-Lite budgets of ``func`` name no reference pin, because they count from
+``axil_clk`` at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -433,42 +455,60 @@ nearest those of the register nearest the mean at SS and FF. Both ``func`` files
    * - ``func``
      - ``clk``
      - 348 ports, timed on max and min
-     - ``u_pair_select/distance[30]$_DFF_P_/CLK``
+     - ``u_stream_in/beat_data[170]$_DFF_P_/CLK``
    * - ``func``
      - ``clk``
      - ``rst_n``, ``s_axil_aresetn``, timed on max
-     - ``u_peak_mask/land_values[209]$_DFF_P_/CLK``
-   * - ``func``
-     - ``clk_axil``
-     - 99 ports, timed on max and min
-     - ``u_axil_regs/write_data[3]$_DFF_P_/CLK``
+     - ``u_detection_out/skid_valid$_SDFFE_PP0P_/CLK``
    * - ``shift``
      - ``clk``
-     - 449 ports, timed on max and min
-     - ``u_stream_in/beat_data[119]$_DFF_P_/CLK``
+     - 448 ports, timed on max and min
+     - ``u_stream_in/beat_data[170]$_DFF_P_/CLK``
    * - ``shift``
      - ``clk``
      - ``rst_n``, ``s_axil_aresetn``, timed on max
-     - ``u_noise_floor/u_floor/read_data[33]$_DFF_P_/CLK``
+     - ``u_stream_in/beat_data[120]$_DFF_P_/CLK``
 
 For balancing the SoC tree, ``clk`` is a sink with the insertion delay of the table, which the Liberty
-views carry on the ``clk`` pin. SoC registers that exchange data with the block should see their clock
-edge when the block's reference register does, because the budgets below count from that arrival.
+views carry on the ``clk`` pin. SoC registers that exchange data with the block on ``clk`` should see
+their clock edge when the block's reference register does, because those budgets count from that arrival.
+The fabric's registers take their edge from the ``axil_clk`` pin, from which the AXI4-Lite budgets count.
 
 Port budgets
 ------------
 
 Every interface is registered at the block's pins on both sides of its handshake, and no port path passes
 through an SRAM. The external delay is what the SoC may use outside the block, each way, and it is the
-same in ps at both grades. Its minimum is 0 ps on every port, so a signal may change no earlier than the
-clock edge at the reference register, and a register of the SoC that captures an output must need no
-hold beyond that edge. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 5 fF
+same in ps at both grades. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 5 fF
 load, and a heavier load at the SoC must be buffered outside the block. The slack is the block's own
-margin on top of the budget, setup at SS and hold at FF. The data ports' figures are those of
-``flow/worst_paths.sh`` on C2's two sign-off folders, and the scan ports and resets come from the probe
-session. Hold does not depend on the grade, and both sign-off runs give the same hold slacks.
+margin on top of the budget, setup at SS and hold at FF.
 
-.. list-table:: Ports in ``func``, run C2
+The budgets of the ``clk`` ports count from the mean ``clk`` arrival at the registers, which the hand-off
+SDCs give as a reference pin. Their minimum is 0 ps, so a signal may change no earlier than the clock
+edge at the reference register, and a register of the SoC that captures an output must need no hold
+beyond that edge.
+
+The AXI4-Lite budgets (the ``s_axil_`` pins but ``s_axil_aresetn``, and ``irq``) count from the rising
+edge of ``axil_clk`` at the block's pin, with which the fabric launches and samples them.
+
+- An ``s_axil_`` input may change no earlier than that edge and must be settled no later than 941 ps
+  after it. The fabric is clocked from the pin, so its clock delay from the pin to the launching register
+  is part of the 941 ps, and the fabric must allow for it. The block keeps +16.6 ps of hold at FF on top
+  of the 0 ps minimum.
+- An output changes no earlier than its hold figure after the edge at the pin, which is +42.0 ps for the
+  ``s_axil_`` outputs and +46.5 ps for ``irq`` at FF, on top of the SDC's 8 ps hold uncertainty. It is
+  settled 941 ps before the next ``axil_clk`` edge at the pin, with the setup slack of the table to
+  spare.
+- A fabric register that captures an output must need no hold beyond the ``axil_clk`` edge at the pin
+  plus the output's hold figure. Its clock delay from the pin and its hold time count against that
+  figure, and the delay of the wire from the block's pin counts for it. The same clock delay adds to the
+  941 ps for setup.
+
+The data ports' figures are those of ``flow/worst_paths.sh`` on A1's two sign-off folders, and the scan
+ports and resets come from the probe session. Hold does not depend on the grade, and both sign-off runs
+give the same hold slacks.
+
+.. list-table:: Ports in ``func``, run A1
    :header-rows: 1
 
    * - Ports
@@ -482,85 +522,85 @@ session. Hold does not depend on the grade, and both sign-off runs give the same
      - west
      - ``clk``
      - 376 ps
-     - +61.9
-     - +202.9
-     - +5.6
+     - +53.6
+     - +194.6
+     - +6.8
    * - ``s_axis_tready``
      - west
      - ``clk``
      - 376 ps
-     - +73.2
-     - +214.2
-     - +98.3
+     - +96.9
+     - +237.9
+     - +98.0
    * - ``det_ready``
      - east
      - ``clk``
      - 423 ps
-     - +113.5
-     - +254.5
-     - +11.3
+     - +110.3
+     - +251.3
+     - +11.7
    * - ``det_data``, ``det_valid``
      - east
      - ``clk``
      - 423 ps
-     - +180.4
-     - +321.4
-     - +37.8
+     - +183.8
+     - +324.8
+     - +37.5
    * - ``s_axil_`` inputs
      - north
-     - ``clk_axil``
+     - ``axil_clk`` pin
      - 941 ps
-     - +235.6
-     - +517.6
-     - +9.1
+     - +241.0
+     - +523.0
+     - +16.6
    * - ``s_axil_`` outputs
      - north
-     - ``clk_axil``
+     - ``axil_clk`` pin
      - 941 ps
-     - +307.4
-     - +589.4
-     - +46.3
+     - +303.1
+     - +585.1
+     - +42.0
    * - ``irq``
      - north
-     - ``clk_axil``
+     - ``axil_clk`` pin
      - 941 ps
-     - +359.4
-     - +641.4
-     - +52.2
+     - +354.4
+     - +636.4
+     - +46.5
    * - ``scan_in``
      - south
      - ``clk``
      - 235 ps
-     - +353.0
-     - +494.0
-     - +6.5
+     - +345.3
+     - +486.3
+     - +6.4
    * - ``scan_out``
      - south
      - ``clk``
      - 235 ps
-     - +320.4
-     - +461.4
-     - +51.6
+     - +323.6
+     - +464.6
+     - +50.5
    * - ``rst_n``, ``s_axil_aresetn``
      - southwest, north
      - ``clk``
      - bound of one ``clk`` period
-     - +477.9, +484.7
-     - +618.9, +625.7
+     - +470.8, +478.0
+     - +611.8, +619.0
      - not checked
 
-The AXI4-Lite budgets count from ``clk_axil`` at its reference register, while the fabric is clocked from
-``axil_clk``. The delay from the ``axil_clk`` pin to the fabric's registers is therefore part of the
-941 ps each way. At 941 ps the ``clk`` ports gain 141 ps of setup slack and the ``clk_axil`` ports
-282 ps, since ``clk_axil`` has two ``clk`` periods. In ``func`` the scan ports keep 235 ps at both
-grades, and ``scan_en`` is held at 0 by case analysis.
+At 941 ps the ``clk`` ports gain 141 ps of setup slack and the AXI4-Lite ports 282 ps, since ``clk_axil``
+and ``axil_clk`` have two ``clk`` periods. In ``func`` the scan ports keep 235 ps at both grades, and
+``scan_en`` is held at 0 by case analysis.
 
-In ``shift`` every port but ``scan_en`` has 2.5 ns each way against the 10 ns period. The setup figures
-are of ``flow/timing_classes.tcl`` and ``flow/worst_paths.sh`` on the sign-off folder of the 1.0625 GHz
-grade, with ``irq`` and the resets taken apart in the probe session. The ``shift`` constraints and slacks
-are the same in both sign-off runs.
+In ``shift`` every port but ``scan_en`` has 2.5 ns each way against the 10 ns period, counted from the
+mean ``clk`` arrival at the registers. ``axil_clk`` is a generated clock of ``clk`` there and has no
+budget. The figures are those of the probe session on the sign-off folder of the 1.0625 GHz grade. Its
+``rst_n`` bound (+2,171.7 ps) is the worst setup that ``flow/worst_paths.sh`` found in ``shift``, and the
+worst hold there (+6.0 ps) lies inside the block. The ``shift`` constraints and slacks are the same in
+both sign-off runs.
 
-.. list-table:: Ports in ``shift``, run C2
+.. list-table:: Ports in ``shift``, run A1
    :header-rows: 1
 
    * - Ports
@@ -569,47 +609,43 @@ are the same in both sign-off runs.
      - Hold at FF (ps)
    * - ``s_axis_`` inputs
      - 2.5 ns
-     - +7,136.2
-     - +6.3
+     - +7,130.5
+     - +6.5
    * - ``s_axis_tready``
      - 2.5 ns
-     - +7,150.9
-     - +97.6
+     - +7,172.0
+     - +98.4
    * - ``det_ready``
      - 2.5 ns
-     - +7,234.8
-     - +12.0
+     - +7,234.2
+     - +11.3
    * - ``det_data``, ``det_valid``
      - 2.5 ns
-     - +7,305.1
-     - +37.1
+     - +7,305.9
+     - +37.8
    * - ``s_axil_`` inputs
      - 2.5 ns
-     - +7,028.5
-     - +6.9
+     - +7,035.9
+     - +8.0
    * - ``s_axil_`` outputs
      - 2.5 ns
-     - +7,189.7
-     - +30.8
+     - +7,190.0
+     - +33.9
    * - ``irq``
      - 2.5 ns
-     - +7,241.7
-     - +36.8
-   * - ``axil_clk``, timed as data
-     - 2.5 ns
-     - +2,394.4
-     - +19.4
+     - +7,241.3
+     - +38.4
    * - ``scan_in``
      - 2.5 ns
-     - +7,286.3
-     - +7.2
+     - +7,281.2
+     - +6.1
    * - ``scan_out``
      - 2.5 ns
-     - +7,257.1
-     - +50.8
+     - +7,257.7
+     - +50.9
    * - ``rst_n``, ``s_axil_aresetn``
      - bound of 2.5 ns
-     - +2,176.2, +2,183.0
+     - +2,171.7, +2,178.9
      - not checked
 
 Resets
@@ -659,27 +695,27 @@ to M9 everywhere else over the outline.
 
 Sign-off gives the power at TT on the workload run, which runs ``clk`` at the grade's period:
 
-.. list-table:: Power of one instance, run C2
+.. list-table:: Power of one instance, run A1
    :header-rows: 1
 
    * - Figure (mW)
      - 1.25 GHz
      - 1.0625 GHz
    * - total
-     - 44.67
-     - 38.12
+     - 44.68
+     - 38.13
    * - macros
      - 25.78
      - 22.03
    * - clock network
-     - 5.75
-     - 4.89
+     - 5.77
+     - 4.91
    * - sequential
      - 8.94
      - 7.60
    * - combinational
-     - 4.21
-     - 3.59
+     - 4.19
+     - 3.58
    * - leakage, included above
      - 1.07
      - 1.07
@@ -695,7 +731,7 @@ Of the SoC's static drop budget the block takes at most 2% per rail, 12.6 mV of 
 0.63 V, with ideal supplies at its M9 pins. Sign-off computes the drop at TT with the power above, and
 gives its percentages of the 0.70 V supply:
 
-.. list-table:: Static drop, run C2
+.. list-table:: Static drop, run A1
    :header-rows: 1
 
    * - Rail
@@ -703,15 +739,15 @@ gives its percentages of the 0.70 V supply:
      - 1.0625 GHz
      - Worst place (um)
    * - ``VDD``
-     - 6.57 mV (0.94%)
-     - 5.59 mV (0.80%)
+     - 6.50 mV (0.93%)
+     - 5.53 mV (0.79%)
      - ``clkbuf_1_0_0_clknet_clock_gates_direct`` (67.878, 85.59)
    * - ``VSS``
-     - 7.44 mV (1.06%)
-     - 6.33 mV (0.90%)
+     - 7.48 mV (1.07%)
+     - 6.36 mV (0.91%)
      - ``clock_gates_deep_leaf_2`` (133.974, 93.96)
 
-The worst drop, 7.44 mV at 1.25 GHz, is 59% of the block's 12.6 mV. The drop of the SoC grid from its
+The worst drop, 7.48 mV at 1.25 GHz, is 59% of the block's 12.6 mV. The drop of the SoC grid from its
 supply to the M9 pins adds to the block's and must fit in the rest of the SoC budget, with the current
 of both instances.
 
@@ -747,7 +783,7 @@ balanced in length. The SRAMs have no test logic and are on no chain.
   constraints, and no test patterns were generated.
 - ``scan_en`` must be 0 in functional operation.
 - Every scan flop (SDFH) has only a QN output, so the data inverts at each flop. Whether a chain inverts
-  from end to end is given in ``ifg_scan_chains.txt``, with the chain lengths. In run C2 the chains hold
+  from end to end is given in ``ifg_scan_chains.txt``, with the chain lengths. In run A1 the chains hold
   1,156 or 1,157 flops (9,252 in all), and chains 0, 1, 3 and 5 invert.
 - The order of the flops is that of the ``SI`` connections in ``ifg.v``. Each chain runs north through
   the west half of its strip of the core and back south through the east half, and the clock tree stage
@@ -755,7 +791,7 @@ balanced in length. The SRAMs have no test logic and are on no chain.
   stage of a reset synchronizer always follows its first.
 
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the final netlist and
-compares it at ``scan_out``. It passes on all eight chains of run C2.
+compares it at ``scan_out``. It passes on all eight chains of run A1.
 
 What rests on the SRAM views
 ----------------------------
@@ -785,21 +821,19 @@ interference gate*, section "Known weaknesses"):
   flagged but not masked.
 - A seeding pixel that holds a foreign chirp loads it into the floor.
 
-The layout of run C2 has these weaknesses, which no sign-off check fails:
+The layout of run A1 has these weaknesses, which no sign-off check fails:
 
-- Hold at FF has 5.6 ps of margin in ``func`` (``s_axis_tdata[108]`` to its input register) and 6.0 ps in
-  ``shift``, 0.6 ps above the 5 ps kept for flat timing at the parent. Timing of the block inside a
-  larger design, with its views or flat, can read a few picoseconds worse.
-- At 1.25 GHz setup at SS has 12.4 ps of margin inside the block, on the noise floor's write-back merge.
-  Every port has more than 60 ps at that grade.
-- The clock pins of the two clock gates of ``u_track_update`` see 65.4 and 64.8 ps of slew at TT against
-  the 60 ps that our clock check holds (68.5 and 67.9 ps at SS), behind trunk taps that stand 180 um
-  away. Sign-off holds register clock pins to 60 ps and does not count a clock gate's. The miss is
-  listed (``clock_gate_slew``).
-- ``clk`` skew with the SRAMs is 69.1 ps at SS, 10.9 ps under the 80 ps target.
+- Hold at FF has 6.0 ps of margin in ``func`` and in ``shift`` (``u_rank_network/list_bins[31]`` to
+  ``u_rank_network/up_bins[64]`` in both), 1.0 ps above the 5 ps kept for flat timing at the parent.
+  Timing of the block inside a larger design, with its views or flat, can read a few picoseconds worse.
+  The ports keep at least 6.4 ps in ``func`` and 6.1 ps in ``shift``, both on ``scan_in``.
+- At 1.25 GHz setup at SS has 14.8 ps of margin inside the block, from ``u_stream_in/beat_valid`` to the
+  clock gate of bank 0's low SRAM (``u_spectrum_buffer/u_bank0/u_low_gate``). Every port has more than
+  50 ps at that grade.
+- ``clk`` skew with the SRAMs is 70.8 ps at SS, 9.2 ps under the 80 ps target.
 - The SRAM power and so the block's total rest on the kit's typical-only SRAM views and on the macro
   powers of the specification's limits.
-- The timing models hold the figures of an ideal ``clk`` edge, 5.4 ps early at SS (see "Timing models").
+- The timing models hold the figures of an ideal ``clk`` edge, 5.1 ps early at SS (see "Timing models").
 - Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 windows), not on the whole die.
 - With several corners loaded in one OpenSTA session, ``clk_axil`` takes the other corner's latency up to
   its gate, so paths between ``clk`` and ``clk_axil`` can show hold misses that a session of one corner
