@@ -291,7 +291,7 @@ record is *Closure at the frozen outline* in ``runs/``.
        FF, so input hold and output setup read that much better through the model.
      - low
      - None in the model, which has no ``clk`` transition index. The integration notes give the
-       figures as a margin for the parent, 5.4, 3.6 and 2.7 ps on run C2's layout.
+       figures as a margin for the parent, 5.1, 3.4 and 2.5 ps on run C4's layout.
      - views run V1 (a probe of the driver), not the check
    * - L16
      - Plateaus measured while a chirp's learning bit was set formed tracks, which could mask targets for
@@ -304,6 +304,18 @@ record is *Closure at the frozen outline* in ``runs/``.
        by the layout ECO, which moves one input pin (*Release 1.1* in ``runs/``).
      - bench runs ``learning`` and ``floor``, which fail on release 1.0.1's RTL (``make bench-1.0.1``);
        sign-off of release 1.1
+   * - L17
+     - The AXI4-Lite budgets counted from the mean ``clk_axil`` arrival at the register file, while the
+       fabric launches and samples them on ``axil_clk``. ``shift`` timed the ``axil_clk`` port as data,
+       so the tree delayed the forwarded edge to 45 ps after the ``clk`` registers' mean. In release 2.0
+       that edge left 38 to 47 ps after the budgets' reference at FF, and the ``s_axil_`` outputs kept
+       about 0 ps of hold against it (from run C2's tables, not timed). Timed against ``axil_clk``, the
+       routed layout of the previous flow missed output hold by 6.2 ps on ``s_axil_rdata[19]``.
+     - high
+     - In ``func`` the budgets count from ``axil_clk`` at its pin, in ``shift`` ``axil_clk`` is a
+       generated clock, and the tree stage keeps the forwarded edge within 12 ps of the ``clk_axil``
+       registers' mean at SS (*Forwarded AXI4-Lite clock* in ``runs/``).
+     - sign-off of run C4 (``output_hold/func/FF``)
 
 Review of SRAM clock gating
 ---------------------------
@@ -525,6 +537,8 @@ These weaknesses of the layout remain, and no sign-off check fails them:
 - Release 2.0 candidate only: the ``s_axis_`` capturing registers get the clock about 40 ps before the
   registers' mean arrival, from which the port budget counts, and the ``clk_axil`` registers are the
   earliest sinks of ``clk`` at every corner.
+- Release 2.0 only: the ``s_axil_`` outputs keep about 0 ps of hold at the fabric against the
+  ``axil_clk`` edge at the pin (row L17).
 - Release 2.0 candidate only: one control mutant (``difference_valid`` inverted) survives every bench,
   and two more are caught only by the extra bench, which sign-off does not count at a release.
 - Releases 1.0.1 and 1.1 only: hold at FF keeps 5.8 ps of margin in ``func`` and 1.4 ps in ``shift``
@@ -545,7 +559,7 @@ These weaknesses of the layout remain, and no sign-off check fails them:
   to the 0.048 um track, and on the north edge a floating-point quotient just below four tracks gave
   three. The specification now gives the built pitch (0.240, 0.144 and 1.056 um). The pins route
   without violation.
-- The timing models hold the figures of an ideal ``clk`` edge, 5.4 ps early at SS against the SDC's
-  driver on run C2's layout (row L15).
+- The timing models hold the figures of an ideal ``clk`` edge, 5.1 ps early at SS against the SDC's
+  driver on run C4's layout (row L15).
 - Paths through the SRAMs use their typical-only views at every corner, so their slack is an estimate.
 - Sign-off's DRC deck runs on a sample of the die's windows (75 of 374 in run S1), not on the whole die.

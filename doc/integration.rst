@@ -8,29 +8,29 @@ fallback median never reaches across instances, so channel 0 and channel 63 of a
 neighbour each. Behaviour at the ports and registers is specified in *Interface of the spectral
 interference gate*, and the design in *Specification of the spectral interference gate*.
 
-These notes describe the layout of run A1 on the mainline, which runs the block at 1.25 GHz or at
+These notes describe the layout of run C4 on the mainline, which runs the block at 1.25 GHz or at
 1.0625 GHz from one layout and is signed off at both grades. It is not a release. The latest release is
 release 2.0 (commit 5278695, run C2), and what a parent sees change from it is listed under "Changes from
-release 2.0". A1 keeps release 2.0's RTL, outline and pin file, but ``make check-lef-pins`` has not been
+release 2.0". C4 keeps release 2.0's RTL, outline and pin file, but ``make check-lef-pins`` has not been
 run on its abstract, so its pins have not been compared with those of release 2.0's abstract. The
 outline is 216.648 by 162.540 um. The final layout holds 45,610 placed standard cells (7,216.9 um2) and
 seven SRAM macros (9,123.192 um2).
 
-Run A1 is ``make signoff`` on an empty build folder, with the layout stages of commit 475a757 and the
+Run C4 is ``make signoff`` on an empty build folder, with the layout stages of commit 475a757 and the
 scripts that write the views and the path excerpts of commit 0db29e0, which changed no layout stage
 since. It ended in ``SIGNOFF PASS`` at both grades (28 passed each), and our own checks gave 6 passed and
 one listed miss (utilization 45.68% at the floorplan). Every figure of the layout in these notes comes
-from A1 and the views that ``make views`` wrote from it, unless the text names release 2.0 (run C2) or an
+from C4 and the views that ``make views`` wrote from it, unless the text names release 2.0 (run C2) or an
 earlier release.
 
-The clock figures come from ``make check-clock`` in A1's ``make signoff`` and from sign-off's reports,
-and the port figures of the data interfaces from ``flow/worst_paths.sh`` on A1's two sign-off folders.
+The clock figures come from ``make check-clock`` in C4's ``make signoff`` and from sign-off's reports,
+and the port figures of the data interfaces from ``flow/worst_paths.sh`` on C4's two sign-off folders.
 Where a table needs a port group that the script does not separate (the reset pins, the scan ports, every
 port in ``shift``) or the effect of the edge at the ``clk`` pin, a probe session of ours, not committed,
 timed the final database and sign-off's extraction with sign-off's settings (``flow/signoff_session.tcl``,
 four threads). For the data ports it gave the same figures as ``flow/worst_paths.sh``. No parent has been
 timed with the views, at either grade, and no release run (``signoff run --release``) has been made on
-A1.
+C4.
 
 Speed grades
 ------------
@@ -43,7 +43,7 @@ every setup path.
 .. list-table::
    :header-rows: 1
 
-   * - Run A1
+   * - Run C4
      - 1.25 GHz
      - 1.0625 GHz
    * - ``clk`` period
@@ -81,7 +81,7 @@ together with ``ifg_shift.sdc`` for scan.
 Changes from release 2.0
 ------------------------
 
-A parent built for release 2.0 takes A1's views with no change to its floorplan, its routing to the pins
+A parent built for release 2.0 takes C4's views with no change to its floorplan, its routing to the pins
 or its supply grid, but it must time the AXI4-Lite interface from the new ``axil_clk`` edge.
 
 - The AXI4-Lite budgets (the ``s_axil_`` pins and ``irq``, 941 ps maximum and 0 ps minimum each way) count
@@ -176,13 +176,13 @@ Hand-off views
      - kept in the repository: each pin's edge and its order along the edge, from which
        ``flow/floorplan.tcl`` places the pins
 
-The checks of the views against A1's layout pass:
+The checks of the views against C4's layout pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result on A1's views
+     - Result on C4's views
    * - ``make check-views``, Liberty against flat timing of the final netlist at SS, TT and FF
      - pass, worst 0.06 ps (SS), 0.03 ps (TT), 0.02 ps (FF)
    * - ``make check-views``, abstract against the DEF and the pin order, netlist against the layout and
@@ -191,7 +191,7 @@ The checks of the views against A1's layout pass:
    * - ``make check-handoff``, each grade's hand-off SDC against sign-off's worst slacks
      - pass, 16 of 16 within 1 ps at both grades (worst 0.33 ps, setup at FF)
 
-``make check-views-selftest`` has not been run on A1's views.
+``make check-views-selftest`` has not been run on C4's views.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -221,7 +221,7 @@ pin (an edge of 13.0 ps at SS, 9.3 ps at TT and 7.4 ps at FF at the input of the
 ``clock_trunk_0``), every clock arrival inside the block is later than the model says, by 5.1 ps at SS,
 3.4 ps at TT and 2.5 ps at FF at that buffer's output (late arrival, without derates, as the model's delay
 arcs). The late arrivals at ``det_data[5]``, ``s_axil_rdata[0]`` and ``axil_clk`` move by the same amount
-within 0.05 ps, and their early arrivals by 4.5, 3.0 and 2.3 ps (probe session on A1). Hold of the inputs
+within 0.05 ps, and their early arrivals by 4.5, 3.0 and 2.3 ps (probe session on C4). Hold of the inputs
 and setup of the outputs therefore read that much better through the model than flat. A parent with a
 slower edge at the pin must allow more.
 
@@ -251,7 +251,7 @@ The ports beyond the data interfaces are carried as follows.
 - ``scan_in`` and ``scan_out`` have the arcs of ``func``. In ``shift`` the parent uses the same arcs under
   its own shift constraints (``scan_en`` at 1, ``clk`` at 100 MHz). Flat timing in ``shift`` agreed with
   them within 0.02 ps on the layout of release 1.0 (views run V1), where 6 of the 16 arcs of each kind
-  had no path, so they only add checks. That comparison has not been made on A1. The model has no other
+  had no path, so they only add checks. That comparison has not been made on C4. The model has no other
   shift arcs.
 - ``scan_en`` has no arc. It is held at 0 in ``func`` and at 1 in ``shift``, and neither the block's
   sign-off nor the model times a change of it. The parent must set it by case analysis in each mode and
@@ -354,7 +354,7 @@ output ``axil_clk``. The clock tree stage adds delay buffers in front of the por
 within half a delay buffer of the mean arrival at the 124 ``clk_axil`` registers, as estimated at SS
 after placement, because the AXI4-Lite budgets count from the ``axil_clk`` edge at the pin. The outputs
 then keep their clock-to-output delay as hold margin at the fabric, and the inputs the delay of their own
-paths. In A1's final layout the pin's edge, with the SDC's driver at ``clk``, lies within 5 ps of that
+paths. In C4's final layout the pin's edge, with the SDC's driver at ``clk``, lies within 5 ps of that
 mean at every corner (probe session). Both clocks come from the one ``clk`` pin and are synchronous. The
 block has no asynchronous clock domain.
 
@@ -380,7 +380,7 @@ to a rising edge at the ``axil_clk`` pin, early and late, without derates and wi
 it. The timing model of each corner carries the late figure within 0.05 ps (226.60 ps at SS, 183.82 ps
 at TT, 162.28 ps at FF, at 5 fF). None of these figures depends on the grade.
 
-.. list-table:: Clocks of run A1
+.. list-table:: Clocks of run C4
    :header-rows: 1
 
    * - Figure (ps)
@@ -504,11 +504,11 @@ edge of ``axil_clk`` at the block's pin, with which the fabric launches and samp
   figure, and the delay of the wire from the block's pin counts for it. The same clock delay adds to the
   941 ps for setup.
 
-The data ports' figures are those of ``flow/worst_paths.sh`` on A1's two sign-off folders, and the scan
+The data ports' figures are those of ``flow/worst_paths.sh`` on C4's two sign-off folders, and the scan
 ports and resets come from the probe session. Hold does not depend on the grade, and both sign-off runs
 give the same hold slacks.
 
-.. list-table:: Ports in ``func``, run A1
+.. list-table:: Ports in ``func``, run C4
    :header-rows: 1
 
    * - Ports
@@ -600,7 +600,7 @@ budget. The figures are those of the probe session on the sign-off folder of the
 worst hold there (+6.0 ps) lies inside the block. The ``shift`` constraints and slacks are the same in
 both sign-off runs.
 
-.. list-table:: Ports in ``shift``, run A1
+.. list-table:: Ports in ``shift``, run C4
    :header-rows: 1
 
    * - Ports
@@ -695,7 +695,7 @@ to M9 everywhere else over the outline.
 
 Sign-off gives the power at TT on the workload run, which runs ``clk`` at the grade's period:
 
-.. list-table:: Power of one instance, run A1
+.. list-table:: Power of one instance, run C4
    :header-rows: 1
 
    * - Figure (mW)
@@ -731,7 +731,7 @@ Of the SoC's static drop budget the block takes at most 2% per rail, 12.6 mV of 
 0.63 V, with ideal supplies at its M9 pins. Sign-off computes the drop at TT with the power above, and
 gives its percentages of the 0.70 V supply:
 
-.. list-table:: Static drop, run A1
+.. list-table:: Static drop, run C4
    :header-rows: 1
 
    * - Rail
@@ -783,7 +783,7 @@ balanced in length. The SRAMs have no test logic and are on no chain.
   constraints, and no test patterns were generated.
 - ``scan_en`` must be 0 in functional operation.
 - Every scan flop (SDFH) has only a QN output, so the data inverts at each flop. Whether a chain inverts
-  from end to end is given in ``ifg_scan_chains.txt``, with the chain lengths. In run A1 the chains hold
+  from end to end is given in ``ifg_scan_chains.txt``, with the chain lengths. In run C4 the chains hold
   1,156 or 1,157 flops (9,252 in all), and chains 0, 1, 3 and 5 invert.
 - The order of the flops is that of the ``SI`` connections in ``ifg.v``. Each chain runs north through
   the west half of its strip of the core and back south through the east half, and the clock tree stage
@@ -791,7 +791,7 @@ balanced in length. The SRAMs have no test logic and are on no chain.
   stage of a reset synchronizer always follows its first.
 
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the final netlist and
-compares it at ``scan_out``. It passes on all eight chains of run A1.
+compares it at ``scan_out``. It passes on all eight chains of run C4.
 
 What rests on the SRAM views
 ----------------------------
@@ -821,7 +821,7 @@ interference gate*, section "Known weaknesses"):
   flagged but not masked.
 - A seeding pixel that holds a foreign chirp loads it into the floor.
 
-The layout of run A1 has these weaknesses, which no sign-off check fails:
+The layout of run C4 has these weaknesses, which no sign-off check fails:
 
 - Hold at FF has 6.0 ps of margin in ``func`` and in ``shift`` (``u_rank_network/list_bins[31]`` to
   ``u_rank_network/up_bins[64]`` in both), 1.0 ps above the 5 ps kept for flat timing at the parent.

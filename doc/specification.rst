@@ -340,7 +340,7 @@ A phase register on ``clk`` toggles every cycle and enables the gate. ``clk_axil
 the gate output with edges 1, 2 and 5 of ``clk``, so it is high for half a ``clk`` period. ``axil_clk``
 is a generated clock on its output port. The fabric launches and samples the AXI4-Lite signals on
 ``axil_clk``, so their budgets count from the ``axil_clk`` edge at its pin. The ``axil_clk`` buffer hangs
-on the register file's subtree and leaves with the mean edge of the ``clk_axil`` registers, so the
+on the net behind the ``clk_axil`` gate and leaves with the mean edge of the ``clk_axil`` registers, so the
 outputs keep their clock-to-output delay as hold at the fabric. The two
 internal clocks are synchronous. Every path between them has one ``clk`` period, is timed as an
 ordinary path and needs no synchronizer or exception.
@@ -426,7 +426,7 @@ ports".
    * - ``s_axil_`` with ``s_axil_aresetn``, ``irq``, ``axil_clk``
      - 101
      - north
-     - ``clk_axil``, forwarded as ``axil_clk``
+     - ``axil_clk`` at its pin, registered on ``clk_axil``
      - 941 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
@@ -566,8 +566,8 @@ LEF's width table (0.16 um) or the default width at double spacing. The tree is 
   the tree.
 - The ``clk_axil`` gate is fed from an early tap of the trunk and drives its own subtree, balanced to land
   at the ``clk`` latency, so that ``clk_axil`` stays under its cap and paths between the clocks see
-  little skew. The ``axil_clk`` buffer is on that subtree beside the register file, close to the north
-  pins, and is delayed to the mean arrival of the ``clk_axil`` registers at SS.
+  little skew. The ``axil_clk`` buffer hangs on the net behind that gate, close to the north pins, and
+  is delayed to the mean arrival of the ``clk_axil`` registers at SS.
 - The port registers of each interface are placed at their edge and balanced within one subtree, because
   port budgets count from the mean clock arrival at those registers, or for AXI4-Lite from the
   ``axil_clk`` pin.

@@ -5,7 +5,7 @@ One row a run that decided something. Placement figures are at the slow corner i
 clocks; every figure that crosses an SRAM rests on its typical-only view and is an estimate. Overflow and
 DRC counts are from routed databases. The records are ``function.rst``, ``placement.rst``, ``closure.rst``,
 ``clock_tree.rst``, ``signoff.rst``, ``release_1_1.rst``, ``power_recovery.rst``, ``release_1_2.rst``,
-``clock_tree_2_0.rst`` and ``release_2_0.rst``. From release 2.0 on, WNS is at the 1.25 GHz grade (800 ps)
+``clock_tree_2_0.rst``, ``release_2_0.rst`` and ``forwarded_clock.rst``. From release 2.0 on, WNS is at the 1.25 GHz grade (800 ps)
 unless a row says otherwise. The commit is that of the RTL and cases; runs P1 to P3 used flow scripts that were
 committed later, in their state of the time, and P4 ran on the committed flow of its commit.
 
@@ -469,3 +469,23 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - 0
      - 7,219
      - SIGNOFF PASS at both grades, 28 passed each; gate clock pins 33.3 ps at TT; not a release (``clock_tree_2_0.rst``)
+   * - C3b C3's flow rebuilt, empty build folder
+     - 47e3fe3
+     - routed (``6_final``), timed with the constraints of 0db29e0
+     - +136.6 (SS, 941 ps)
+     - 0
+     - -6.2 (FF, ``func``, ``s_axil_rdata[19]`` against ``axil_clk``)
+     - 0
+     - 0
+     -
+     - SIGNOFF FAIL on ``--only timing``: AXI4-Lite output hold against the forwarded clock, and the misses that the ECO stages mend (``forwarded_clock.rst``)
+   * - C4 AXI4-Lite budgets from the ``axil_clk`` pin, empty build folder
+     - 475a757 (views and excerpts of 0db29e0)
+     - sign-off at both grades, views
+     - +14.8 (SS, 800 ps); +155.8 (SS, 941 ps)
+     - 0
+     - +6.0 (FF, ``func``), +6.0 (``shift``)
+     - 0
+     - 0
+     - 7,217
+     - SIGNOFF PASS at both grades, 28 passed each; ``s_axil_`` output hold +42.0 ps at FF against ``axil_clk``; own checks 6 passed, 1 listed miss; view checks pass; not a release (``forwarded_clock.rst``)

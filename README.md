@@ -7,9 +7,9 @@ velocity detections. It is hardened on ASAP7 as one flat macro with seven SRAMs.
 1.25 GHz grade on release 1.2's outline and pins, and one layout is signed off at 1.25 GHz and at
 1.0625 GHz.
 
-![Routed ifg, release 2.0](doc/images/ifg_routed.png)
+![Routed ifg, run C4](doc/images/ifg_routed.png)
 
-Release 2.0's first full layout, the final database of run C2 (`make picture`, supply straps hidden):
+The mainline's layout, the final database of run C4 (`make picture`, supply straps hidden):
 the SRAM band along the north edge, the logic below it in data-flow order. `doc/images/ifg_clock.png`
 shows its clock nets.
 
@@ -22,10 +22,16 @@ databases equal to those of run C2. The views pass their checks and their self-t
 runs of both configurations gave `SIGNOFF PASS` with 29 passed. CI passed from a fresh clone of 5278695.
 Two checks of our own miss and are listed in `signoff/pending`. Utilization at the floorplan is 45.68%
 against 46% on the fixed outline, and two clock gates see 65.4 ps of clock slew at TT against 60 ps. The
-flow after the release fixes the gate slew at its cause in the tree: run C3 signs off at both grades
-with 33.3 ps at the gates and +26.5 ps of setup at 800 ps (`runs/clock_tree_2_0.rst`). C3 is not a
-release, and `runs/signoff.csv` now holds its record.
-`runs/release_2_0.rst` has the runs.
+flow after the release fixes the gate slew at its cause in the tree (`runs/clock_tree_2_0.rst`), and
+times the AXI4-Lite ports against the forwarded `axil_clk` at its pin, the edge with which the fabric
+launches and samples them. Release 2.0 times them against the register file's edge, 38 to 47 ps ahead
+of `axil_clk` at FF, so its `s_axil_` outputs keep about 0 ps of hold against `axil_clk` (derived from
+run C2's figures, not timed). Run C4 built the mainline from an empty build folder and signs off at both
+grades, with the `s_axil_` outputs at +42.0 ps of hold at FF against the `axil_clk` pin, `irq` at +46.5
+ps and the inputs at +16.6 ps, and with +14.8 ps of setup at 800 ps (`runs/forwarded_clock.rst`). C4 is
+not a release, and `runs/signoff.csv` holds its record. `doc/integration.rst` describes C4's layout and
+views.
+`runs/release_2_0.rst` has the release's runs.
 
 **RTL freeze**: release 2.0's RTL is frozen at commit f11a0f7, the last change to `rtl/` and
 `design.json`, with the outline of release 1.0: die 216.648 x 162.540 um (35,213.97 um2), core
