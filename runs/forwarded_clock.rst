@@ -150,3 +150,6 @@ of sign-off's at 1062mhz 1250mhz``. The AXI4-Lite budgets in the ``func`` hand-o
 ``axil_clk`` and no reference pin. ``make check-views-selftest``, ``make check-lef-pins``, the release
 runs of both configurations and a clean-checkout rebuild at a release commit were not run, so C4 is not a
 release.
+
+The CI script from a fresh clone of df96bd9 with an empty ``HOME`` ended in ``11 passed, 1 listed
+misses, 0 failed`` and exit 0 in 1,087 s, while C3b's ECO stages ran beside it.
