@@ -191,7 +191,7 @@ The checks of the views against C4's layout pass:
    * - ``make check-handoff``, each grade's hand-off SDC against sign-off's worst slacks
      - pass, 16 of 16 within 1 ps at both grades (worst 0.33 ps, setup at FF)
 
-``make check-views-selftest`` has not been run on C4's views.
+``make check-views-selftest`` damaged C4's views in 18 ways, and each damaged view failed its check.
 
 Timing models
 ~~~~~~~~~~~~~

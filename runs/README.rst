@@ -471,14 +471,14 @@ less 9,123.192 um2, rounded to whole um2 as the tool printed it. They still hold
      - SIGNOFF PASS at both grades, 28 passed each; gate clock pins 33.3 ps at TT; not a release (``clock_tree_2_0.rst``)
    * - C3b C3's flow rebuilt, empty build folder
      - 47e3fe3
-     - routed (``6_final``), timed with the constraints of 0db29e0
-     - +136.6 (SS, 941 ps)
+     - final database, timed with the constraints of 0db29e0
+     - +167.5 (SS, 941 ps)
      - 0
-     - -6.2 (FF, ``func``, ``s_axil_rdata[19]`` against ``axil_clk``)
+     - -6.2 (FF, ``func``, ``s_axil_rdata[19]`` against ``axil_clk``), +5.2 (``shift``)
      - 0
      - 0
      -
-     - SIGNOFF FAIL on ``--only timing``: AXI4-Lite output hold against the forwarded clock, and the misses that the ECO stages mend (``forwarded_clock.rst``)
+     - SIGNOFF FAIL on ``--only timing``, slack alone: AXI4-Lite output hold against the forwarded clock, 12 of 97 outputs (``forwarded_clock.rst``)
    * - C4 AXI4-Lite budgets from the ``axil_clk`` pin, empty build folder
      - 475a757 (views and excerpts of 0db29e0)
      - sign-off at both grades, views

@@ -40,9 +40,10 @@ Run C4
 
 Run C4 built 475a757 in a clone of its own on an empty build folder, on eight threads, with ``make
 cts`` and then ``make signoff``. Run C3b rebuilt the previous mainline (47e3fe3, the flow of run C3) the
-same way in another clone. C3's own stages through placement came from C2's build folder, and whether
-C3b equals C3 was not checked. The two placed databases (``4_place.odb``) are equal byte for byte, since the
-clocks are ideal before the tree and both constraint sets then time the ports alike. The tree stage
+same way in another clone. C3's own stages through placement came from C2's build folder, and its
+databases are no longer on the machine, so C3b was compared with C3's record only (below). The placed
+databases of C3b and C4 (``4_place.odb``) are equal byte for byte, since the clocks are ideal before the
+tree and both constraint sets then time the ports alike. The tree stage
 printed::
 
     CTS axil_clk port at 262.7 ps against 283.0, the mean of 124 clk_axil registers
@@ -68,37 +69,38 @@ session of both corners. The ECO stages added 17 and 25 cells. ``make signoff`` 
 Sign-off's ``clocks`` check held the 63 ``clk_axil`` port registers within 11.0 ps of their mean at SS
 (limit 94.1 ps). ``flow/worst_paths.sh`` on both sign-off folders gave the port groups below.
 
-To see the fault on a layout of the previous flow, ``signoff run --only timing`` of both
-configurations' constraints at 0db29e0 timed C3b's routed database (``6_final``, before its ECO
-stages), and ``flow/worst_paths.sh`` read that run. It ended in ``SIGNOFF FAIL``::
+To see the fault on a layout of the previous flow, ``signoff run --only timing`` with the constraints
+of 0db29e0 timed C3b's final database (``8_hold``) at 1.0625 GHz, and ``flow/worst_paths.sh`` read that
+run. Its setup at SS (+167.5 ps) and its hold in ``shift`` (+5.2 ps) equal C3's record. It ended in
+``SIGNOFF FAIL`` on slack alone::
 
-    fail output_hold/func/FF: -0.006202 ns (at least 0), u_axil_regs/s_axil_rdata[19]$_SDFF_PN0_/QN to s_axil_rdata[19]; 12 of 97 endpoints miss, by 0.04056 ns in all
+    fail output_hold/func/FF: -0.006207 ns (at least 0), u_axil_regs/s_axil_rdata[19]$_SDFF_PN0_/QN to s_axil_rdata[19]; 12 of 97 endpoints miss, by 0.04059 ns in all
 
-Its other misses (one SRAM address hold at -1.25 ps and eight slews on the noise floor) are those that
-the ECO stages mend on every layout. The figures at 941 ps:
+The same timing of C3b's routed database before its ECO stages (``6_final``) gave -6.2 ps on the same
+output. The figures at 941 ps:
 
 .. list-table:: AXI4-Lite ports against ``axil_clk`` at its pin
    :header-rows: 1
 
    * - Figure (ps)
-     - C3b, ``6_final``
-     - C4, final
+     - C3b
+     - C4
    * - ``axil_clk`` at the pin at FF, late with derates
-     - 219.0
+     - 219.7
      - 173.1
    * - mean ``clk_axil`` arrival at the registers at FF
-     - 159.6
+     - 160.2
      - 161.5
    * - hold at FF, ``s_axil_`` outputs, ``irq``, inputs
-     - -6.2, +3.8, +53.0
+     - -6.2, +3.7, +54.1
      - +42.0, +46.5, +16.6
    * - setup at SS at 941 ps, ``s_axil_`` inputs, outputs, ``irq``
-     - +444.2, +646.1, +694.2
+     - +444.2, +647.5, +695.7
      - +523.0, +585.1, +636.4
 
 In C4 ``axil_clk`` rises 215.4 to 226.6 ps after ``clk`` at SS and 154.4 to 162.3 ps at FF, early and
 late without derates (``make check-views``), against release 2.0's 278.5 to 291.4 and 194.0 to 202.4 ps.
-The inputs lose 36 ps of hold, since the edge from which they count moved that much earlier, and keep
+The inputs lose 37.5 ps of hold, since the edge from which they count moved that much earlier, and keep
 11.6 ps above the 5 ps kept for the parent.
 
 .. list-table:: Run C3 against run C4
@@ -147,9 +149,9 @@ Views and checks
 ``make views`` wrote C4's views from the final database. ``make check-views`` gave 81 lines that pass and
 none that fails, and ``make check-handoff`` ended in ``HANDOFF SDC PASS: 16 of 16 worst slacks within 1 ps
 of sign-off's at 1062mhz 1250mhz``. The AXI4-Lite budgets in the ``func`` hand-off SDCs name
-``axil_clk`` and no reference pin. ``make check-views-selftest``, ``make check-lef-pins``, the release
-runs of both configurations and a clean-checkout rebuild at a release commit were not run, so C4 is not a
-release.
+``axil_clk`` and no reference pin. ``make check-views-selftest`` on C4's views ended in ``18 of 18 cases
+fail as expected``. ``make check-lef-pins``, the release runs of both configurations and a
+clean-checkout rebuild at a release commit were not run, so C4 is not a release.
 
 The CI script from a fresh clone of df96bd9 with an empty ``HOME`` ended in ``11 passed, 1 listed
 misses, 0 failed`` and exit 0 in 1,087 s, while C3b's ECO stages ran beside it.
