@@ -26,7 +26,8 @@ flow after the release fixes the gate slew at its cause in the tree (`runs/clock
 times the AXI4-Lite ports against the forwarded `axil_clk` at its pin, the edge with which the fabric
 launches and samples them. Release 2.0 times them against the register file's edge, 38 to 47 ps ahead
 of `axil_clk` at FF, so its `s_axil_` outputs keep about 0 ps of hold against `axil_clk` (derived from
-run C2's figures, not timed). Run C4 built the mainline from an empty build folder and signs off at both
+run C2's figures, not timed). Timed against `axil_clk`, run C3's flow rebuilt (run C3b) misses output
+hold by 6.2 ps. Run C4 built the mainline from an empty build folder and signs off at both
 grades, with the `s_axil_` outputs at +42.0 ps of hold at FF against the `axil_clk` pin, `irq` at +46.5
 ps and the inputs at +16.6 ps, and with +14.8 ps of setup at 800 ps (`runs/forwarded_clock.rst`). C4 is
 not a release, and `runs/signoff.csv` holds its record. `doc/integration.rst` describes C4's layout and
