@@ -307,10 +307,13 @@ record is *Closure at the frozen outline* in ``runs/``.
    * - L17
      - The AXI4-Lite budgets counted from the mean ``clk_axil`` arrival at the register file, while the
        fabric launches and samples them on ``axil_clk``. ``shift`` timed the ``axil_clk`` port as data,
-       so the tree delayed the forwarded edge to 45 ps after the ``clk`` registers' mean. In release 2.0
-       that edge left 38 to 47 ps after the budgets' reference at FF, and the ``s_axil_`` outputs kept
-       about 0 ps of hold against it (from run C2's tables, not timed). Timed against ``axil_clk``, the
-       routed layout of the previous flow missed output hold by 6.2 ps on ``s_axil_rdata[19]``.
+       so the tree delayed the forwarded edge after the ``clk`` registers' mean, by 30 ps in releases
+       1.0.1 and 1.1 and by 45 ps from release 1.2. At FF that edge left 40 to 48 ps after the budgets'
+       reference in release 1.2 and 38 to 47 ps in release 2.0, and the ``s_axil_`` outputs kept about
+       -2.9 and -0.3 ps of hold against it (from the releases' tables, not timed; *Releases of the
+       spectral interference gate*, "Release 2.0" and "Release 1.2"). Releases 1.0.1 and 1.1 keep about
+       +12.8 ps. Timed against ``axil_clk``, the routed layout of the flow after release 2.0 missed
+       output hold by 6.2 ps on ``s_axil_rdata[19]``.
      - high
      - In ``func`` the budgets count from ``axil_clk`` at its pin, in ``shift`` ``axil_clk`` is a
        generated clock, and the tree stage keeps the forwarded edge within 12 ps of the ``clk_axil``
@@ -537,8 +540,8 @@ These weaknesses of the layout remain, and no sign-off check fails them:
 - Release 2.0 candidate only: the ``s_axis_`` capturing registers get the clock about 40 ps before the
   registers' mean arrival, from which the port budget counts, and the ``clk_axil`` registers are the
   earliest sinks of ``clk`` at every corner.
-- Release 2.0 only: the ``s_axil_`` outputs keep about 0 ps of hold at the fabric against the
-  ``axil_clk`` edge at the pin (row L17).
+- Releases 1.2 and 2.0: the ``s_axil_`` outputs keep about -2.9 and -0.3 ps of hold at FF at the fabric
+  against the ``axil_clk`` edge at the pin, derived from the releases' tables and not timed (row L17).
 - Release 2.0 candidate only: one control mutant (``difference_valid`` inverted) survives every bench,
   and two more are caught only by the extra bench, which sign-off does not count at a release.
 - Releases 1.0.1 and 1.1 only: hold at FF keeps 5.8 ps of margin in ``func`` and 1.4 ps in ``shift``

@@ -87,7 +87,9 @@ or its supply grid, but it must time the AXI4-Lite interface from the new ``axil
 - The AXI4-Lite budgets (the ``s_axil_`` pins and ``irq``, 941 ps maximum and 0 ps minimum each way) count
   from the rising edge of ``axil_clk`` at the block's pin, with which the fabric launches and samples
   them. In release 2.0 they counted from the mean ``clk_axil`` arrival at a reference register of the
-  register file, and no check related them to the ``axil_clk`` edge. The hand-off SDCs give these budgets
+  register file, and no check related them to the ``axil_clk`` edge, against which its ``s_axil_``
+  outputs keep about -0.3 ps of hold at FF, derived and not timed (*Releases of the spectral interference
+  gate*, "Release 2.0"). The hand-off SDCs give these budgets
   against the generated clock ``axil_clk`` and name no reference pin for them (see "Port budgets").
 - ``axil_clk`` leaves with the mean arrival at the ``clk_axil`` registers and rises 215.4 to 226.6 ps
   after ``clk`` at SS (release 2.0: 278.5 to 291.4 ps, 45 ps after the mean of the ``clk`` registers).

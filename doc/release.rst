@@ -46,6 +46,19 @@ Known weaknesses:
 - One control mutant survives the bench (``difference_valid`` inverted). It is argued equivalent at the
   ports, not proven (*Verification plan of the spectral interference gate*, "Mutant 96"). Two more are
   caught only by the extra bench, which sign-off does not count at a release.
+- The ``s_axil_`` outputs keep about -0.3 ps of hold at FF against the ``axil_clk`` edge at the pin, with
+  which the fabric launches and samples them, against at least 0 with 5 ps kept for the parent. Their
+  budgets count from the ``clk_axil`` arrival at a reference register of the register file, the one
+  nearest the registers' mean of 155.8 ps after ``clk`` at FF, and the tree delays ``axil_clk`` to 194.0
+  to 202.4 ps (run C2's clock table). With +46.3 ps of hold against the reference and 8 ps of hold
+  uncertainty, an output changes no earlier than about 210.1 ps, and the late ``axil_clk`` edge with the
+  same uncertainty needs 210.4 ps. ``irq`` keeps about +5.6 ps by the same count. The figures are
+  derived from the tables and were not timed. They take the ``axil_clk`` edge without derates, which a
+  timed check adds on the port's own branch. Run C3b, a later flow whose tree forwards the edge as
+  release 2.0's does, missed by 6.2 ps on ``s_axil_rdata[19]`` when timed against ``axil_clk``. The flow
+  after the release times these budgets against ``axil_clk`` and brings its edge to the registers' mean;
+  its layout (run C4) keeps +42.0 ps, timed, and is not a release (*Forwarded AXI4-Lite clock* in
+  ``runs/``).
 
 Release 1.2
 -----------
@@ -85,6 +98,12 @@ Known weaknesses for an integrator:
 - Skew with the SRAMs is 71.5 ps at SS against the 80 ps target, 8.5 ps of margin; the gated SRAM clock
   pins are the early and late ends.
 - Hold at FF is +6.0 ps in both modes, 1 ps above the 5 ps kept for flat timing at the parent.
+- The ``s_axil_`` outputs and ``irq`` keep about -2.9 ps of hold at FF against the ``axil_clk`` edge at the
+  pin, counted as for release 2.0 from run S11's tables: the mean ``clk_axil`` arrival at 158.6 ps, +44.9
+  ps of hold against it (the worse of the outputs and ``irq``), and ``axil_clk`` late at 206.4 ps without
+  derates. The figure is derived and was not timed. Releases 1.0.1 and 1.1, whose tree left the edge
+  about 30 ps after the registers' mean, keep about +12.8 ps by the same count (153.5, +46.3 and 187.0 ps
+  in run S5's tables). The repair is the one named under release 2.0.
 - The timing models hold the figures of an ideal ``clk`` edge, and sign-off's DRC deck runs on a sample
   of the die's windows, as for release 1.0.1.
 

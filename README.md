@@ -25,13 +25,13 @@ against 46% on the fixed outline, and two clock gates see 65.4 ps of clock slew 
 flow after the release fixes the gate slew at its cause in the tree (`runs/clock_tree_2_0.rst`), and
 times the AXI4-Lite ports against the forwarded `axil_clk` at its pin, the edge with which the fabric
 launches and samples them. Release 2.0 times them against the register file's edge, 38 to 47 ps ahead
-of `axil_clk` at FF, so its `s_axil_` outputs keep about 0 ps of hold against `axil_clk` (derived from
-run C2's figures, not timed). Timed against `axil_clk`, run C3's flow rebuilt (run C3b) misses output
-hold by 6.2 ps. Run C4 built the mainline from an empty build folder and signs off at both
-grades, with the `s_axil_` outputs at +42.0 ps of hold at FF against the `axil_clk` pin, `irq` at +46.5
-ps and the inputs at +16.6 ps, and with +14.8 ps of setup at 800 ps (`runs/forwarded_clock.rst`). C4 is
-not a release, and `runs/signoff.csv` holds its record. `doc/integration.rst` describes C4's layout and
-views.
+of `axil_clk` at FF, so its `s_axil_` outputs keep about -0.3 ps of hold at FF against `axil_clk`, a
+miss derived from run C2's tables and not timed (*Releases of the spectral interference gate*, "Release
+2.0"). Timed against `axil_clk`, run C3's flow rebuilt (run C3b) misses output hold by 6.2 ps. Run C4
+built the mainline from an empty build folder and signs off at both grades, with the `s_axil_` outputs
+at +42.0 ps of hold at FF against the `axil_clk` pin, `irq` at +46.5 ps and the inputs at +16.6 ps, and
+with +14.8 ps of setup at 800 ps (`runs/forwarded_clock.rst`). C4 is not a release, and
+`runs/signoff.csv` holds its record. `doc/integration.rst` describes C4's layout and views.
 `runs/release_2_0.rst` has the release's runs.
 
 **RTL freeze**: release 2.0's RTL is frozen at commit f11a0f7, the last change to `rtl/` and
@@ -40,7 +40,9 @@ views.
 
 **Release 1.2** (commit 3b96b47) stays the signed-off release at 1.0625 GHz. Rebuilt from a clean
 checkout on an empty build folder in run S13, it gave `SIGNOFF PASS ifg: 28 passed` with its record and
-databases equal to those of run S11.
+databases equal to those of run S11. Its `s_axil_` outputs keep about -2.9 ps of hold at FF against
+`axil_clk`, a miss derived in the same way from run S11's tables and not timed (*Releases of the
+spectral interference gate*, "Release 1.2").
 
 ## Targets
 
@@ -54,7 +56,7 @@ f11a0f7 with the extra bench. Where one figure serves both grades, the layout gi
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 15 of 15; 99.82% and 97.47%; 30 of 30 and 19 of 20 | same RTL |
 | Power at TT, workload | at most 46.0 mW at 1.25 GHz, 42.0 mW at 1.0625 GHz | 44.67 mW | 38.12 mW |
 | Setup, `func` | at least 0 at every corner | +12.4 ps at SS, +140.9 at TT, +179.1 at FF | +153.4, +281.9, +320.1 |
-| Hold | at least 0 (5 ps kept for the parent) | `func` +26.2, +13.4, +5.6 ps; `shift` +26.2, +12.4, +6.0 (SS, TT, FF) | same |
+| Hold | at least 0 (5 ps kept for the parent) | `func` +26.2, +13.4, +5.6 ps; `shift` +26.2, +12.4, +6.0 (SS, TT, FF); `s_axil_` outputs against the `axil_clk` pin about -0.3 ps at FF (missed; derived, not timed) | same |
 | Clock | `clk` 350 ps, `clk_axil` 420 ps, skew 80 ps, pin slew 60 ps at TT | `clk` 276.0 ps, skew 66.2 (69.1 with SRAMs); `clk_axil` 226.6 ps; slew 40.4 (registers), 65.4 (gates, missed, listed), 33.8 (SRAMs) | same layout |
 | Outline and pins | die area 35,213 to 35,215 um2; release 1.2's pins | 35,213.97 um2; outline and 454 pins equal release 1.2's final abstract | same layout |
 | Utilization at floorplan | 46% | 45.68% (missed, listed) | same layout |
